@@ -1,0 +1,2 @@
+include = "signoff/mdc.limits.toml"
+design = "design.json"
