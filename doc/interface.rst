@@ -1,0 +1,499 @@
+Interface of the metadata vector compressor
+===========================================
+
+The block ``mdc`` takes one metadata vector a cycle from the ingress deparser, packs its valid
+containers into one to three 256-bit chunks, stores each chunk in its own SRAM bank and returns a
+64-bit handle to the queue manager. When the queue manager sends the handle back at dequeue, the
+block reads the chunks and gives the egress parser the vector with every container in its
+original slot. This document gives everything that can be seen at the ports and in the
+configuration registers. A testbench can be written from it alone.
+
+The parameter ``BANKS`` (8 to 10, default 8) sets the number of banks. Figures below that depend
+on it are given for 8 and, where useful, in general.
+
+Clocks and ports
+----------------
+
+Every input is sampled on the rising edge of its clock, and every output changes only after a
+rising edge of its clock. Every data port is registered inside the block.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps (1.06 GHz)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - configuration ring clock, 4 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ing_valid``
+     - in
+     - 1
+     - core
+     - a vector is offered
+   * - ``ing_data``
+     - in
+     - 768
+     - core
+     - 24 containers, container *i* in bits ``32*i+31 : 32*i``
+   * - ``ing_bitmap``
+     - in
+     - 24
+     - core
+     - bit *i* set when container *i* is valid
+   * - ``ing_ready``
+     - out
+     - 1
+     - core
+     - the block accepts a vector in this cycle
+   * - ``qm_enq_valid``
+     - out
+     - 1
+     - core
+     - a handle is given to the queue manager
+   * - ``qm_enq_handle``
+     - out
+     - 64
+     - core
+     - the handle of a stored vector
+   * - ``qm_deq_valid``
+     - in
+     - 1
+     - core
+     - a handle is returned for dequeue
+   * - ``qm_deq_handle``
+     - in
+     - 64
+     - core
+     - the returned handle
+   * - ``qm_deq_last``
+     - in
+     - 1
+     - core
+     - this is the last copy, so the handle's rows are freed
+   * - ``egr_valid``
+     - out
+     - 1
+     - core
+     - a restored vector is given to the egress parser
+   * - ``egr_data``
+     - out
+     - 768
+     - core
+     - the restored containers, invalid slots zero
+   * - ``egr_bitmap``
+     - out
+     - 24
+     - core
+     - the vector's valid bitmap
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - a ring word arrives
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - the ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - a ring word leaves
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - the ring word
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - test
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - test
+     - scan chain outputs, driven low in the RTL until the chains are stitched
+
+``egr_data`` and ``egr_bitmap`` are zero in every cycle in which ``egr_valid`` is low, and
+``qm_enq_handle`` is zero in every cycle in which ``qm_enq_valid`` is low. ``ring_out_data`` is
+zero in every cycle in which ``ring_out_valid`` is low.
+
+Handle
+------
+
+.. list-table:: Handle fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - generation
+     - store generation at the time of the enqueue
+   * - 61:54
+     - row2
+     - row of chunk 2
+   * - 53:50
+     - bank2
+     - bank of chunk 2
+   * - 49:42
+     - row1
+     - row of chunk 1
+   * - 41:38
+     - bank1
+     - bank of chunk 1
+   * - 37:30
+     - row0
+     - row of chunk 0
+   * - 29:26
+     - bank0
+     - bank of chunk 0
+   * - 25:24
+     - count
+     - number of chunks, 1 to 3
+   * - 23:0
+     - bitmap
+     - the vector's valid bitmap
+
+The count is ``max(1, ceil(n / 8))`` for a bitmap with *n* bits set, so a vector with no valid
+container still takes one chunk. The row and bank fields of chunks at or above the count are zero
+in every handle that the block gives out.
+
+Enqueue
+-------
+
+A vector is accepted in a cycle in which ``ing_valid`` and ``ing_ready`` are both high.
+``ing_valid`` may rise and fall in any cycle and does not wait for ``ing_ready``. The data of a
+vector that is offered and not accepted is not kept.
+
+The valid containers are packed in slot order: the valid container with the lowest slot number
+becomes packed container 0, the next packed container 1, and so on. Chunk *k* holds packed
+containers ``8*k`` to ``8*k+7``. The content of packed positions beyond the last valid container
+is not specified, because it never reaches a port.
+
+A vector accepted in cycle *a* gives ``qm_enq_valid`` high in cycle *a* + 5 with its handle,
+exactly. Handles therefore come out in the order in which vectors were accepted, one for each
+vector.
+
+Bank and row choice
+~~~~~~~~~~~~~~~~~~~
+
+Every chunk of a vector goes to a different bank. A chunk is placed only in a bank that is enabled
+for placement (see ``BANK_DISABLE``), that has a free row, and that is not read by the handle that
+was on ``qm_deq_*`` in cycle *a* + 3, where *a* is the vector's accept cycle (so its enqueue handle
+appears two cycles after that dequeue handle). A malformed handle may still keep the banks that it
+names from being chosen in that cycle. The chosen row is free at the time of the choice. Which
+legal bank and row is chosen is free to the implementation. The implementation takes the least
+occupied banks by the counts of the previous cycle, ties to the lower bank number, and the lowest
+free row that was known a cycle earlier, but a testbench must accept any legal choice.
+
+A row that is freed becomes available for a choice in a later cycle, never in the cycle of its
+free. A row is never written before its last read, because its free comes at the earliest on the
+edge on which it is read.
+
+Admission
+~~~~~~~~~
+
+``ing_ready`` is registered. Let cycle *t* be any cycle. ``ing_ready`` is low in cycle *t* + 1
+exactly when, in cycle *t*, one of these holds:
+
+* the core is in reset (see resets);
+* a store clear is in progress;
+* condition T: ``OCC + RESV > TEFF``;
+* condition B: fewer than six enabled banks have at least 5 free rows.
+
+``OCC`` is the number of rows in use in cycle *t*. A vector's rows count from the cycle in which
+its handle is on ``qm_enq_*``, and stop counting three cycles after the cycle in which its last
+copy was on ``qm_deq_*``. ``RESV`` is the sum of the chunk counts of the vectors accepted in cycles
+*t* − 4 to *t* − 1, which are admitted and not yet placed. ``TEFF`` is the effective threshold
+``min(THRESHOLD, Bcap)``, where ``Bcap = (E - 5) * 251`` for *E* enabled banks (E ≥ 6) and 0 for
+fewer. The enabled banks are those whose bit in ``BANK_DISABLE`` is clear, taken from the cycle in
+which a write of ``BANK_DISABLE`` takes effect in the core. For the free rows of a bank, the rows
+of a vector count from the cycle of its handle on ``qm_enq_*`` as for ``OCC``.
+
+At most five vectors are admitted and not yet placed at any time, so with condition B false at
+admission every admitted vector finds its banks, whatever the dequeue side reads (reads take at
+most three banks). Condition B can only be true when ``OCC`` is above ``Bcap``, so ingress never
+stalls while the occupancy with its reservations is at or below ``TEFF``. The usable capacity is
+``Bcap``: 753 chunks with 8 banks, 1,004 with 9 and 1,255 with 10. Ingress stays stalled with fewer
+than six enabled banks, and ``STATUS`` says so. This is the cost of single-port banks under an
+unrestricted dequeue order.
+
+Dequeue
+-------
+
+A handle on ``qm_deq_*`` with ``qm_deq_valid`` high in cycle *c* gives ``egr_valid`` high in
+cycle *c* + 5 with the restored vector, exactly, whatever else happens in between (other than a
+core reset). The block takes one handle in every cycle and has no backpressure. A handle may be
+returned from the cycle after it was on ``qm_enq_*`` onwards.
+
+The restored vector has ``egr_bitmap`` equal to the handle's bitmap, and ``egr_data`` slot *i*
+equal to the container that was in slot *i* when the vector was accepted, for each set bit *i* of
+the bitmap, and zero for each clear bit.
+
+With ``qm_deq_last`` high the handle's rows are freed on the edge at the end of cycle *c* + 2, the
+edge on which they are read. Without it nothing is freed, so a multicast vector can be read any
+number of times before its last copy. A free is performed only if the handle's generation still
+equals the current generation on the edge of the free. Otherwise it is dropped and not counted.
+
+A handle is malformed if its count is 0, if a chunk below the count names a bank number of
+``BANKS`` or more, if two chunks below the count name one bank, if the count differs from the count
+that its bitmap gives, or if its generation differs from the current one in the cycle after it is on
+the port (*c* + 1). A malformed handle still gives ``egr_valid`` in cycle *c* + 5, with ``egr_data``
+and ``egr_bitmap`` zero. It frees nothing and increments ``BAD_HANDLE`` by one.
+
+A well-formed handle with ``qm_deq_last`` high whose free finds one or more of its rows already
+free increments ``DOUBLE_FREE`` by one. Its rows that are in use are freed. A handle that is
+returned after its last copy is a fault of the queue manager. The data that it reads is then not
+specified, because the rows may have been taken again.
+
+Store clear
+-----------
+
+A write of 1 to bit 0 of ``CONTROL`` starts a store clear. ``ing_ready`` is held low from the
+second cycle after the write takes effect in the core until the clear is done. Once no vector is
+admitted and not yet placed, every row of every bank is freed on one edge (the clear edge),
+``OCC`` becomes 0 and the generation steps by one, modulo 4. ``ing_ready`` can then rise again, by
+the admission rule. A clear does not change ``THRESHOLD``, ``BANK_DISABLE`` or the counters.
+
+Dequeues go on during a clear. A handle whose generation check (cycle *c* + 1) falls before the
+clear edge is served normally and its data is intact, because no row is written again until a
+vector accepted after the clear is placed. Its free falls after the clear edge, is dropped and is
+not counted. A handle of an older generation returned after the clear is malformed. The queue
+manager must have returned or dropped every handle before the fourth clear after the one that
+preceded its enqueue, since the generation has two bits. A write of ``CONTROL`` during a clear
+starts no second clear.
+
+Bank disable
+~~~~~~~~~~~~
+
+A bank whose ``BANK_DISABLE`` bit is set takes no new chunk. Its stored chunks are still read and
+freed. A new ``BANK_DISABLE`` value applies to admission (condition B and ``TEFF``) from the cycle
+after it takes effect in the core. Vectors admitted before that may still be placed in banks of
+the old enabled set until all of them are placed, which is at most five cycles. From the sixth
+cycle on, chunks go only to banks of the new set.
+
+Resets
+------
+
+Each domain has its own reset. Both resets are asynchronous at the pins and are synchronized,
+assertion and release alike, by two flip-flops on the domain's clock, so every port of a domain
+changes only after an edge of that domain's clock, also when its reset asserts. The clock of a
+domain must run while its reset is low.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does
+   * - ``core_rst_n``
+     - 16 ``ring_clk`` cycles and 64 ``core_clk`` cycles, both clocks running
+     - empties the enqueue and dequeue pipelines, frees every row, returns every core register to
+       its reset value and sets the generation to 0
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles and 8 ``core_clk`` cycles, both clocks running
+     - clears the ring node and the ring half of the register bridge
+
+The core is in reset from the second ``core_clk`` edge after ``core_rst_n`` falls to the second
+edge after it rises. ``ing_ready``, ``qm_enq_valid`` and ``egr_valid`` are low in every cycle in
+which the core is in reset, so no transfer is accepted or given then. Handles returned while the
+core is in reset are ignored, and handles in the dequeue pipeline when the core reset asserts give
+no egress vector. The queue manager must be reset with the core, because every handle it holds is
+void afterwards. A ring reset alone leaves the core running: traffic goes on unchanged. A core reset
+alone leaves the ring running: the node goes on forwarding words, and answers accesses to this
+block as described below.
+
+Likewise the ring is in reset from the second ``ring_clk`` edge after ``ring_rst_n`` falls to the
+second edge after it rises. ``ring_out_valid`` is low then, and ring words that arrive are ignored.
+The longer minimum of the core reset lets an access that was waiting on the core be answered and
+withdrawn before the core leaves reset, so an access is never carried out after the reset.
+
+After both resets, the first accepted vector, the first returned handle and the first ring word
+may come in the first cycle after the reset has ended.
+
+Configuration ring
+------------------
+
+The ring carries 32-bit words with a valid bit on ``ring_clk``. A request is two words on
+consecutive cycles: a command word and a data word. Requests are separated by at least one cycle
+with the valid bit low. The ring master keeps one request in flight on the whole ring.
+
+.. list-table:: Command word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - status
+     - 0 request, 1 done, 2 failed, 3 reserved
+   * - 29
+     - write
+     - 1 write, 0 read
+   * - 28:24
+     - reserved
+     - forwarded unchanged
+   * - 23:16
+     - hops
+     - nodes still to pass before the target
+   * - 15:8
+     - reserved
+     - forwarded unchanged
+   * - 7:0
+     - address
+     - register address
+
+A node takes a valid word as a command only if the valid bit was low in the cycle before it, and
+the valid word right after a command as its data word. Any further valid word of the same burst is
+dropped. This rule does not depend on the node's reset: the flip-flop that remembers the previous
+valid bit has no reset, so a node that leaves reset in the middle of a request drops the rest of
+that request and serves the next one correctly.
+
+A request with a status other than 0 is forwarded unchanged, whatever its hop count. A request with
+status 0 and a nonzero hop count is forwarded with the count decremented by one. A word that
+arrives on ``ring_in_*`` in cycle *t* and is forwarded leaves on ``ring_out_*`` in cycle *t* + 2,
+so the words of a forwarded request stay adjacent.
+
+A request with status 0 and hop count 0 is for this node. The node carries out the access in the
+core and then sends the command word with status 1 (done) or 2 (failed) and the data word, on two
+consecutive cycles. For a read that is done, the data word is replaced by the register's value.
+Otherwise the data word is forwarded unchanged. An access is answered within 40 ``ring_clk``
+cycles of its data word. An access fails, and changes nothing, if its address is not a register, if
+it writes a read-only register, or if the core is in reset. A node that sees the core in reset
+before it passes an access to the core answers failed at once. A node that sees the core reset
+assert while it waits for the core withdraws the access and answers failed, and the access is not
+carried out later. Words that arrive while the node is carrying out an access are dropped.
+
+Accesses are idempotent: no register is cleared or changed by a read, so a master may repeat an
+access that failed or got lost in a reset.
+
+Registers
+---------
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset value
+     - content
+   * - 0x00
+     - ``ID``
+     - read
+     - see content
+     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x01``, bits 7:0 ``BANKS``
+   * - 0x01
+     - ``THRESHOLD``
+     - read/write
+     - ``Bcap`` with every bank enabled (753 with 8 banks)
+     - bits 11:0 almost-full threshold in chunks; bits 31:12 read as 0
+   * - 0x02
+     - ``BANK_DISABLE``
+     - read/write
+     - 0
+     - bit *b* disables bank *b* for new chunks; bits ``BANKS``-1:0, the rest read as 0
+   * - 0x03
+     - ``CONTROL``
+     - write
+     - 0
+     - bit 0: 1 starts a store clear; other bits ignored; reads as 0 (a read is done)
+   * - 0x04
+     - ``STATUS``
+     - read
+     - see content
+     - bits 11:0 ``TEFF``, bit 16 fewer than six enabled banks, bit 17 clear in progress, bits 21:20
+       generation
+   * - 0x05
+     - ``OCCUPANCY``
+     - read
+     - 0
+     - bits 11:0 ``OCC``
+   * - 0x06
+     - ``STALL_THRESHOLD``
+     - read/write
+     - 0
+     - cycles in which condition T held, counted modulo 2\ :sup:`32`; any write clears it
+   * - 0x07
+     - ``STALL_BANKS``
+     - read/write
+     - 0
+     - cycles in which condition B held, modulo 2\ :sup:`32`; any write clears it
+   * - 0x08
+     - ``BAD_HANDLE``
+     - read/write
+     - 0
+     - malformed handles returned, modulo 2\ :sup:`32`; any write clears it
+   * - 0x09
+     - ``DOUBLE_FREE``
+     - read/write
+     - 0
+     - last copies that found a row already free, modulo 2\ :sup:`32`; any write clears it
+
+Every other address fails. A write that clears a counter and an event in the same cycle leave the
+counter at zero. A stall counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its
+condition held in cycle *t*, whether or not ``ing_valid`` is high. Both stall counters can count
+in one cycle.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of simultaneous requests
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an enqueue and a dequeue need one bank in one cycle
+     - the read wins: the chunk goes to another bank, so a bank never takes a read and a write on
+       one edge, and the dequeue latency never changes
+   * - a free and an allocation of one row in one cycle
+     - the allocation cannot take that row, which is free from the next cycle on
+   * - a handle returned in the cycle after its enqueue
+     - served normally, because its chunks are written before they are read
+   * - a store clear with vectors in flight
+     - ingress stops, the admitted vectors are placed and get handles, then every row is freed at
+       once; handles in flight are served, their frees dropped
+   * - a bank disable with vectors in flight
+     - admitted vectors may still go to the old set for five cycles
+   * - a ring access during a core reset
+     - answered failed, never carried out after the reset
+   * - a ring access during a ring reset
+     - dropped with the rest of the request; the master's time-out repeats it
+   * - a ring write of ``THRESHOLD`` or ``BANK_DISABLE`` and ingress in one cycle
+     - the new value applies from the cycle after it takes effect in the core; the order against
+       traffic is otherwise free
+   * - a counter clear and its event in one cycle
+     - the counter reads zero
