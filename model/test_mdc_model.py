@@ -151,9 +151,9 @@ def test_networks_random():
 
 # Traffic
 
-def test_random_round_trip():
+def round_trip(banks):
     rng = random.Random(3)
-    harness = Harness()
+    harness = Harness(MdcCore(banks))
     copies = {}
     live_rows = set()
     for cycle in range(4000):
@@ -177,7 +177,7 @@ def test_random_round_trip():
             live_rows |= places
             copies[fresh] = rng.choice((1, 1, 1, 2, 3))
         if cycle % 1000 == 0:
-            print(f"cycle {cycle}: occupancy {harness.core.occupancy()}, {len(copies)} handles held")
+            print(f"{banks} banks, cycle {cycle}: occupancy {harness.core.occupancy()}, {len(copies)} handles held")
     while copies:
         handle = next(iter(copies))
         copies[handle] -= 1
@@ -194,6 +194,14 @@ def test_random_round_trip():
     assert set(harness.egress) == {cycle + LATENCY for cycle in harness.returned}
     assert core.occupancy() == 0 and core.write_read_conflicts == 0
     assert core.counters[BAD_HANDLE] == core.counters[DOUBLE_FREE] == 0
+
+
+def test_random_round_trip():
+    round_trip(8)
+
+
+def test_random_round_trip_ten_banks():
+    round_trip(10)
 
 
 def multicast_fill(disable, threshold, capacity):
