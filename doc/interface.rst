@@ -341,8 +341,9 @@ second edge after it rises. ``ring_out_valid`` is low then, and ring words that 
 The longer minimum of the core reset lets an access that was waiting on the core be answered and
 withdrawn before the core leaves reset, so an access is never carried out after the reset.
 
-After both resets, the first accepted vector, the first returned handle and the first ring word
-may come in the first cycle after the reset has ended.
+In the first cycle after a core reset has ended, a returned handle is served and ``ing_ready`` is
+still low, because it is registered. ``ing_ready`` can be high from the second cycle on, by the
+admission rule. A ring word that arrives in the first cycle after a ring reset has ended is taken.
 
 Configuration ring
 ------------------
