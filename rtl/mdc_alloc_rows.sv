@@ -1,0 +1,141 @@
+// Free rows of one bank
+
+module mdc_alloc_rows (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       clear,
+  input  logic       allocate,
+  input  logic       free,
+  input  logic [7:0] free_row,
+  output logic [7:0] next_row,
+  output logic       row_available,
+  output logic [8:0] free_rows,
+  output logic       freed,
+  output logic       double_free
+);
+
+  logic [255:0] used_q;
+  logic [255:0] used_d;
+  logic [255:0] free_mask;
+  logic [255:0] allocate_mask;
+  logic [255:0] release_mask;
+  logic         row_in_use;
+  logic         bitmap_enable;
+  logic         bitmap_clk;
+  logic [7:0]   lowest;
+  logic [7:0]   second;
+  logic         any_free;
+  logic         two_free;
+  logic         take_second;
+
+  assign free_mask = ~used_q;
+
+  // decode the rows that change
+  always_comb begin
+    allocate_mask = '0;
+    release_mask = '0;
+    allocate_mask[next_row] = allocate;
+    release_mask[free_row] = free;
+  end
+
+  // check the freed row
+  assign row_in_use = used_q[free_row];
+  assign freed = free & row_in_use;
+  assign double_free = free & ~row_in_use;
+
+  // update the bitmap, allocation over a free of the same row
+  assign used_d = clear ? '0 : ((used_q & ~release_mask) | allocate_mask);
+  assign bitmap_enable = allocate | free | clear | ~rst_n;
+
+  mdc_clock_gate u_bitmap_gate (
+    .clk         (clk),
+    .enable      (bitmap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
+    if (!rst_n) begin
+      used_q <= '0;
+    end else begin
+      used_q <= used_d;
+    end
+  end
+
+  // count free rows
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      free_rows <= 9'd256;
+    end else begin
+      free_rows <= free_rows + 9'(freed) - 9'(allocate);
+    end
+  end
+
+  // search the lowest and second-lowest free rows
+  for (genvar level = 0; level <= 8; level++) begin : gen_level
+    localparam int NODES = 256 >> level;
+    logic [NODES-1:0]   any;
+    logic [NODES-1:0]   two;
+    logic [8*NODES-1:0] first_index;
+    logic [8*NODES-1:0] second_index;
+
+    if (level == 0) begin : gen_leaf
+      assign any = free_mask;
+      assign two = '0;
+      assign first_index = '0;
+      assign second_index = '0;
+    end else begin : gen_node
+      for (genvar n = 0; n < NODES; n++) begin : gen_pair
+        logic       lower_any;
+        logic       lower_two;
+        logic       upper_any;
+        logic       upper_two;
+        logic [7:0] lower_first;
+        logic [7:0] lower_second;
+        logic [7:0] upper_first;
+        logic [7:0] upper_second;
+
+        assign lower_any = gen_level[level-1].any[2*n];
+        assign lower_two = gen_level[level-1].two[2*n];
+        assign upper_any = gen_level[level-1].any[2*n+1];
+        assign upper_two = gen_level[level-1].two[2*n+1];
+        assign lower_first = gen_level[level-1].first_index[16*n +: 8];
+        assign lower_second = gen_level[level-1].second_index[16*n +: 8];
+        assign upper_first = gen_level[level-1].first_index[16*n+8 +: 8] | 8'(1 << (level-1));
+        assign upper_second = gen_level[level-1].second_index[16*n+8 +: 8] | 8'(1 << (level-1));
+
+        assign any[n] = lower_any | upper_any;
+        assign two[n] = lower_two | upper_two | (lower_any & upper_any);
+        assign first_index[8*n +: 8] = lower_any ? lower_first : upper_first;
+        assign second_index[8*n +: 8] = lower_two ? lower_second : (lower_any ? upper_first : upper_second);
+      end
+    end
+  end
+
+  assign any_free = gen_level[8].any[0];
+  assign two_free = gen_level[8].two[0];
+  assign lowest = gen_level[8].first_index;
+  assign second = gen_level[8].second_index;
+
+  // Keep the next row one cycle ahead. The row that this bank takes now is
+  // still free in the bitmap, so the second-lowest row stands in for it.
+  assign take_second = allocate && (lowest == next_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      next_row <= '0;
+      row_available <= 1'b1;
+    end else if (take_second) begin
+      next_row <= second;
+      row_available <= two_free;
+    end else begin
+      next_row <= lowest;
+      row_available <= any_free;
+    end
+  end
+
+  // A chunk only goes to a bank with a known free row.
+  a_allocate_free_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> row_available && !used_q[next_row]);
+
+endmodule
