@@ -1,0 +1,886 @@
+Metadata vector compressor
+==========================
+
+The metadata vector compressor (``mdc``) sits in the traffic manager of each of the sixteen
+pipes. It takes the metadata vector that the ingress deparser sends with each packet, keeps only
+the containers that are valid, stores them in SRAM and gives the queue manager a 64-bit handle in
+their place. When the queue manager schedules the packet, it sends the handle back and the block
+rebuilds the vector for the egress parser. The block is one flat level on ASAP7 with about 50,000
+instances and eight ``fakeram7_256x256`` banks, clocked at 1.06 GHz.
+
+What can be seen at the ports and in the configuration registers is specified in *Interface of
+the metadata vector compressor*, which you should use as the reference when you write a test.
+Where this document and the interface specification differ, the interface specification holds.
+
+Data flow
+---------
+
+A vector is 24 containers of 32 bits (768 bits) with a 24-bit valid bitmap. It passes through
+four functions.
+
+Pack
+   The ingress deparser offers one vector per cycle with ``ing_valid`` and ``ing_ready``. A
+   prefix sum over the bitmap gives each valid container the number of invalid containers below
+   it, and a compaction network moves every valid container down by that number. The packed
+   result is cut into one to three chunks of eight containers (256 bits). A vector with no valid
+   container still takes one chunk.
+
+Store
+   Each chunk goes to a different SRAM bank, one chunk per row. Per-bank free-row bitmaps choose
+   a free row in a bank that is not being read in that cycle. The block then gives the queue
+   manager a handle on ``qm_enq_*`` that holds the bitmap, the chunk count, the bank and row of
+   each chunk and a 2-bit store generation.
+
+Unpack
+   At dequeue the queue manager returns the handle on ``qm_deq_*``, with ``qm_deq_last`` set on
+   the last copy of a multicast vector. The block reads the chunks, selects them into packed
+   order and runs the expansion network, which puts every container back into its original slot
+   and zeroes the invalid slots. The vector leaves on ``egr_*`` exactly five cycles after its
+   handle arrived. The last copy frees the rows.
+
+Config
+   A 32-bit register ring on its own clock (``ring_clk``) passes through the block. It sets the
+   almost-full threshold and the bank disable mask, starts a store clear, and reads the
+   occupancy, the status and the stall and error counters.
+
+The block takes one vector in and gives one vector out in every cycle. The ingress side stalls
+only when the store is above the effective threshold. The egress and queue-manager ports have no
+backpressure, so every returned handle produces exactly one egress vector.
+
+Targets
+~~~~~~~
+
+.. list-table:: The specification's targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - target
+   * - ``core_clk``
+     - 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Uncertainty 28 ps
+       setup and 8 ps hold.
+   * - ``ring_clk``
+     - 4 ns (250 MHz), asynchronous to ``core_clk``
+   * - modes
+     - functional (``func``) and scan shift (``shift``) at 100 MHz, full scan, clock gating
+   * - throughput
+     - one vector in and one out per cycle, ingress stalls only above the threshold
+   * - dequeue latency
+     - 5 cycles from handle to vector, fixed, registered ports and SRAM read included
+   * - outline
+     - rectangle 1.2 to 1, long side east-west, starting utilization 52%, fixed at RTL freeze
+   * - keep-out
+     - 30 x 30 um centred 40% of the width from the west edge and 45% of the height from the
+       south edge, no cells and no M1 to M4 routing
+   * - layers
+     - signals on M1 to M7, M8 and M9 for power only
+   * - static IR drop
+     - 2.5% of the supply on each rail, each SRAM at 6 mW
+   * - threshold voltage
+     - SLVT on at most 25% of instances
+
+The port budgets are given under `Port budgets`_.
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - clock
+     - contents
+   * - ``mdc_pack``
+     - core
+     - ingress register, prefix sum, compaction network, chunk count, stages ``E1`` to ``E4``
+   * - ``mdc_alloc``
+     - core
+     - admission (``ing_ready``), bank and row choice, free-row bitmaps, frees, store clear,
+       generation, occupancy, ``qm_enq`` register
+   * - ``mdc_bank``
+     - core
+     - one per bank: the bank register (address, control and write data) and the SRAM
+   * - ``mdc_unpack``
+     - core
+     - ``D1`` handle register, handle check, chunk select into ``D3``, expansion network into the
+       ``D4`` egress register
+   * - ``mdc_regs``
+     - core
+     - configuration registers and counters
+   * - ``mdc_ring``
+     - ring
+     - ring node and the request and acknowledge bridge to ``mdc_regs``
+   * - ``mdc_sync``, ``mdc_reset_sync``, ``mdc_clock_gate``
+     - both
+     - wrappers around the synchronizer flip-flops and ``ICGx1_ASAP7_75t_R``
+
+The parameter ``BANKS`` sets the number of banks. It is planned at 8, and 8 to 10 are legal. It is
+set once from the cell counts of the first synthesis, before the outline is frozen. Every bank
+is working storage and also raises the usable capacity (see `Admission and usable capacity`_).
+The flow scripts find the banks by query, so a change of ``BANKS`` needs no edit there.
+
+The compaction network shifts in five stages of 1, 2, 4, 8 and 16 places, least significant
+first, and a valid container never meets another on the way. The expansion network is the
+inverse, 16 down to 1, followed by the zeroing of invalid slots. Every shift select drives 32
+bits, so the selects are registered or duplicated per container to avoid one gate driving a
+whole stage.
+
+Enqueue pipeline
+~~~~~~~~~~~~~~~~
+
+A stage is named after the register that ends it. For a vector accepted in cycle *a* (the cycle
+in which ``ing_valid`` and ``ing_ready`` are both high):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - stage
+     - holds in cycle
+     - work ahead of the register
+   * - ``E1``
+     - *a* + 1
+     - ingress register
+   * - ``E2``
+     - *a* + 2
+     - prefix sum, shifts by 1, 2 and 4
+   * - ``E3``
+     - *a* + 3
+     - shifts by 8 and 16, chunk count
+   * - ``E4``
+     - *a* + 4
+     - chunk bus register
+   * - ``E5``
+     - *a* + 5
+     - bank choice into the bank registers, handle into the ``qm_enq`` register
+
+The SRAM writes on the edge at the end of cycle *a* + 5, the same cycle in which the handle is on
+``qm_enq_*``. The enqueue pipeline never stalls after ``E1``. Admission decides instead, before a
+vector is accepted.
+
+Dequeue pipeline
+~~~~~~~~~~~~~~~~
+
+For a handle on ``qm_deq_*`` in cycle *c*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - stage
+     - holds in cycle
+     - work ahead of the register
+   * - ``D1``
+     - *c* + 1
+     - handle register, read set and row per bank decoded for the bank choice
+   * - ``D2``
+     - *c* + 2
+     - bank register, shared with writes. This is the spare stage, spent on the address wire to
+       banks spread across the die.
+   * - SRAM
+     - *c* + 3
+     - read on the edge at the end of *c* + 2, output held by the macro
+   * - ``D3``
+     - *c* + 4
+     - chunk select, partial in each bank channel and completed at the chunk register
+   * - ``D4``
+     - *c* + 5
+     - expansion network, egress register
+
+With ``qm_deq_last`` the rows are freed on the edge on which they are read, so a freed row is
+never written before its last read. A handle can be returned from the cycle after it was on
+``qm_enq_*``, because its chunks are written on the edge that ends that cycle.
+
+Reads always win, so there is never read contention and the latency is fixed. A malformed
+handle still gives a vector on time, all zero. The interface specification lists the malformed
+cases.
+
+Bank choice and its alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank choice is combinational in the cycle in which ``E4`` holds the vector and ``D1`` holds
+a handle. Both results are registered into the bank registers on the same edge, at the end of
+that cycle. A bank register therefore takes at most one access on any edge, and the reads that
+the choice avoids are exactly the reads that meet the write at the SRAMs. The testbench asserts
+that no bank register takes a read and a write on one edge.
+
+A chunk may go to a bank that is enabled for placement, has a free row and is not in the read
+set of ``D1``. Among those, the least occupied banks are taken by the counts of the previous
+cycle, ties to the lower bank number, and the lowest free row of each. Each bank keeps its next
+free row precomputed and registered, with the row taken in the current cycle masked out, so no
+256-bit search sits on the choice path. A row freed in a cycle is available from the next cycle.
+
+Admission and usable capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ing_ready`` is registered. It falls when the core is in reset, when a store clear is in
+progress, when the occupancy plus the reserved rows is above the effective threshold
+(condition T), or when fewer than six enabled banks have at least R free rows (condition B). The
+interface specification gives the exact rule.
+
+R is the number of vectors that can be admitted and not yet placed. A vector accepted in cycle
+*a* is placed at the end of *a* + 4, so with the vector accepted in the current cycle there are
+at most five, and R = 5.
+
+Condition B guarantees that every admitted vector is placed, whatever the dequeue side reads. A
+handle reads at most three banks and a vector needs at most three, so six banks with room are
+enough. Each of those banks needs R free rows, since all pending vectors may choose it.
+
+Condition B can only hold when at least *E* − 5 of the *E* enabled banks have fewer than R free
+rows, that is at least 256 − R + 1 rows in use each. The occupancy is then above
+
+.. math::
+
+   B_{cap} = (E - 5)(256 - R) = 251\,(E - 5)
+
+so ingress never stalls on condition B while the occupancy is at or below Bcap. The bound is
+tight. A queue manager that keeps returning multicast copies of the same three banks lets the
+other banks fill until condition B holds just above Bcap. The effective threshold is therefore
+``TEFF = min(THRESHOLD, Bcap)``, recomputed whenever the enabled set changes and readable in
+``STATUS``. The reset value of ``THRESHOLD`` is Bcap with every bank enabled.
+
+.. list-table:: Usable capacity
+   :header-rows: 1
+
+   * - enabled banks *E*
+     - rows
+     - Bcap (chunks)
+     - share of the rows
+   * - 8
+     - 2,048
+     - 753
+     - 37%
+   * - 9
+     - 2,304
+     - 1,004
+     - 44%
+   * - 10
+     - 2,560
+     - 1,255
+     - 49%
+   * - 5 or fewer
+     -
+     - 0
+     - ingress stays stalled
+
+This is the cost of single-port banks under an unrestricted dequeue order. Each stall cause has
+its own counter (``STALL_THRESHOLD``, ``STALL_BANKS``).
+
+A new ``BANK_DISABLE`` value applies to admission in the next cycle. Placement uses the union of
+the old and new enabled sets until every vector admitted under the old set is placed, at most five
+cycles, so a vector admitted before a disable still finds its banks.
+
+A store clear holds ``ing_ready`` low until no vector is admitted and unplaced. It then frees every
+row on one edge, steps the 2-bit generation and lets admission resume. A returned handle of
+another generation is malformed. The queue manager is reset with the core, and a core reset sets
+the generation to zero.
+
+Configuration ring and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring carries a command word and a data word per request. A node takes a valid word as a
+command only when the valid bit was low in the cycle before, and the flip-flop that remembers
+that bit has no reset, so a node that leaves reset in mid-request drops the rest of that request
+and frames the next one correctly. A node forwards a word two cycles after it arrives. A command
+that is already done or failed is forwarded unchanged whatever its hop count.
+
+The access crosses to ``core_clk`` through a four-phase request and acknowledge with two-flop
+synchronizers. The command, address and write data are held in registers of the ring half and the
+read data in a register of the core half. The held registers have no reset and load only when an
+access starts or completes, so a reset of the other side never sees them half-changed. The ring
+half starts a request only after it has seen the acknowledge low. A node that sees the core in
+reset answers failed at once, and one that sees the core reset assert while it waits withdraws the
+request and answers failed. Every register access is idempotent, with no clear-on-read.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - clock
+     - period
+     - sinks
+   * - ``core_clk``
+     - 943 ps
+     - about 10,000 flip-flops (est.) and the eight SRAM clock pins
+   * - ``ring_clk``
+     - 4 ns
+     - a few hundred flip-flops of the ring node and the ring half of the bridge (est.)
+
+The two clocks are asynchronous. The only crossings are the request and acknowledge of the
+bridge, through ``mdc_sync``, and the held registers, which are stable whenever the other side
+samples them. The constraints bound each crossing with a maximum delay and no hold check. In
+``shift`` both clocks run at 10 ns.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``mdc_clock_gate``) serve each pipeline stage, each
+bank's free-row bitmap and the counters. Their test enable is ``scan_en``, so every register
+shifts in ``shift``.
+
+The SRAM clock pins are taken from the tree about 60 ps ahead of the bank registers. The macros
+need 50 ps of hold at their inputs, and the early clock covers most of it without hold buffers
+on 8 x 266 input pins. It also gives the read path 60 ps more. The write side pays 60 ps, which its
+short path through the bank channel can spare (see `Timing budgets`_).
+
+The port registers of each side are balanced within 30 ps of their mean clock arrival, because
+the port budgets count from that mean.
+
+Resets
+------
+
+Each domain has its own reset, ``core_rst_n`` and ``ring_rst_n``, active low. Both are
+asynchronous at the pins and synchronized, assertion and release alike, by two flip-flops of
+``mdc_reset_sync`` on the domain's clock. The reset pin goes into the first flip-flop's D input
+and the cells' asynchronous set and reset pins are tied inactive. Every port of a domain
+therefore changes only after an edge of its own clock, also when its reset asserts, and the clock
+must run during reset.
+
+The handshake outputs (``ing_ready``, ``qm_enq_valid``, ``egr_valid``, ``ring_out_valid``) are
+gated by the synchronized reset right after their port flip-flops, so no port accepts or gives a
+transfer while the logic behind it is in reset. This AND gate is the only logic between a port
+and its flip-flop. Every other flip-flop takes the synchronized reset synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset.
+
+A reset of one domain leaves the other running. A core reset empties both pipelines, frees every
+row, returns the core registers to their reset values and sets the generation to zero. A ring
+reset clears the ring node and the ring half of the bridge. The minimum length of each reset is
+given in the interface specification, section Resets. The core reset's minimum is long enough for
+a pending ring access to be withdrawn before the core leaves reset.
+
+In test, ``scan_mode`` selects the reset pin around the synchronizer, so the tester controls the
+reset directly.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except the four of the two reset synchronizers, which stay
+outside the chains so that shifting never disturbs a reset. The ASAP7 scan flip-flop
+(``SDFHx1_ASAP7_75t_R``) has only an inverted output, so the chains invert at every stage, which
+the shift test allows for.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - stitched
+   * - 15
+     - ``core_clk``
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - by location after the first global placement
+   * - 1
+     - ``ring_clk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - by location after the first global placement
+
+No chain ends on the first stage of a synchronizer. In ``shift``, ``scan_en`` and ``scan_mode``
+are 1 and both clocks run at 100 MHz. In ``func`` both are 0. With about 10,000 core flip-flops a
+core chain is about 670 long (est.). The chain lengths of the layout are listed in the
+integration notes.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Ingress enters on the west and egress leaves on the east,
+the queue manager is to the north, and the ring, clocks and test pins are to the south. The banks
+stand in two pairs of columns with their pins facing a channel between them, in a north and a
+south row, and the packed chunks cross from west to east between the rows.
+
+Cell area
+~~~~~~~~~
+
+The first outline is sized from the estimate below. It is replaced by the cell area of the first
+synthesis, since the outline is fixed at RTL freeze.
+
+.. list-table:: Flip-flop estimate (8 banks)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - registers
+     - flip-flops
+     - note
+   * - ``E1`` ingress register
+     - 793
+     - data, bitmap, valid
+   * - ``E2`` and ``E3``
+     - 1,700
+     - data and prefix sums
+   * - ``E4`` chunk bus
+     - 800
+     -
+   * - bank registers (``E5`` and ``D2``)
+     - 2,130
+     - 8 x (256 data, 8 address, write and enable)
+   * - free-row bitmaps
+     - 2,048
+     - 8 x 256
+   * - ``D1``, ``qm_enq`` and dequeue control
+     - 230
+     -
+   * - ``D3`` chunk register
+     - 800
+     -
+   * - ``D4`` egress register
+     - 793
+     -
+   * - counters, registers, occupancy, ring
+     - 700
+     -
+   * - total
+     - about 10,000
+     -
+
+At 0.36 um² for ``SDFHx1_ASAP7_75t_R`` (1.35 x 0.27 um) the flip-flops take about 3,600 um². The
+other 40,000 instances are mostly two-input multiplexers and AND-OR gates of the networks, selects
+and buffers, at about 0.085 um² on average, or 3,400 um². The cells come to about 7,000 um².
+
+Outline
+~~~~~~~
+
+One ``fakeram7_256x256`` measures 33.25 x 84.0 um (2,793 um²), so the eight banks take 22,344 um².
+At 52% utilization the core is
+
+.. math::
+
+   A = \frac{7{,}000 + 22{,}344}{0.52} = 56{,}430\ \mathrm{um^2}
+
+and at 1.2 to 1 its height is sqrt(56,430 / 1.2) = 216.9 um and its width 260.2 um. Snapped to
+whole rows (0.27 um) and sites (0.054 um) the core is 260.17 x 216.81 um (803 rows of 4,818
+sites), which gives 52.0%. The die equals the core, since the macros sit flush with the edges.
+
+Cell area grows with scan, the clock tree and repair after the outline is fixed. The 52% is the
+starting figure, measured on the synthesized netlist before scan replacement.
+
+Keep-out
+~~~~~~~~
+
+The keep-out for the pipe's process monitor and thermal sensor is centred at 0.40 x 260.17 =
+104.07 um from the west edge and 0.45 x 216.81 = 97.56 um from the south edge. It is the box
+x 89.07 to 119.07 um, y 82.56 to 112.56 um. It carries a placement blockage and a routing blockage
+on M1 to M4, and a 4 um placement halo around it keeps cells off its edges. The M1 and M2
+followpin rails stop at the keep-out, so the cells beside it are fed from the other end of their
+rows.
+
+The keep-out lies in the centre gap between the bank columns. Its lower edge is 1.4 um below the
+top of the south row (84.0 um), so in the gap the box reaches from the band down into the south
+row's height. Nothing but M5 and above crosses it, and the west-to-east buses pass it on M6.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The SRAM's signal pins are all on its west edge on M4, with the clock and address near its top.
+The banks are placed in pairs with their pins facing a 13.75 um channel. The south row sits flush
+with the south edge and the north row flush with the north edge. Only R0, MY, MX and R180 are used,
+because the M4 pins need a horizontal approach. The script snaps each position to the
+manufacturing grid and the M4 track.
+
+.. list-table:: Macro positions (lower-left corner, 8 banks)
+   :header-rows: 1
+
+   * - bank
+     - row
+     - x (um)
+     - y (um)
+     - orientation
+     - pins face
+   * - 0
+     - south
+     - 0.00
+     - 0.00
+     - MY
+     - east
+   * - 1
+     - south
+     - 47.00
+     - 0.00
+     - R0
+     - west
+   * - 2
+     - south
+     - 130.00
+     - 0.00
+     - MY
+     - east
+   * - 3
+     - south
+     - 177.00
+     - 0.00
+     - R0
+     - west
+   * - 4
+     - north
+     - 0.00
+     - 132.81
+     - MY
+     - east
+   * - 5
+     - north
+     - 47.00
+     - 132.81
+     - R0
+     - west
+   * - 6
+     - north
+     - 130.00
+     - 132.81
+     - MY
+     - east
+   * - 7
+     - north
+     - 177.00
+     - 132.81
+     - R0
+     - west
+
+The west channel runs from x 33.25 to 47.00 um and the east channel from x 163.25 to 177.00 um.
+The band between the rows runs from y 84.00 to 132.81 um (48.81 um).
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - region
+     - x (um)
+     - contents
+   * - west pair
+     - 0 to 80.25
+     - banks 0, 1, 4 and 5, their bank registers, bitmaps, next-free search and row decode in the
+       channel, and ``mdc_pack`` in the band between the rows
+   * - centre gap
+     - 80.25 to 130
+     - the keep-out. North of it the bank choice, ``D1`` and the ``qm_enq`` register under the
+       ``qm_`` pins. South of it ``mdc_ring``, ``mdc_regs`` and the reset synchronizers over the
+       south pins.
+   * - east pair
+     - 130 to 210.25
+     - banks 2, 3, 6 and 7 and their channel logic
+   * - east strip
+     - 210.25 to 260.17
+     - ``D3`` chunk register, expansion network and ``D4`` egress register under the ``egr_``
+       pins
+
+Only the occupancy compare and the choice itself are central. Each bank's bitmap, next-free search
+and row decode sit in or beside its channel. A rough density check at 8 banks: ``mdc_pack``
+(about 3,300 flip-flops and the compaction network, 1,900 um²) in the west band (80 x 49 um,
+3,900 um²) is at about 49% before repair, the channel logic of four banks (about 960 um²) in a
+channel of 2,980 um² at about 32%, and the east strip (about 1,100 um² in 10,800 um²) at about
+10%.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - side
+     - ports
+     - pins
+     - layer and spacing
+   * - west
+     - ``ing_valid``, ``ing_data``, ``ing_bitmap``, ``ing_ready``
+     - 794
+     - M4 in the band (about 250 pins, one every four tracks) and M6 over the band and the west
+       macros for the rest, straight into ``mdc_pack``
+   * - east
+     - ``egr_valid``, ``egr_data``, ``egr_bitmap``
+     - 793
+     - M4, one pin every four tracks (0.192 um), 152 um of the 217 um edge
+   * - north
+     - ``qm_enq_*``, ``qm_deq_*``
+     - 131
+     - M5, over the centre gap
+   * - south
+     - ``ring_in_*``, ``ring_out_*``, clocks, resets, ``scan_*``
+     - 104
+     - M5, over the centre gap
+
+West-to-east buses
+~~~~~~~~~~~~~~~~~~
+
+Two 768-bit buses cross from west to east past the east macros and the keep-out: the chunk bus
+from ``E4`` to the east channel, and the west channel's partial read data on its way to ``D3``.
+With the handles and control this is about 1,550 nets. M2 serves local wiring, so the buses
+run on the other two horizontal signal layers, M4 and M6. In the band and the gap both are used,
+over the macros and the keep-out only M6.
+
+The tightest cut is through banks 2 and 6:
+
+.. list-table:: Tracks at the cut through banks 2 and 6
+   :header-rows: 1
+
+   * - where
+     - layer
+     - pitch (um)
+     - height (um)
+     - tracks
+   * - band
+     - M4
+     - 0.048
+     - 48.81
+     - 1,016
+   * - band
+     - M6
+     - 0.064
+     - 48.81
+     - 762, about 650 after the M6 straps
+   * - over the macros
+     - M6
+     - 0.064
+     - 2 x 84.0
+     - 2,625
+   * - total
+     -
+     -
+     -
+     - about 4,290
+
+The buses use about 36% of those tracks, which leaves the band's M4 for local wiring. At the
+keep-out the cut is wider, because M4 also runs above and below the box and M6 runs over it.
+
+More banks
+~~~~~~~~~~
+
+With 9 banks the core comes to about 273 x 228 um, and with 10 to about 286 x 238 um (cells of
+about 250 um² per added bank). In both the keep-out's lower edge (87.5 and 92.2 um) clears the
+south row. The floorplan for the chosen ``BANKS`` follows the same rules.
+
+Power grid and IR drop
+----------------------
+
+The block is fed from the chip's flip-chip bumps, assumed in a staggered array in which each
+rail's bumps are 50 um apart, with 16 um pads landing on the block's M9 straps. The integration
+notes state this as a requirement on the chip.
+
+.. list-table:: Grid (starting values)
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - layer
+     - direction
+     - width (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - followpin rails on every row, cut at the keep-out
+   * - M5
+     - vertical
+     - 0.12
+     - straps every 5.4 um for each rail pair, across the macros' M4 power pins
+   * - M6
+     - horizontal
+     - 0.288
+     - straps every 5.4 um outside the macro rows only, because M6 is the only west-to-east
+       signal layer over the macros
+   * - M7
+     - vertical
+     - 0.544
+     - straps, one of each rail every 10.8 um
+   * - M8
+     - horizontal
+     - 1.6
+     - mesh, one strap of each rail every 10 um
+   * - M9
+     - vertical
+     - 1.6
+     - mesh, one strap of each rail every 10 um, under the bump pads
+
+The grid script holds the final pitches. Via arrays between M6 and M7 and between M8 and M9 need a
+cut pitch of their own to meet the spacing rules.
+
+Static IR drop is judged at the typical corner (0.7 V), so 2.5% is 17.5 mV on each rail.
+
+.. list-table:: Power estimate at the typical corner
+   :header-rows: 1
+
+   * - part
+     - estimate
+   * - eight SRAMs at 6 mW
+     - 48 mW
+   * - flip-flops and clock tree (about 10,000 flip-flops at 1.06 GHz)
+     - 24 mW
+   * - data paths and leakage
+     - 16 mW
+   * - total
+     - 88 mW, 126 mA on each rail, 1.6 W/mm²
+
+About 22 bumps of each rail land on the block (56,400 um² at 2,500 um² a bump), each carrying
+5.6 mA. Over an SRAM the density is higher (6 mW on 2,793 um²), 7.7 mA a bump. The M8 and M9
+straps at 0.4 ohm a square, 1.6 um wide every 10 um, act as a sheet of 2.5 ohm a square for each
+rail. A finite-difference solution of that sheet, fed by a 16 um pad at the centre of each 50 um
+cell and loaded uniformly, gives 2.5 mV at the SRAM density. A bump that touches only one strap
+instead of spreading over the pad would give about three times that, so the pads must land across
+the straps.
+
+.. list-table:: IR-drop budget for each rail
+   :header-rows: 1
+
+   * - part of the path
+     - estimate
+     - budget
+   * - bump pad through the M9 and M8 mesh
+     - 2.5 mV
+     - 7.0 mV (1.0%)
+   * - vias from M8 down to M5, M5 straps and the macros' M4 pins
+     - 3 mV
+     - 6.0 mV (0.9%)
+   * - M1 and M2 rails between straps
+     - 0.5 mV
+     - 2.0 mV (0.3%)
+   * - margin
+     -
+     - 2.5 mV (0.3%)
+   * - total
+     - 6 mV
+     - 17.5 mV (2.5%)
+
+The via stacks over the macros carry each SRAM's whole current, and a single cut there is 8 to
+12 ohm, so every crossing of M5 with M8 takes a via array. The block's 2.5% covers the whole
+drop from the bump pad to the cells. The drop of the package and bumps ahead of the pad is part
+of the chip's own budget, and the sign-off analysis feeds the grid at the assumed bump positions.
+
+Timing budgets
+--------------
+
+Setup
+~~~~~
+
+The usable setup budget at the slow corner is the period less the uncertainty, with the data
+path derated by 5%:
+
+.. math::
+
+   t_{usable} = \frac{943 - 28}{1.05} = 871\ \mathrm{ps}
+
+The early derate on the capture clock costs a few more picoseconds on the branches that launch
+and capture clocks do not share. The SRAM has only a typical view, so its delays are derated by
+10%, which turns its 218 ps clock-to-output into 240 ps and its 50 ps setup and hold into 55 ps.
+
+.. list-table:: Paths expected to bind (est.)
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - path
+     - estimate (ps)
+     - budget (ps)
+     - margin (ps)
+   * - ``D1`` through the bank choice to a south bank register, about 200 um
+     - 500
+     - 871
+     - 371
+   * - SRAM read (240 ps) through the partial select and 175 um of wire to ``D3``
+     - 470
+     - 931
+     - 461
+   * - ``D3`` through the expansion network to ``D4``
+     - 400
+     - 871
+     - 471
+   * - compaction stages ``E2`` and ``E3``
+     - 350 each
+     - 871
+     - 521
+   * - bank register to the SRAM pins, in the channel
+     - 150
+     - 756
+     - 606
+
+The SRAM read path gains the 60 ps by which the SRAM clock is early, and the path into the SRAM
+loses it with the 55 ps of setup. Synthesis mixes RVT and LVT, with SLVT on at most 25% of
+instances. Long paths are fixed in the RTL until placed timing at the slow corner, with scan,
+clock gates, OCV and uncertainty, is within about 5% of the period.
+
+At the fast corner the SRAM clock advance shrinks to about 29 ps. A bank register's clock to
+output and the channel wire then leave 3 to 16 ps of hold slack at the SRAM pins, so only a few
+buffers are needed.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the block's port registers. The block has
+what the outside delay leaves, less the uncertainty and the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - clock
+     - outside delay
+     - inside budget
+   * - west
+     - ``ing_*`` in, ``ing_ready`` out
+     - ``core_clk``
+     - 380 ps
+     - (943 − 380 − 28) / 1.05 = 510 ps
+   * - east
+     - ``egr_*`` out
+     - ``core_clk``
+     - 380 ps
+     - 510 ps
+   * - north
+     - ``qm_*`` in and out
+     - ``core_clk``
+     - 470 ps
+     - (943 − 470 − 28) / 1.05 = 424 ps
+   * - south
+     - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 1.8 ns
+     - (4000 − 1800 − 28) / 1.05 = 2,069 ps
+
+Each input is driven by ``BUFx2_ASAP7_75t_R``. Outputs drive 2 fF, and 4 fF on the north side.
+Inside, an input crosses the pin buffer and the wire to its register, and an output the register,
+the reset gate of a handshake output and the wire to the pin. The north ports are the tightest,
+so the ``D1`` and ``qm_enq`` registers sit right under the ``qm_`` pins. The minimum delays are 0,
+so hold at a port register is met by the input buffer and wire, with hold buffers where needed.
+
+Estimates to be measured
+------------------------
+
+The figures below are estimates of this plan. The first synthesis and the first placement
+replace them, and the README's table gives the measured values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - instances
+     - about 50,000
+     - see README
+   * - flip-flops on ``core_clk``
+     - about 10,000
+     - see README
+   * - cell area
+     - 7,000 um²
+     - see README
+   * - core (8 banks)
+     - 260.17 x 216.81 um
+     - see README
+   * - utilization before scan
+     - 52.0%
+     - see README
+   * - placed setup slack, slow corner
+     - within 5% of the period
+     - see README
+   * - power at the typical corner
+     - 88 mW
+     - see README
+   * - static IR drop, each rail
+     - 6 mV (0.9%)
+     - see README
+   * - core scan chain length
+     - about 670
+     - see README
+
+The SRAM has only a typical-corner view. Every figure that rests on it, the read path and the
+SRAM power among them, stays an estimate until a characterized view exists.
