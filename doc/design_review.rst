@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan of the metadata vector compressor was reviewed before any design work, by reviewers who
+had no part in it and worked from the requirements and the plan alone. They took concrete cases
+through the plan step by step, recomputed its budgets and reported only faults that they could
+show with a failing case. The plan was then fixed. The findings and their fixes are below, each
+with the test or run that covers it. The tests are runs of the top-level testbench, selected with
+the plusarg shown.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-1
+     - The bank choice was registered one stage early, at ``E4``. A write chosen to avoid the banks
+       of handle H1 then met the read of the next handle H2 on the same bank register edge, for
+       example a read of bank 3.
+     - medium
+     - The choice is made in the cycle in which ``E4`` holds the vector and ``D1`` holds the
+       handle, and is registered on the ``E5`` edge together with that handle's reads.
+     - ``+test=alignment``: an enqueue every cycle against back-to-back dequeues whose banks
+       change every cycle, with an assertion that no bank register takes a read and a write on
+       one edge
+     - pending first bench run
+   * - DR-2
+     - Stale handles after a store clear or core reset. Vector A is stored in bank 0 row 0, the
+       store is cleared, and vector B takes the same row. A's handle then comes back as the last
+       copy, frees B's row, and vector C overwrites B. A clear also raced vectors between ``E1``
+       and ``E5``.
+     - high
+     - A 2-bit store generation in handle bits 63:62 steps on every clear, and a handle of
+       another generation is malformed. A clear waits until no vector is admitted and unplaced.
+       The queue manager is reset with the core.
+     - ``+test=clear``: a store clear with traffic in flight, then handles from before the clear
+     - pending first bench run
+   * - DR-3
+     - A bank disable in mid-traffic stranded admitted vectors. With ``BANK_DISABLE`` at 0x07 and
+       a read of banks 3, 4 and 5, a three-chunk vector admitted under the old set had only two
+       legal banks.
+     - high
+     - Admission uses the new set at once. Placement uses the union of the old and new sets
+       until every vector admitted under the old set is placed.
+     - ``+test=disable``: disable bits set and cleared in mid-traffic under three-chunk traffic
+       and reads of the remaining banks
+     - pending first bench run
+   * - DR-4
+     - The bridge registers were reset while the other clock sampled them. A ring reset cleared
+       the held address after the core had caught the request, so the core could write to a
+       partly cleared address, such as a spurious store clear. A core reset returned read data 0
+       marked done, and a long core reset hung the ring.
+     - high
+     - The held command, address, write data and read data have no reset and load only when an
+       access starts or completes. The ring half starts a request only after it has seen the
+       acknowledge low. While the core is in reset the node answers at once, marked failed.
+     - ``+test=ring_reset``, ``+test=core_reset`` and ``+test=both_resets``: each reset alone
+       and both together in each cycle of a ring transfer, and a ring access during a long core
+       reset
+     - pending first bench run
+   * - DR-5
+     - Ingress stalled below the threshold. With 8 banks and R = 5 the placement guarantee holds
+       only up to 753 chunks. With ``THRESHOLD`` at 1,500, or at its reset value with two banks
+       disabled, a queue manager that kept returning multicast copies of three banks filled the
+       other five, and ``ing_ready`` fell at 1,263 chunks.
+     - high
+     - The effective threshold is the smaller of ``THRESHOLD`` and the usable capacity Bcap,
+       recomputed from the enabled set and readable in ``STATUS``. The specification states
+       Bcap and derives it.
+     - ``+test=full``: that multicast pattern with ``THRESHOLD`` above Bcap and with banks
+       disabled, asserting no stall at or below the effective threshold
+     - pending first bench run
+   * - DR-6
+     - Ports accepted transfers while reset was asserted. With synchronous-reset port
+       flip-flops, ``ing_ready`` stayed high for two or three edges after ``core_rst_n`` fell, so
+       vectors were taken and lost without a handle. Without a clock the outputs kept random
+       power-up values.
+     - medium
+     - Each domain's reset goes through a synchronizer outside the scan chains, and the four
+       handshake outputs are gated by the synchronized reset right after their port flip-flops.
+       The interface specification defines the cycles in which the core is in reset, and
+       requires the clocks to run during reset (see R2-1).
+     - ``+test=core_reset``: a transfer offered in the cycle each reset asserts and in the
+       first cycle after it ends, and the four-state simulation after reset
+     - pending first bench run
+   * - DR-7
+     - The west-to-east buses were planned on M5 to M7 over the macros, but M5 and M7 are
+       vertical. At the cut through banks 1 and 5 the first floorplan had 2,329 nets against
+       1,785 tracks in the band and 2,625 on M6 over the macros.
+     - medium
+     - ``mdc_pack`` moved into the band between the west rows, so only the chunk bus and the
+       west partial read data cross. They run on M4 and M6 in the band and the gap and on M6
+       over the macros and the keep-out. M6 carries no straps over the macro rows.
+     - the global-route congestion map of the first placement, and the CI floorplan check of
+       the strap and signal layers
+     - pending first placement
+   * - DR-8
+     - Density north of the keep-out. The pack registers, the free-row bitmaps and the choice
+       logic put about 5,500 flip-flops and 3,840 selects into 5,000 um², about 70% after
+       repair, against 13% for the rest of the core.
+     - medium
+     - Each bank's bitmap, next-free search and row decode sit in or beside its channel, and
+       ``mdc_pack`` in the west band. Only the occupancy compare and the choice stay central.
+     - the placement density map and the placed timing of the choice path
+     - pending first placement
+   * - DR-9
+     - ``BANKS`` was to be chosen to reach an instance count, which grew the core by 12,700 um²
+       with no function asking for it.
+     - medium
+     - Not adopted as stated. The requirements name the bank count as the sizing parameter and
+       accept 8 to 10. Each bank is working storage and also raises the usable capacity
+       (DR-5). ``BANKS`` is set from the first synthesis counts and fixed before the outline is
+       frozen.
+     - the synthesis counts for each value tried, in the run records
+     - pending first synthesis
+
+The same review found these sound: the five-cycle dequeue latency, reads against writes with
+the corrected alignment, a handle returned early, last-copy frees, the masking of the next free
+row, the compaction and expansion networks, the 64-bit handle, the throughput with at most six
+busy banks, the outline and keep-out position, the pin counts, the setup estimates, hold at the
+SRAM pins at the fast corner (3 to 16 ps of slack with the 60 ps clock advance, which shrinks to
+about 29 ps there) and the port skew bar. The IR-drop budget could not be checked then, because
+the plan gave no strap widths or pitches. The plan now gives them with the budget.
+
+Second review
+-------------
+
+A second review of the corrected plan found four more faults, all in the resets and the
+configuration ring. Each holds for the plan as it then stood and is fixed in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R2-1
+     - A reset dropped the handshake outputs asynchronously into running neighbours. The path from
+       the reset pin through the synchronizer's asynchronous reset and the output gate was
+       untimed, so a neighbour could sample a handshake output while it changed.
+     - high
+     - Reset assertion is synchronized too. The reset pin goes into the synchronizer's D input
+       and its asynchronous pins are inactive, so the outputs switch only after a clock edge.
+     - ``+test=core_reset`` and ``+test=ring_reset`` check that the handshake outputs change
+       only after clock edges
+     - pending first bench run
+   * - R2-2
+     - A ring node that missed one word at reset took data words as commands from then on.
+     - high
+     - Idle-cycle framing. A valid word is a command only when the valid bit was low in the
+       cycle before, and the flip-flop that remembers it has no reset. Requests are separated by
+       at least one idle cycle.
+     - ``+test=regs`` and ``+test=ring_reset``
+     - pending first bench run
+   * - R2-3
+     - A core reset during a ring access blocked the ring, and could replay a store clear after
+       the reset ended.
+     - high
+     - The node withdraws the request and answers failed when it sees the core reset. The
+       minimum core reset is long enough in both clocks for the withdrawal to reach the core
+       half first (interface specification, section Resets).
+     - ``+test=core_reset``
+     - pending first bench run
+   * - R2-4
+     - A completed command kept hop count zero, so the next node carried it out again.
+     - high
+     - A command with status done or failed is forwarded unchanged, whatever its hop count.
+     - ``+test=regs`` drives completed commands into the ring input
+     - pending first bench run
