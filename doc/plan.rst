@@ -97,10 +97,14 @@ Units
    * - ``mdc_pack``
      - core
      - ingress register, prefix sum, compaction network, chunk count, stages ``E1`` to ``E4``
+   * - ``mdc_compact``, ``mdc_expand``
+     - core
+     - one shift stage of the compaction network, and the expansion network
    * - ``mdc_alloc``
      - core
      - admission (``ing_ready``), bank and row choice, free-row bitmaps, frees, store clear,
-       generation, occupancy, ``qm_enq`` register
+       generation, occupancy, ``qm_enq`` register. ``mdc_alloc_rows`` holds one bank's free-row
+       bitmap and its next free rows.
    * - ``mdc_bank``
      - core
      - one per bank: the bank register (address, control and write data) and the SRAM
@@ -450,9 +454,11 @@ At 52% utilization the core is
 
    A = \frac{7{,}000 + 22{,}344}{0.52} = 56{,}430\ \mathrm{um^2}
 
-and at 1.2 to 1 its height is sqrt(56,430 / 1.2) = 216.9 um and its width 260.2 um. Snapped to
-whole rows (0.27 um) and sites (0.054 um) the core is 260.17 x 216.81 um (803 rows of 4,818
-sites), which gives 52.0%. The die equals the core, since the macros sit flush with the edges.
+and at 1.2 to 1 its height is sqrt(56,430 / 1.2) = 216.9 um. The height is rounded to a multiple
+of 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins line up again, so
+the core is 216.00 um high. The width then follows from the area on the 0.054 um site grid,
+261.25 um. A margin of 2.16 um on every side carries the pins, so the die is 265.57 x 220.32 um
+(1.205 to 1, with the rounding) and the utilization 52.0%.
 
 Cell area grows with scan, the clock tree and repair after the outline is fixed. The 52% is the
 starting figure, measured on the synthesized netlist before scan replacement.
@@ -460,25 +466,27 @@ starting figure, measured on the synthesized netlist before scan replacement.
 Keep-out
 ~~~~~~~~
 
-The keep-out for the pipe's process monitor and thermal sensor is centred at 0.40 x 260.17 =
-104.07 um from the west edge and 0.45 x 216.81 = 97.56 um from the south edge. It is the box
-x 89.07 to 119.07 um, y 82.56 to 112.56 um. It carries a placement blockage and a routing blockage
-on M1 to M4, and a 4 um placement halo around it keeps cells off its edges. The M1 and M2
-followpin rails stop at the keep-out, so the cells beside it are fed from the other end of their
-rows.
+The keep-out for the pipe's process monitor and thermal sensor is centred at 0.40 x 265.57 =
+106.23 um from the west edge of the die and 0.45 x 220.32 = 99.14 um from its south edge. It is
+the box x 91.23 to 121.23 um, y 84.14 to 114.14 um. It carries a routing blockage on M1 to M4 and
+a placement blockage that extends 4 um beyond it, and the rows are cut around it. The M1 and M2
+followpin rails therefore stop at the blockage, and the cells beside it are fed from the other
+end of their rows.
 
-The keep-out lies in the centre gap between the bank columns. Its lower edge is 1.4 um below the
-top of the south row (84.0 um), so in the gap the box reaches from the band down into the south
+The keep-out lies in the centre gap between the bank columns. Its lower edge is 2.0 um below the
+top of the south row (86.16 um), so in the gap the box reaches from the band down into the south
 row's height. Nothing but M5 and above crosses it, and the west-to-east buses pass it on M6.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The SRAM's signal pins are all on its west edge on M4, with the clock and address near its top.
-The banks are placed in pairs with their pins facing a 13.75 um channel. The south row sits flush
-with the south edge and the north row flush with the north edge. Only R0, MY, MX and R180 are used,
-because the M4 pins need a horizontal approach. The script snaps each position to the
-manufacturing grid and the M4 track.
+The banks stand in columns that pair up around a 14 um pin channel. The west column of a pair is
+mirrored (MY, pins east) and the east column upright (R0, pins west). The first pair sits at the
+west edge of the core and the second 11 um east of the keep-out. Banks 0 to 3 form the south row,
+flush with the south edge of the core, and banks 4 to 7 the north row, flush with its north edge.
+Only R0, MY, MX and R180 are legal, because the M4 pins need a horizontal approach. Each x is
+snapped to the site grid.
 
 .. list-table:: Macro positions (lower-left corner, 8 banks)
    :header-rows: 1
@@ -491,85 +499,85 @@ manufacturing grid and the M4 track.
      - pins face
    * - 0
      - south
-     - 0.00
-     - 0.00
+     - 2.16
+     - 2.16
      - MY
      - east
    * - 1
      - south
-     - 47.00
-     - 0.00
+     - 49.41
+     - 2.16
      - R0
      - west
    * - 2
      - south
-     - 130.00
-     - 0.00
+     - 132.25
+     - 2.16
      - MY
      - east
    * - 3
      - south
-     - 177.00
-     - 0.00
+     - 179.50
+     - 2.16
      - R0
      - west
    * - 4
      - north
-     - 0.00
-     - 132.81
+     - 2.16
+     - 134.16
      - MY
      - east
    * - 5
      - north
-     - 47.00
-     - 132.81
+     - 49.41
+     - 134.16
      - R0
      - west
    * - 6
      - north
-     - 130.00
-     - 132.81
+     - 132.25
+     - 134.16
      - MY
      - east
    * - 7
      - north
-     - 177.00
-     - 132.81
+     - 179.50
+     - 134.16
      - R0
      - west
 
-The west channel runs from x 33.25 to 47.00 um and the east channel from x 163.25 to 177.00 um.
-The band between the rows runs from y 84.00 to 132.81 um (48.81 um).
+The west channel runs from x 35.41 to 49.41 um and the east channel from x 165.50 to 179.50 um.
+The band between the rows runs from y 86.16 to 134.16 um (48.0 um).
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 20 18 62
 
    * - region
      - x (um)
      - contents
    * - west pair
-     - 0 to 80.25
+     - 2.16 to 82.66
      - banks 0, 1, 4 and 5, their bank registers, bitmaps, next-free search and row decode in the
        channel, and ``mdc_pack`` in the band between the rows
    * - centre gap
-     - 80.25 to 130
+     - 82.66 to 132.25
      - the keep-out. North of it the bank choice, ``D1`` and the ``qm_enq`` register under the
        ``qm_`` pins. South of it ``mdc_ring``, ``mdc_regs`` and the reset synchronizers over the
        south pins.
    * - east pair
-     - 130 to 210.25
+     - 132.25 to 212.75
      - banks 2, 3, 6 and 7 and their channel logic
    * - east strip
-     - 210.25 to 260.17
+     - 212.75 to 263.41
      - ``D3`` chunk register, expansion network and ``D4`` egress register under the ``egr_``
        pins
 
 Only the occupancy compare and the choice itself are central. Each bank's bitmap, next-free search
 and row decode sit in or beside its channel. A rough density check at 8 banks: ``mdc_pack``
-(about 3,300 flip-flops and the compaction network, 1,900 um²) in the west band (80 x 49 um,
-3,900 um²) is at about 49% before repair, the channel logic of four banks (about 960 um²) in a
-channel of 2,980 um² at about 32%, and the east strip (about 1,100 um² in 10,800 um²) at about
+(about 3,300 flip-flops and the compaction network, 1,900 um²) in the west band (80.5 x 48 um,
+3,860 um²) is at about 49% before repair, the channel logic of four banks (about 960 um²) in a
+channel of 3,020 um² at about 32%, and the east strip (about 1,100 um² in 10,900 um²) at about
 10%.
 
 Pins
@@ -582,16 +590,16 @@ Pins
    * - side
      - ports
      - pins
-     - layer and spacing
+     - layer and spread
    * - west
      - ``ing_valid``, ``ing_data``, ``ing_bitmap``, ``ing_ready``
      - 794
-     - M4 in the band (about 250 pins, one every four tracks) and M6 over the band and the west
-       macros for the rest, straight into ``mdc_pack``
+     - M4 and M6 alternately, within the band (1,000 M4 and 750 M6 tracks), straight into
+       ``mdc_pack``
    * - east
      - ``egr_valid``, ``egr_data``, ``egr_bitmap``
      - 793
-     - M4, one pin every four tracks (0.192 um), 152 um of the 217 um edge
+     - M4 over the full height of the core, about one pin every 5.7 tracks
    * - north
      - ``qm_enq_*``, ``qm_deq_*``
      - 131
@@ -601,14 +609,16 @@ Pins
      - 104
      - M5, over the centre gap
 
+Pins are spread evenly over the tracks of their span.
+
 West-to-east buses
 ~~~~~~~~~~~~~~~~~~
 
 Two 768-bit buses cross from west to east past the east macros and the keep-out: the chunk bus
 from ``E4`` to the east channel, and the west channel's partial read data on its way to ``D3``.
-With the handles and control this is about 1,550 nets. M2 serves local wiring, so the buses
-run on the other two horizontal signal layers, M4 and M6. In the band and the gap both are used,
-over the macros and the keep-out only M6.
+With the handles and control this is about 1,550 nets. M2 serves local wiring, so the buses run
+on the other two horizontal signal layers, M4 and M6. In the band and the gap both are used, over
+the macros and the keep-out only M6.
 
 The tightest cut is through banks 2 and 6:
 
@@ -623,13 +633,13 @@ The tightest cut is through banks 2 and 6:
    * - band
      - M4
      - 0.048
-     - 48.81
-     - 1,016
+     - 48.0
+     - 1,000
    * - band
      - M6
      - 0.064
-     - 48.81
-     - 762, about 650 after the M6 straps
+     - 48.0
+     - 750
    * - over the macros
      - M6
      - 0.064
@@ -639,17 +649,19 @@ The tightest cut is through banks 2 and 6:
      -
      -
      -
-     - about 4,290
+     - 4,375
 
-The buses use about 36% of those tracks, which leaves the band's M4 for local wiring. At the
-keep-out the cut is wider, because M4 also runs above and below the box and M6 runs over it.
+The buses use about 35% of those tracks, which leaves most of the band's M4 for local wiring. M6
+carries no power straps anywhere, to keep these tracks free. At the keep-out the cut is wider,
+because M4 also runs above and below the box and M6 runs over it.
 
 More banks
 ~~~~~~~~~~
 
-With 9 banks the core comes to about 273 x 228 um, and with 10 to about 286 x 238 um (cells of
-about 250 um² per added bank). In both the keep-out's lower edge (87.5 and 92.2 um) clears the
-south row. The floorplan for the chosen ``BANKS`` follows the same rules.
+With 9 banks the same rules give a die of about 279 x 231 um, and with 10 about 291 x 242 um
+(cells of about 250 um² per added bank). Both need a fifth column east of the second pair, and
+in both the keep-out's lower edge (89.0 and 93.9 um) clears the south row. The floorplan is drawn
+again for the chosen ``BANKS`` before the outline is frozen.
 
 Power grid and IR drop
 ----------------------
@@ -658,7 +670,7 @@ The block is fed from the chip's flip-chip bumps, assumed in a staggered array i
 rail's bumps are 50 um apart, with 16 um pads landing on the block's M9 straps. The integration
 notes state this as a requirement on the chip.
 
-.. list-table:: Grid (starting values)
+.. list-table:: Grid
    :header-rows: 1
    :widths: 12 12 16 60
 
@@ -673,27 +685,28 @@ notes state this as a requirement on the chip.
    * - M5
      - vertical
      - 0.12
-     - straps every 5.4 um for each rail pair, across the macros' M4 power pins
+     - straps, one of each rail every 5.4 um, across the cell rows and the macros' M4 power pins
    * - M6
      - horizontal
-     - 0.288
-     - straps every 5.4 um outside the macro rows only, because M6 is the only west-to-east
-       signal layer over the macros
+     -
+     - no straps, since M6 is the west-to-east signal layer over the macros
    * - M7
      - vertical
      - 0.544
-     - straps, one of each rail every 10.8 um
+     - straps over every other M5 pair, one of each rail every 10.8 um
    * - M8
      - horizontal
      - 1.6
-     - mesh, one strap of each rail every 10 um
+     - mesh, one strap of each rail every 10.8 um
    * - M9
      - vertical
      - 1.6
-     - mesh, one strap of each rail every 10 um, under the bump pads
+     - mesh, one strap of each rail every 10.8 um, under the bump pads
 
-The grid script holds the final pitches. Via arrays between M6 and M7 and between M8 and M9 need a
-cut pitch of their own to meet the spacing rules.
+The M9 pitch follows from the pads. A 16 um pad must cover at least one whole 1.6 um strap of its
+own rail wherever the bump array falls on the block, so the straps of one rail can be at most
+16 − 1.6 = 14.4 um apart. The mesh takes 10.8 um, twice the M5 pitch. Via arrays between M5 and
+M7 and between M8 and M9 need a cut pitch of their own to meet the spacing rules.
 
 Static IR drop is judged at the typical corner (0.7 V), so 2.5% is 17.5 mV on each rail.
 
@@ -709,15 +722,14 @@ Static IR drop is judged at the typical corner (0.7 V), so 2.5% is 17.5 mV on ea
    * - data paths and leakage
      - 16 mW
    * - total
-     - 88 mW, 126 mA on each rail, 1.6 W/mm²
+     - 88 mW, 126 mA on each rail, 1.6 W/mm² of core
 
-About 22 bumps of each rail land on the block (56,400 um² at 2,500 um² a bump), each carrying
-5.6 mA. Over an SRAM the density is higher (6 mW on 2,793 um²), 7.7 mA a bump. The M8 and M9
-straps at 0.4 ohm a square, 1.6 um wide every 10 um, act as a sheet of 2.5 ohm a square for each
-rail. A finite-difference solution of that sheet, fed by a 16 um pad at the centre of each 50 um
-cell and loaded uniformly, gives 2.5 mV at the SRAM density. A bump that touches only one strap
-instead of spreading over the pad would give about three times that, so the pads must land across
-the straps.
+About 23 bumps of each rail land on the block (58,500 um² at 2,500 um² a bump), each carrying
+about 5.4 mA. Over an SRAM the density is higher (6 mW on 2,793 um²), 7.7 mA a bump. The M8 and
+M9 straps at 0.4 ohm a square, 1.6 um wide every 10.8 um, act as a sheet of 2.7 ohm a square for
+each rail. A finite-difference solution of that sheet, fed by a 16 um pad at the centre of each
+50 um cell and loaded uniformly, gives 2.7 mV at the SRAM density. A bump that touched a single
+point instead of the straps under its pad would give about three times that.
 
 .. list-table:: IR-drop budget for each rail
    :header-rows: 1
@@ -726,7 +738,7 @@ the straps.
      - estimate
      - budget
    * - bump pad through the M9 and M8 mesh
-     - 2.5 mV
+     - 2.7 mV
      - 7.0 mV (1.0%)
    * - vias from M8 down to M5, M5 straps and the macros' M4 pins
      - 3 mV
@@ -742,9 +754,10 @@ the straps.
      - 17.5 mV (2.5%)
 
 The via stacks over the macros carry each SRAM's whole current, and a single cut there is 8 to
-12 ohm, so every crossing of M5 with M8 takes a via array. The block's 2.5% covers the whole
-drop from the bump pad to the cells. The drop of the package and bumps ahead of the pad is part
-of the chip's own budget, and the sign-off analysis feeds the grid at the assumed bump positions.
+12 ohm, so every crossing of M5 with the straps above takes a via array. The block's 2.5% covers
+the whole drop from the bump pad to the cells. The drop of the package and bumps ahead of the pad
+is part of the chip's own budget, and the sign-off analysis feeds the grid at the assumed bump
+positions.
 
 Timing budgets
 --------------
@@ -863,8 +876,8 @@ replace them, and the README's table gives the measured values.
    * - cell area
      - 7,000 um²
      - see README
-   * - core (8 banks)
-     - 260.17 x 216.81 um
+   * - die (8 banks)
+     - 265.57 x 220.32 um
      - see README
    * - utilization before scan
      - 52.0%
