@@ -1,0 +1,240 @@
+Integration notes
+=================
+
+The metadata vector compressor (``mdc``) is a hard block of about 50,000 instances and eight SRAM
+banks, one copy in the traffic manager of each pipe. It connects to the ingress deparser on its
+west side, the egress parser on its east side and the queue manager on its north side. The
+configuration ring, the clocks, the resets and the scan ports enter on its south side. This note
+lists what the chip must provide for the block to work as specified and to meet its sign-off
+figures. The behaviour at the ports is specified in *Interface of the metadata vector
+compressor*, and the floorplan, pin layers and budgets are derived in the block's specification
+(*Metadata vector compressor*).
+
+Placement and pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - side
+     - neighbour
+     - ports
+   * - west
+     - ingress deparser
+     - ``ing_valid``, ``ing_data[767:0]``, ``ing_bitmap[23:0]``, ``ing_ready``
+   * - east
+     - egress parser
+     - ``egr_valid``, ``egr_data[767:0]``, ``egr_bitmap[23:0]``
+   * - north
+     - queue manager
+     - ``qm_enq_valid``, ``qm_enq_handle[63:0]``, ``qm_deq_valid``, ``qm_deq_handle[63:0]``,
+       ``qm_deq_last``
+   * - south
+     - ring neighbours, clock and reset sources, test controller
+     - ``ring_in_*``, ``ring_out_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The pin layers and positions are those of the block's LEF. West pins sit between the bank rows
+on M4 and M6, and north and south pins over the centre gap on M5. East pins are spread over the
+whole east edge on M4. The block uses every routing layer from M1 to M7 for signals
+and M8 and M9 for its power mesh, so the chip routes nothing across it. The outline is fixed at
+RTL freeze, and the LEF gives the final size.
+
+The block leaves a 30 x 30 um box free of cells and of M1 to M4 wiring for the pipe's process
+monitor and thermal sensor, which the chip places there. The block's own signals cross the box on
+M5 and above. How the sensor's wires leave the box is not yet settled, and must be agreed before
+the outline is frozen, because the block has cells and M1 to M4 wiring all around it.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its supply pins are the
+M9 straps of its mesh, one strap of each rail every 10.8 um.
+
+The chip must feed the block through flip-chip bumps directly over it, in a staggered array in
+which the bumps of each rail are 50 um apart, with 16 um pads landing on the M9 straps. Every pad
+must land on the straps of its own rail. With the straps of one rail 10.8 um apart, a 16 um pad
+covers at least one of them wherever the array falls on the block.
+
+Static IR drop is limited to 2.5% of the supply on each rail, judged at the typical corner
+(0.7 V) with each SRAM at 6 mW. The block takes the whole 2.5% from the bump pad down to its
+cells, and its sign-off analysis feeds the grid at the assumed bump positions. The drop of the
+package and of the bumps ahead of the pads belongs to the chip's own supply budget. If the chip
+feeds the block in any other way, through a chip-level grid or bumps that are not over the block,
+the chip's drop adds to the block's, and the two levels must share the limit. The block's
+measured drop is in the README's results table.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - clock
+     - frequency
+     - requirement
+   * - ``core_clk``
+     - 1.06 GHz (943 ps)
+     - the data ports and every core register. Jitter and the chip's skew to the neighbours must
+       fit in the 28 ps setup and 8 ps hold uncertainty that the block is signed off with.
+   * - ``ring_clk``
+     - 250 MHz (4 ns)
+     - the ring ports and node, asynchronous to ``core_clk``. It may come from any source and
+       need not be related to ``core_clk``.
+
+Both clocks must run while either reset is low, because the resets are synchronized inside and
+each reset's minimum length counts cycles of both clocks. In scan shift both clocks run at
+100 MHz.
+
+The port budgets count from the mean clock arrival at the block's port registers. The clock
+latency from each clock pin to those registers is in the block's Liberty views, and the chip
+balances the neighbours' clocks against it.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time,
+with no timing relation to either clock. The block synchronizes assertion and release alike, so
+its outputs change only after an edge of their own clock. The minimum low time of each reset is
+given in the interface specification, section Resets. It counts cycles of both clocks, which must
+be running.
+
+Each reset may be used alone. A ring reset leaves traffic running, and a core reset leaves the
+ring forwarding words. The queue manager must be reset together with the core, because every
+handle that it holds is void after a core reset.
+
+In test, ``scan_mode`` at 1 takes the reset pins around the synchronizers, so the tester controls
+the resets directly.
+
+Configuration ring
+------------------
+
+Every ``mdc`` on the chip is a node of a configuration ring with a master that the chip provides.
+Connect ``ring_out_valid`` and ``ring_out_data`` of each node to ``ring_in_valid`` and
+``ring_in_data`` of the next, and the last node's output back to the master. A command's hop count
+is the number of nodes that it must pass before its target, so the first node after the master
+is reached with hop count 0, the second with 1, and so on. A node forwards a word two
+``ring_clk`` cycles after it arrives.
+
+The ring master must keep these rules:
+
+* keep at most one request in flight on the whole ring;
+* send the command word and the data word on consecutive cycles, and leave at least one cycle
+  with the valid bit low before the next request;
+* time an access out no earlier than 2N + 40 ``ring_clk`` cycles after its data word, where N is
+  the number of nodes on the ring, plus one cycle for each register that the chip adds on the
+  ring;
+* repeat an access that timed out or came back failed. A node answers failed while the core
+  behind it is in reset.
+
+Repeating a store clear whose answer was lost can clear the store a second time, which steps the
+generation again and voids every handle issued in between. Before you repeat a write of
+``CONTROL`` whose answer was lost, read ``STATUS`` and compare the generation with its value
+before the first write. If it has stepped, the clear was done.
+
+Between two nodes the chip's wire must fit in what the port budgets leave. The 1.8 ns outside the
+block on ``ring_out_*`` covers the chip's wire and the next node's own path to its input register.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan in
+     - scan out
+     - length
+   * - 0 to 14
+     - ``core_clk``
+     - ``scan_in[14:0]``
+     - ``scan_out[14:0]``
+     - set by the layout, see README
+   * - 15
+     - ``ring_clk``
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - set by the layout, see README
+
+In scan shift, drive ``scan_en`` and ``scan_mode`` to 1 and run both clocks at 100 MHz. In
+functional operation both must be 0. The ASAP7 scan flip-flop has only an inverted output, so the
+data inverts at every stage of a chain, and the patterns must allow for that. The four flip-flops
+of the reset synchronizers are not on any chain.
+
+Port timing and loads
+---------------------
+
+The figures below are the delays outside the block that it is signed off with, counted from the
+mean clock arrival at its port registers. The chip must meet them on its side. The minimum delay
+of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 16 16 16
+
+   * - side
+     - ports
+     - clock
+     - outside delay
+     - driver assumed
+     - load allowed
+   * - west
+     - ``ing_*`` inputs, ``ing_ready``
+     - ``core_clk``
+     - 380 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 2 fF
+   * - east
+     - ``egr_*``
+     - ``core_clk``
+     - 380 ps out
+     -
+     - 2 fF
+   * - north
+     - ``qm_deq_*`` inputs, ``qm_enq_*``
+     - ``core_clk``
+     - 470 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1.8 ns in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 2 fF
+
+Every input is taken as driven by ``BUFx2_ASAP7_75t_R`` at the pin, and every output drives at most
+the load shown. A longer route needs a buffer on the chip's side within the outside delay. Every
+data port is registered inside the block, so the outside delay covers the chip's wire and the
+neighbour's own logic to or from its register.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block, merged with the layouts of the standard cells and the SRAMs
+   * - LEF
+     - the outline, pins, supply straps and routing obstructions of the block
+   * - Liberty
+     - one view for each corner (slow, fast and typical), each written with that corner alone
+       loaded, with the clock latency to the port registers in its arcs
+   * - netlist
+     - the final Verilog netlist, scan chains stitched
+   * - SPEF
+     - the extracted parasitics, one file for each corner
+   * - SDC
+     - the block's constraints of the ``func`` and ``shift`` modes
+
+The Makefile builds every view from the signed-off database, and the README names the target.
+Every port is registered, so no SRAM arc appears in the views. The block's own slow and fast
+timing rests on the SRAM's typical-corner model with a 10% derate, and is an estimate for the
+paths through the SRAMs.
