@@ -130,7 +130,7 @@ The ring master must keep these rules:
   behind it is in reset.
 
 Repeating a store clear whose answer was lost can clear the store a second time, which steps the
-generation again and voids every handle issued in between. Before you repeat a write of
+generation again and voids every handle given out in between. Before you repeat a write of
 ``CONTROL`` whose answer was lost, read ``STATUS`` and compare the generation with its value
 before the first write. If it has stepped, the clear was done.
 
@@ -152,12 +152,12 @@ Scan
      - ``core_clk``
      - ``scan_in[14:0]``
      - ``scan_out[14:0]``
-     - set by the layout, see README
+     - pending, from the stitched layout
    * - 15
      - ``ring_clk``
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - set by the layout, see README
+     - pending, from the stitched layout
 
 In scan shift, drive ``scan_en`` and ``scan_mode`` to 1 and run both clocks at 100 MHz. In
 functional operation both must be 0. The ASAP7 scan flip-flop has only an inverted output, so the

@@ -183,8 +183,8 @@ For a handle on ``qm_deq_*`` in cycle *c*:
      - handle register, read set and row per bank decoded for the bank choice
    * - ``D2``
      - *c* + 2
-     - bank register, shared with writes. This is the spare stage, spent on the address wire to
-       banks spread across the die.
+     - bank register, which also takes the writes. This is the spare stage, spent on the
+       address wire to banks spread across the die.
    * - SRAM
      - *c* + 3
      - read on the edge at the end of *c* + 2, output held by the macro
@@ -319,8 +319,7 @@ Clocking
 
 The two clocks are asynchronous. The only crossings are the request and acknowledge of the
 bridge, through ``mdc_sync``, and the held registers, which are stable whenever the other side
-samples them. The constraints bound each crossing with a maximum delay and no hold check. In
-``shift`` both clocks run at 10 ns.
+samples them. The constraints bound each crossing with a maximum delay and no hold check.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``mdc_clock_gate``) serve each pipeline stage, each
 bank's free-row bitmap and the counters. Their test enable is ``scan_en``, so every register
