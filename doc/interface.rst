@@ -398,8 +398,10 @@ before it passes an access to the core answers failed at once. A node that sees 
 assert while it waits for the core withdraws the access and answers failed, and the access is not
 carried out later. Words that arrive while the node is carrying out an access are dropped.
 
-Accesses are idempotent: no register is cleared or changed by a read, so a master may repeat an
-access that failed or got lost in a reset.
+No register is cleared or changed by a read, and a repeated write leaves the register as one
+write does, so a master may repeat an access that failed or got lost in a reset. The exception is
+``CONTROL``: a repeated store clear clears the store again. Read the generation in ``STATUS`` before
+you repeat one whose answer was lost.
 
 Registers
 ---------
