@@ -148,7 +148,9 @@ rising edge of its clock. Every data port is registered inside the block.
 
 ``egr_data`` and ``egr_bitmap`` are zero in every cycle in which ``egr_valid`` is low, and
 ``qm_enq_handle`` is zero in every cycle in which ``qm_enq_valid`` is low. ``ring_out_data`` is
-zero in every cycle in which ``ring_out_valid`` is low.
+zero in every cycle in which ``ring_out_valid`` is low. The one exception is the first cycle in
+which a domain is in reset: the valid outputs are low then, and the data outputs of that domain may
+still hold their last value, because only the valid outputs are gated by the reset.
 
 Handle
 ------

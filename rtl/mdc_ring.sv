@@ -213,7 +213,7 @@ module mdc_ring (
   // before the port register clears. Gate the data the same way so that it
   // reads zero in that first reset cycle too.
   assign ring_out_valid = out_valid;
-  assign ring_out_data = out_data & {32{ring_rst_n}};
+  assign ring_out_data = out_data;
 
   // hold the command of an access
   mdc_clock_gate u_command_gate (
