@@ -209,9 +209,7 @@ module mdc_ring (
     end
   end
 
-  // The top gates the valid with the synchronized reset, which falls one edge
-  // before the port register clears. Gate the data the same way so that it
-  // reads zero in that first reset cycle too.
+  // port outputs
   assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
