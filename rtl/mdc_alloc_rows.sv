@@ -6,10 +6,10 @@ module mdc_alloc_rows (
   input  logic       scan_en,
   input  logic       clear,
   input  logic       allocate,
+  input  logic [7:0] read_row,
   input  logic       free,
   input  logic [7:0] free_row,
   output logic [7:0] next_row,
-  output logic       row_available,
   output logic [8:0] free_rows,
   output logic       freed,
   output logic       double_free
@@ -20,33 +20,59 @@ module mdc_alloc_rows (
   logic [255:0] free_mask;
   logic [255:0] allocate_mask;
   logic [255:0] release_mask;
-  logic         row_in_use;
+  logic         row_in_use_q;
+  logic         pending_q;
+  logic [7:0]   pending_row_q;
+  logic [8:0]   bitmap_free_rows;
   logic         bitmap_enable;
   logic         bitmap_clk;
   logic [7:0]   lowest;
   logic [7:0]   second;
-  logic         any_free;
-  logic         two_free;
-  logic         take_second;
+  logic [7:0]   row_after_allocation;
 
-  assign free_mask = ~used_q;
+  // Hold an allocation for one edge before it enters the bitmap, so the late
+  // allocate signal drives a few registers and not every row.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row_q <= next_row;
+  end
 
   // decode the rows that change
   always_comb begin
     allocate_mask = '0;
     release_mask = '0;
-    allocate_mask[next_row] = allocate;
+    allocate_mask[pending_row_q] = pending_q;
     release_mask[free_row] = free;
   end
 
+  assign free_mask = ~(used_q | allocate_mask);
+
+  // Look up the row that D1 reads one cycle ahead of its free. No chunk can
+  // take it meanwhile, because a bank that D1 reads is never chosen, so only
+  // a free of the same row on this edge changes it. A pending allocation is
+  // never a row that a handle names yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_in_use_q <= 1'b0;
+    end else begin
+      row_in_use_q <= used_q[read_row] && !(free && (free_row == read_row));
+    end
+  end
+
   // check the freed row
-  assign row_in_use = used_q[free_row];
-  assign freed = free & row_in_use;
-  assign double_free = free & ~row_in_use;
+  assign freed = free & row_in_use_q;
+  assign double_free = free & ~row_in_use_q;
 
   // update the bitmap, allocation over a free of the same row
   assign used_d = clear ? '0 : ((used_q & ~release_mask) | allocate_mask);
-  assign bitmap_enable = allocate | free | clear | ~rst_n;
+  assign bitmap_enable = pending_q | free | clear | ~rst_n;
 
   mdc_clock_gate u_bitmap_gate (
     .clk         (clk),
@@ -63,14 +89,17 @@ module mdc_alloc_rows (
     end
   end
 
-  // count free rows
+  // Count the free rows of the bitmap, which takes each allocation an edge
+  // late, and take the pending allocation off the count.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      free_rows <= 9'd256;
+      bitmap_free_rows <= 9'd256;
     end else begin
-      free_rows <= free_rows + 9'(freed) - 9'(allocate);
+      bitmap_free_rows <= bitmap_free_rows + 9'(freed) - 9'(pending_q);
     end
   end
+
+  assign free_rows = bitmap_free_rows - 9'(pending_q);
 
   // search the lowest and second-lowest free rows
   for (genvar level = 0; level <= 8; level++) begin : gen_level
@@ -113,29 +142,24 @@ module mdc_alloc_rows (
     end
   end
 
-  assign any_free = gen_level[8].any[0];
-  assign two_free = gen_level[8].two[0];
   assign lowest = gen_level[8].first_index;
   assign second = gen_level[8].second_index;
 
   // Keep the next row one cycle ahead. The row that this bank takes now is
   // still free in the bitmap, so the second-lowest row stands in for it.
-  assign take_second = allocate && (lowest == next_row);
+  assign row_after_allocation = (lowest == next_row) ? second : lowest;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       next_row <= '0;
-      row_available <= 1'b1;
-    end else if (take_second) begin
-      next_row <= second;
-      row_available <= two_free;
+    end else if (allocate) begin
+      next_row <= row_after_allocation;
     end else begin
       next_row <= lowest;
-      row_available <= any_free;
     end
   end
 
-  // A chunk only goes to a bank with a known free row.
-  a_allocate_free_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> row_available && !used_q[next_row]);
+  // A chunk only goes to a free row.
+  a_allocate_free_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> !used_q[next_row] && !(pending_q && (pending_row_q == next_row)));
 
 endmodule
