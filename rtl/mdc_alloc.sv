@@ -14,7 +14,11 @@ module mdc_alloc #(
   output logic                   qm_enq_valid,
   output logic [63:0]            qm_enq_handle,
   input  logic [BANKS-1:0]       read_banks,
+  input  logic [2:0][3:0]        read_bank,
+  input  logic [2:0]             read_distinct,
+  input  logic [BANKS-1:0][7:0]  read_row,
   output logic [BANKS-1:0][2:0]  write_select,
+  output logic [BANKS-1:0][2:0]  write_position,
   output logic [BANKS-1:0][7:0]  write_row,
   input  logic [BANKS-1:0]       bank_reading,
   input  logic [BANKS-1:0][7:0]  bank_row,
@@ -42,12 +46,11 @@ module mdc_alloc #(
 
   logic [BANKS-1:0]            enabled;
   logic [3:0]                  enabled_count;
-  logic [11:0]                 capacity;
+  logic [11:0]                 threshold_limited;
   logic [BANKS-1:0]            admission_enabled_q;
   logic [3:0][BANKS-1:0]       enabled_history_q;
-  logic [BANKS-1:0]            placement_enabled_q;
+  logic [BANKS-1:0]            placement_enabled;
   logic [BANKS-1:0][7:0]       next_row;
-  logic [BANKS-1:0]            row_available;
   logic [BANKS-1:0][8:0]       free_rows;
   logic [BANKS-1:0]            freed;
   logic [BANKS-1:0]            bank_double_free;
@@ -61,16 +64,23 @@ module mdc_alloc #(
   logic                        ready_q;
   logic                        clear_edge;
   logic [BANKS-1:0][BANKS-1:0] ahead;
+  logic [BANKS-1:0]            open_rows;
+  logic [BANKS-1:0]            open_next;
+  logic [BANKS-1:0]            open_q;
+  logic [BANKS-1:0][BANKS-1:0] ahead_next;
+  logic [BANKS-1:0][3:0]       rank_next;
+  logic [BANKS-1:0][3:0]       rank_q;
+  logic [BANKS-1:0][15:0]      ahead_padded;
+  logic [BANKS-1:0][2:0]       read_ahead;
+  logic [BANKS-1:0][3:0]       reads_ahead;
   logic [BANKS-1:0]            eligible;
-  logic [BANKS-1:0][3:0]       rank;
-  logic [BANKS-1:0][1:0]       position;
-  logic [BANKS-1:0]            position_valid;
   logic [2:0][BANKS-1:0]       chosen;
   logic [2:0][3:0]             chunk_bank;
   logic [2:0][7:0]             chunk_row;
   logic [2:0]                  chunk_wanted;
   logic [1:0]                  placed;
   logic [3:0]                  freed_count;
+  logic [4:0]                  occupancy_step;
   logic [63:0]                 handle;
   logic                        handle_enable;
   logic                        handle_clk;
@@ -85,12 +95,14 @@ module mdc_alloc #(
     end
   end
 
-  // derive the usable capacity
+  // Limit the threshold to the usable capacity. Each possible capacity is
+  // compared ahead of the bank count, which arrives late.
   always_comb begin
-    if (enabled_count >= 4'(ROOMY_BANKS)) begin
-      capacity = 12'(enabled_count - 4'(SPARE_BANKS)) * 12'(BANK_CAPACITY);
-    end else begin
-      capacity = '0;
+    threshold_limited = '0;
+    for (int e = ROOMY_BANKS; e <= BANKS; e++) begin
+      if (enabled_count == 4'(e)) begin
+        threshold_limited = (threshold < 12'((e - SPARE_BANKS) * BANK_CAPACITY)) ? threshold : 12'((e - SPARE_BANKS) * BANK_CAPACITY);
+      end
     end
   end
 
@@ -102,7 +114,7 @@ module mdc_alloc #(
       banks_low <= (BANKS < ROOMY_BANKS);
     end else begin
       admission_enabled_q <= enabled;
-      effective_threshold <= (threshold < capacity) ? threshold : capacity;
+      effective_threshold <= threshold_limited;
       banks_low <= (enabled_count < 4'(ROOMY_BANKS));
     end
   end
@@ -112,12 +124,12 @@ module mdc_alloc #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enabled_history_q <= '1;
-      placement_enabled_q <= '1;
     end else begin
       enabled_history_q <= {enabled_history_q[2:0], admission_enabled_q};
-      placement_enabled_q <= enabled | admission_enabled_q | enabled_history_q[0] | enabled_history_q[1] | enabled_history_q[2] | enabled_history_q[3];
     end
   end
+
+  assign placement_enabled = enabled | admission_enabled_q | enabled_history_q[0] | enabled_history_q[1] | enabled_history_q[2] | enabled_history_q[3];
 
   // free rows of each bank
   for (genvar b = 0; b < BANKS; b++) begin : gen_rows
@@ -130,10 +142,10 @@ module mdc_alloc #(
       .scan_en       (scan_en),
       .clear         (clear_edge),
       .allocate      (allocate[b]),
+      .read_row      (read_row[b]),
       .free          (bank_reading[b] & free_enable),
       .free_row      (bank_row[b]),
       .next_row      (next_row[b]),
-      .row_available (row_available[b]),
       .free_rows     (free_rows[b]),
       .freed         (freed[b]),
       .double_free   (bank_double_free[b])
@@ -188,51 +200,104 @@ module mdc_alloc #(
     end
   end
 
-  // rank the banks by the previous cycle's free rows, ties to the lower bank
+  // A bank is open to a chunk in the next cycle if it is enabled for
+  // placement and has two free rows now, so one is left after this cycle's
+  // allocation. Admission never lets a bank fill that far.
+  assign open_next = placement_enabled & open_rows;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_open
+    assign open_rows[b] = free_rows[b] >= 9'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= '1;
+    end else begin
+      open_q <= open_next;
+    end
+  end
+
+  // Rank the banks for the next cycle, open ones first, then by the most free
+  // rows, ties to the lower bank.
   for (genvar j = 0; j < BANKS; j++) begin : gen_rank
+    assign ahead_next[j][j] = 1'b0;
     assign ahead[j][j] = 1'b0;
 
     for (genvar b = j + 1; b < BANKS; b++) begin : gen_pair
+      logic lower_first;
       logic lower_first_q;
+
+      assign lower_first = (open_next[j] && !open_next[b]) || ((open_next[j] == open_next[b]) && (free_rows[j] >= free_rows[b]));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           lower_first_q <= 1'b1;
         end else begin
-          lower_first_q <= free_rows[j] >= free_rows[b];
+          lower_first_q <= lower_first;
         end
       end
 
+      assign ahead_next[b][j] = lower_first;
+      assign ahead_next[j][b] = !lower_first;
       assign ahead[b][j] = lower_first_q;
       assign ahead[j][b] = !lower_first_q;
     end
   end
 
-  // rank the eligible banks: enabled, with a free row and not read by D1
-  assign eligible = placement_enabled_q & row_available & ~read_banks;
-
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      rank[b] = '0;
+      rank_next[b] = '0;
       for (int j = 0; j < BANKS; j++) begin
-        rank[b] = rank[b] + 4'(eligible[j] & ahead[b][j]);
+        rank_next[b] = rank_next[b] + 4'(ahead_next[b][j]);
       end
-      position[b] = rank[b][1:0];
-      position_valid[b] = eligible[b] && (rank[b] < 4'd3);
     end
   end
 
-  // give chunk m the eligible bank of rank m
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        rank_q[b] <= 4'(b);
+      end
+    end else begin
+      rank_q <= rank_next;
+    end
+  end
+
+  // Take out the banks that D1 reads. Every bank ranked ahead of an open bank
+  // is open, so each read needs only a lookup in the ranking and a count.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ahead_padded[b] = '0;
+      ahead_padded[b][BANKS-1:0] = ahead[b];
+      for (int m = 0; m < 3; m++) begin
+        read_ahead[b][m] = read_distinct[m] && ahead_padded[b][read_bank[m]];
+      end
+      reads_ahead[b][0] = !(|read_ahead[b]);
+      reads_ahead[b][1] = (read_ahead[b] == 3'b001) || (read_ahead[b] == 3'b010) || (read_ahead[b] == 3'b100);
+      reads_ahead[b][2] = (read_ahead[b] == 3'b011) || (read_ahead[b] == 3'b101) || (read_ahead[b] == 3'b110);
+      reads_ahead[b][3] = &read_ahead[b];
+    end
+  end
+
+  // give chunk m the bank of rank m among the open banks that D1 does not read
+  assign eligible = open_q & ~read_banks;
+
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       chunk_wanted[m] = e4_valid && (2'(m) < e4_count);
     end
   end
 
+  // The write data follows the rank alone, so its wide select stays off the
+  // path of the allocation.
   always_comb begin
-    for (int m = 0; m < 3; m++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        chosen[m][b] = chunk_wanted[m] && position_valid[b] && (position[b] == 2'(m));
+    for (int b = 0; b < BANKS; b++) begin
+      for (int m = 0; m < 3; m++) begin
+        write_position[b][m] = 1'b0;
+        for (int a = 0; a < 4; a++) begin
+          write_position[b][m] = write_position[b][m] | (reads_ahead[b][a] && (rank_q[b] == 4'(m + a)));
+        end
+        chosen[m][b] = write_position[b][m] && eligible[b] && chunk_wanted[m];
         write_select[b][m] = chosen[m][b];
       end
     end
@@ -298,11 +363,13 @@ module mdc_alloc #(
     end
   end
 
+  assign occupancy_step = 5'(placed) - 5'(freed_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_edge) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 12'(placed) - 12'(freed_count);
+      occupancy <= occupancy + {{7{occupancy_step[4]}}, occupancy_step};
     end
   end
 
