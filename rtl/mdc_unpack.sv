@@ -11,6 +11,8 @@ module mdc_unpack #(
   input  logic                    qm_deq_last,
   input  logic [1:0]              generation,
   output logic [BANKS-1:0]        read_banks,
+  output logic [2:0][3:0]         read_bank,
+  output logic [2:0]              read_distinct,
   output logic [BANKS-1:0][2:0]   read_chunk,
   output logic [BANKS-1:0][7:0]   read_row,
   output logic                    free_enable,
@@ -37,6 +39,7 @@ module mdc_unpack #(
   logic                     bad_count;
   logic                     bad_bank;
   logic                     same_bank;
+  logic [2:0]               repeated;
   logic                     stale;
   logic                     malformed;
   logic                     d2_valid;
@@ -121,12 +124,17 @@ module mdc_unpack #(
     bad_bank = 1'b0;
     same_bank = 1'b0;
     for (int m = 0; m < 3; m++) begin
-      bad_bank = bad_bank | (named[m] && (handle_bank[m] >= 4'(BANKS)));
-      for (int k = m + 1; k < 3; k++) begin
-        same_bank = same_bank | (named[k] && (handle_bank[m] == handle_bank[k]));
+      repeated[m] = 1'b0;
+      for (int k = 0; k < m; k++) begin
+        repeated[m] = repeated[m] | (handle_bank[k] == handle_bank[m]);
       end
+      bad_bank = bad_bank | (named[m] && (handle_bank[m] >= 4'(BANKS)));
+      same_bank = same_bank | (named[m] && repeated[m]);
+      read_distinct[m] = named[m] && !repeated[m];
     end
   end
+
+  assign read_bank = handle_bank;
 
   assign stale = handle_generation != generation;
   assign malformed = bad_count || bad_bank || same_bank || stale;
