@@ -41,9 +41,12 @@ module mdc #(
   logic [23:0]             e4_bitmap;
   logic [767:0]            e4_chunks;
   logic [BANKS-1:0]        read_banks;
+  logic [2:0][3:0]         read_bank;
+  logic [2:0]              read_distinct;
   logic [BANKS-1:0][2:0]   read_chunk;
   logic [BANKS-1:0][7:0]   read_row;
   logic [BANKS-1:0][2:0]   write_select;
+  logic [BANKS-1:0][2:0]   write_position;
   logic [BANKS-1:0][7:0]   write_row;
   logic [BANKS-1:0]        bank_reading;
   logic [BANKS-1:0][7:0]   bank_row;
@@ -124,7 +127,11 @@ module mdc #(
     .qm_enq_valid        (qm_enq_valid_q),
     .qm_enq_handle       (qm_enq_handle),
     .read_banks          (read_banks),
+    .read_bank           (read_bank),
+    .read_distinct       (read_distinct),
+    .read_row            (read_row),
     .write_select        (write_select),
+    .write_position      (write_position),
     .write_row           (write_row),
     .bank_reading        (bank_reading),
     .bank_row            (bank_row),
@@ -145,18 +152,19 @@ module mdc #(
   // storage
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     mdc_bank u_bank (
-      .clk          (core_clk),
-      .rst_n        (core_rst_sync_n),
-      .scan_en      (scan_en),
-      .read_chunk   (read_chunk[b]),
-      .read_row     (read_row[b]),
-      .write_select (write_select[b]),
-      .write_row    (write_row[b]),
-      .write_chunks (e4_chunks),
-      .reading      (bank_reading[b]),
-      .access_row   (bank_row[b]),
-      .read_data    (read_data[b]),
-      .read_select  (read_select[b])
+      .clk            (core_clk),
+      .rst_n          (core_rst_sync_n),
+      .scan_en        (scan_en),
+      .read_chunk     (read_chunk[b]),
+      .read_row       (read_row[b]),
+      .write_select   (write_select[b]),
+      .write_position (write_position[b]),
+      .write_row      (write_row[b]),
+      .write_chunks   (e4_chunks),
+      .reading        (bank_reading[b]),
+      .access_row     (bank_row[b]),
+      .read_data      (read_data[b]),
+      .read_select    (read_select[b])
     );
   end
 
@@ -172,6 +180,8 @@ module mdc #(
     .qm_deq_last   (qm_deq_last),
     .generation    (generation),
     .read_banks    (read_banks),
+    .read_bank     (read_bank),
+    .read_distinct (read_distinct),
     .read_chunk    (read_chunk),
     .read_row      (read_row),
     .free_enable   (free_enable),

@@ -7,6 +7,7 @@ module mdc_bank (
   input  logic [2:0]   read_chunk,
   input  logic [7:0]   read_row,
   input  logic [2:0]   write_select,
+  input  logic [2:0]   write_position,
   input  logic [7:0]   write_row,
   input  logic [767:0] write_chunks,
   output logic         reading,
@@ -32,7 +33,7 @@ module mdc_bank (
   always_comb begin
     write_data = '0;
     for (int k = 0; k < 3; k++) begin
-      write_data = write_data | (write_chunks[256*k +: 256] & {256{write_select[k]}});
+      write_data = write_data | (write_chunks[256*k +: 256] & {256{write_position[k]}});
     end
   end
 
