@@ -72,7 +72,7 @@ module mdc #(
   logic [31:0]             access_read_data;
   logic                    access_ok;
 
-  // reset synchronizers
+  // synchronize each domain's reset
   mdc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
@@ -94,10 +94,10 @@ module mdc #(
   assign egr_valid = egr_valid_q & core_rst_sync_n;
   assign ring_out_valid = ring_out_valid_q & ring_rst_sync_n;
 
-  // scan chains are stitched after placement
+  // drive the scan outputs low until the chains are stitched
   assign scan_out = '0;
 
-  // enqueue
+  // pack the ingress vectors
   mdc_pack u_pack (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
@@ -149,7 +149,7 @@ module mdc #(
     .double_free         (double_free)
   );
 
-  // storage
+  // store the chunks
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     mdc_bank u_bank (
       .clk            (core_clk),
@@ -168,7 +168,7 @@ module mdc #(
     );
   end
 
-  // dequeue
+  // restore the dequeued vectors
   mdc_unpack #(
     .BANKS (BANKS)
   ) u_unpack (
@@ -193,7 +193,7 @@ module mdc #(
     .egr_bitmap    (egr_bitmap)
   );
 
-  // configuration
+  // serve the ring and the registers
   mdc_regs #(
     .BANKS (BANKS)
   ) u_regs (

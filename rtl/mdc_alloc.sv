@@ -106,7 +106,7 @@ module mdc_alloc #(
     end
   end
 
-  // register the enabled set, threshold and capacity for admission
+  // register the enabled set and threshold for admission
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admission_enabled_q <= '1;
@@ -131,7 +131,7 @@ module mdc_alloc #(
 
   assign placement_enabled = enabled | admission_enabled_q | enabled_history_q[0] | enabled_history_q[1] | enabled_history_q[2] | enabled_history_q[3];
 
-  // free rows of each bank
+  // keep the free rows of each bank
   for (genvar b = 0; b < BANKS; b++) begin : gen_rows
     assign allocate[b] = |write_select[b];
     assign write_row[b] = next_row[b];

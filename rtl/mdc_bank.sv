@@ -37,7 +37,7 @@ module mdc_bank (
     end
   end
 
-  // bank register: control
+  // register the access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -52,12 +52,12 @@ module mdc_bank (
     end
   end
 
-  // bank register: address
+  // register the address
   always_ff @(posedge clk) begin
     row_q <= read ? read_row : write_row;
   end
 
-  // bank register: write data
+  // register the write data
   mdc_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (write),

@@ -61,7 +61,7 @@ module mdc_unpack #(
   logic                     d4_enable;
   logic                     d4_clk;
 
-  // D1: handle register, idle while the core is in reset
+  // load the D1 handle register, idle while the core is in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
@@ -139,7 +139,7 @@ module mdc_unpack #(
   assign stale = handle_generation != generation;
   assign malformed = bad_count || bad_bank || same_bank || stale;
 
-  // D2: status of the handle whose reads sit in the bank registers
+  // carry the handle's status into D2, beside its reads in the bank registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2_valid <= 1'b0;
@@ -167,7 +167,7 @@ module mdc_unpack #(
   assign free_enable = d2_valid && d2_last && !d2_malformed && (d2_generation == generation);
   assign bad_handle = d2_valid && d2_malformed;
 
-  // read stage: the banks read, the bitmap waits
+  // hold the bitmap while the banks read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -197,7 +197,7 @@ module mdc_unpack #(
     end
   end
 
-  // D3: chunk register, bitmap zero when empty
+  // load the D3 chunk register, bitmap zero when empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d3_valid <= 1'b0;
@@ -234,7 +234,7 @@ module mdc_unpack #(
     .slot_data   (slot_data)
   );
 
-  // D4: egress register, zero when empty
+  // load the D4 egress register, zero when empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
