@@ -23,12 +23,26 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mdc_tb",
-    "files": ["tb/mdc_tb.sv"],
-    "inc": [],
+    "files": ["tb/mdc_tb_pkg.sv", "tb/mdc_tb_model.sv", "tb/mdc_tb_ring.sv", "tb/mdc_tb_traffic.sv",
+              "tb/mdc_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ring_ns=4.03 +ring_phase_ns=0.611",
+      "+test=workload",
+      "+test=full +seed=3",
+      "+test=disable +seed=4",
+      "+test=clear +seed=5",
+      "+test=errors +seed=6",
+      "+test=regs +seed=7 +ring_ns=3.97",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=both_resets +seed=10",
+      "+test=alignment +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mdc_model.py",

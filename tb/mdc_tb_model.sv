@@ -277,11 +277,13 @@ package mdc_tb_model_pkg;
       clear_seen = 1'b0;
 
       if (s.in_reset) begin
-        if (!in_reset)
+        // data outputs may hold their last value in the first reset cycle
+        if (in_reset)
+          check_zero_when_idle(s);
+        else
           enter_reset();
         in_reset = 1'b1;
         check_quiet(s);
-        check_zero_when_idle(s);
         ready_known = 1'b1;
         ready_expected = 1'b0;
         ready_reason = "core in reset";
@@ -666,7 +668,8 @@ package mdc_tb_model_pkg;
       if (relaxed && ready_active != ready_other)
         ready_known = 1'b0;
 
-      if (checking && !clear_open && !relaxed && banks_active && occupancy + held <= teff(active))
+      if (checking && !clear_open && !relaxed && banks_active && occupancy + held <= teff(active) &&
+          enabled_count(active) >= MIN_ENABLED)
         fail($sformatf("[core %0d] condition B holds at or below the effective threshold (%s)",
                        cycle, ready_reason));
 

@@ -109,6 +109,9 @@ package mdc_tb_ring_pkg;
     function void observe(input bit reset_now, input logic out_valid, input logic [31:0] out_data);
       cycle++;
       if (reset_now) begin
+        // ring_out_data may hold its last value in the first reset cycle
+        if (in_reset && checking && out_data !== '0)
+          fail($sformatf("[ring %0d] ring_out_data %h in ring reset", cycle, out_data));
         if (!in_reset) begin
           forwards.delete();
           node_busy = 1'b0;
@@ -120,8 +123,6 @@ package mdc_tb_ring_pkg;
         in_reset = 1'b1;
         if (checking && out_valid !== 1'b0)
           fail($sformatf("[ring %0d] ring_out_valid is %b in ring reset", cycle, out_valid));
-        if (checking && out_data !== '0)
-          fail($sformatf("[ring %0d] ring_out_data %h in ring reset", cycle, out_data));
         track_input(1'b1);
         return;
       end

@@ -44,6 +44,7 @@ package mdc_tb_traffic_pkg;
     handle_t      stale[$];
     int           multicast_percent = 25;
     int           most_copies = 3;
+    bit           force_last = 1'b0;
 
     function new(input random_source source);
       random = source;
@@ -65,6 +66,7 @@ package mdc_tb_traffic_pkg;
 
     // Store clear: keep the old handles apart to return on purpose
     function void retire_all();
+      stale.delete();
       foreach (pool[i])
         stale.push_back(pool[i].handle);
       pool.delete();
@@ -77,7 +79,7 @@ package mdc_tb_traffic_pkg;
     // Next copy of an entry, the last one removes it
     function void take(input int index, output handle_t handle, output bit last);
       handle = pool[index].handle;
-      last = pool[index].copies == 0;
+      last = pool[index].copies == 0 || force_last;
       if (last)
         pool.delete(index);
       else
