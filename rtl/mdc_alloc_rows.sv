@@ -22,13 +22,16 @@ module mdc_alloc_rows (
   logic [255:0] release_mask;
   logic         row_in_use_q;
   logic         pending_q;
-  logic [7:0]   pending_row_q;
+  logic [15:0]  pending_high_q;
+  logic [15:0]  pending_low_q;
+  logic         freed_before_q;
+  logic [7:0]   freed_row_before_q;
+  logic         lowest_is_next;
   logic [8:0]   bitmap_free_rows;
   logic         bitmap_enable;
   logic         bitmap_clk;
   logic [7:0]   lowest;
   logic [7:0]   second;
-  logic [7:0]   row_after_allocation;
 
   // Hold an allocation for one edge before it enters the bitmap, so the late
   // allocate signal drives a few registers and not every row.
@@ -40,16 +43,27 @@ module mdc_alloc_rows (
     end
   end
 
+  // Keep the pending row decoded by halves, so it masks the free-row search
+  // with one gate.
   always_ff @(posedge clk) begin
-    pending_row_q <= next_row;
+    if (!rst_n || clear) begin
+      pending_high_q <= '0;
+    end else begin
+      pending_high_q <= allocate ? (16'd1 << next_row[7:4]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_low_q <= 16'd1 << next_row[3:0];
   end
 
   // decode the rows that change
   always_comb begin
-    allocate_mask = '0;
     release_mask = '0;
-    allocate_mask[pending_row_q] = pending_q;
     release_mask[free_row] = free;
+    for (int i = 0; i < 256; i++) begin
+      allocate_mask[i] = pending_high_q[i / 16] & pending_low_q[i % 16];
+    end
   end
 
   assign free_mask = ~(used_q | allocate_mask);
@@ -145,21 +159,38 @@ module mdc_alloc_rows (
   assign lowest = gen_level[8].first_index;
   assign second = gen_level[8].second_index;
 
-  // Keep the next row one cycle ahead. The row that this bank takes now is
-  // still free in the bitmap, so the second-lowest row stands in for it.
-  assign row_after_allocation = (lowest == next_row) ? second : lowest;
+  // Keep the next row one cycle ahead. The next row is the lowest free row
+  // unless a free on the last edge opened a lower one, which registers tell
+  // without waiting for the search.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      freed_before_q <= 1'b0;
+    end else begin
+      freed_before_q <= freed;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    freed_row_before_q <= free_row;
+  end
+
+  assign lowest_is_next = !(freed_before_q && (freed_row_before_q < next_row));
+
+  // Take the second-lowest row when this bank takes the lowest now.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       next_row <= '0;
-    end else if (allocate) begin
-      next_row <= row_after_allocation;
+    end else if (allocate && lowest_is_next) begin
+      next_row <= second;
     end else begin
       next_row <= lowest;
     end
   end
 
   // A chunk only goes to a free row.
-  a_allocate_free_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> !used_q[next_row] && !(pending_q && (pending_row_q == next_row)));
+  a_allocate_free_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> !used_q[next_row] && !allocate_mask[next_row]);
+
+  // The registered test agrees with the search.
+  a_lowest_is_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> lowest_is_next == (lowest == next_row));
 
 endmodule
