@@ -1,0 +1,130 @@
+# Metadata vector compressor build
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD := build/$(DESIGN)
+TECH := $(BUILD)/tech
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export BUILD_DIR := $(BUILD)
+export TECH_DIR := $(TECH)
+export TOP := $(DESIGN)
+export NETLIST FLOW_SDC THREADS
+
+.PHONY: all tech synth place picture equivalence early signoff-bench check-floorplan check-floorplan-case ci clean FORCE
+all: place
+
+# Stamps change only when the hash of their inputs and settings changes, so a
+# stage reruns only after a change in what it reads.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_SETTINGS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+# Run a step with its log, showing progress lines and the log's tail on failure
+define logged
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(1)"
+	@$(2) > $(CURDIR)/$(LOGS)/$(1).log 2>&1 || { tail -40 $(CURDIR)/$(LOGS)/$(1).log; echo "== $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+	@grep -E '^(check|tech|floorplan|scan|place|synth|FLOW)' $(CURDIR)/$(LOGS)/$(1).log || true
+endef
+
+# Technology setup
+TECH_FILES := $(addprefix $(TECH)/,libraries.tcl cells.tcl layers.tcl rc.tcl tracks.tcl)
+$(STAMPS)/tech: STAMP_SETTINGS = $(PLATFORM_DIR) $(MACROS)
+$(STAMPS)/tech: flow/tech.py $(PLATFORM_DIR)/config.mk FORCE
+	$(stamp)
+$(TECH_FILES) &: $(STAMPS)/tech
+	$(call logged,tech,python3 flow/tech.py --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS)) --out $(TECH))
+tech: $(TECH_FILES)
+
+# Synthesis
+$(STAMPS)/synth: STAMP_SETTINGS = BANKS=$(BANKS) $(SYNTH_EFFORT) $(RTL_FILES)
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(FLOW_SDC) $(TECH_FILES) FORCE
+	$(stamp)
+$(NETLIST): $(STAMPS)/synth
+	$(call logged,synth,SYNTH_DIR=$(BUILD)/synth SYNTH_PARAMETERS="BANKS=$(BANKS)" RTL_FILES="$(RTL_FILES)" \
+		SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS))
+	@grep -E 'FLOW-040' $(LOGS)/synth.log || true
+synth: $(NETLIST)
+
+# Placement stages, each reading the checkpoint of the one before
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/settings.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
+PLACE_STAGES := floorplan taps grid scan global_place stitch detail_place
+floorplan_from := $(NETLIST)
+taps_from := $(BUILD)/floorplan.def
+grid_from := $(BUILD)/taps.def
+scan_from := $(BUILD)/grid.def
+global_place_from := $(BUILD)/scan.def
+stitch_from := $(BUILD)/global_place.def
+detail_place_from := $(BUILD)/stitch.def
+
+$(addprefix $(STAMPS)/,$(PLACE_STAGES)): $(STAMPS)/%: flow/%.tcl $(FLOW_COMMON) $$($$*_from) FORCE
+	$(stamp)
+$(addprefix $(BUILD)/,$(addsuffix .def,$(PLACE_STAGES))): $(BUILD)/%.def: $(STAMPS)/%
+	$(call logged,$*,$(PLACE_ROUTE) flow/$*.tcl)
+$(BUILD)/stitch.v: $(BUILD)/stitch.def
+$(PLACE_STAGES): %: $(BUILD)/%.def
+place: detail_place
+
+# Layout picture
+runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
+	$(call logged,picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
+picture: runs/placed.png
+
+# Equivalence of the stitched netlist and the RTL
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+$(EQUIVALENCE_DIR)/passed: $(BUILD)/stitch.v $(NETLIST) tools/equiv_job.py
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
+	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(BUILD)/stitch.v \
+		--parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) --files $(RTL_FILES))
+	$(call logged,equivalence,cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
+	@tail -3 $(LOGS)/equivalence.log
+	@touch $@
+equivalence: $(EQUIVALENCE_DIR)/passed
+
+# Early sign-off on the placed layout
+early: $(BUILD)/detail_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
+
+# Sign-off of the design description and the testbench
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/detail_place.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
+		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl \
+		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
+
+# The same check on settings that miss the targets, which must fail
+check-floorplan-case: $(BUILD)/detail_place.def
+	! python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
+		--chains $(REPORTS)/scan_chains.txt --settings tests/cases/floorplan_settings_off_target.tcl \
+		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
+
+# Continuous integration
+CI_STEPS := signoff-bench place equivalence early check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,25 @@
+# Repair and detailed placement
+
+source flow/load.tcl
+load_design $build/stitch.def
+
+# Repair slew, load and setup on placed wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supplies
+
+# Report placed timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $build/reports/detail_place.endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $build/reports/detail_place.paths.rpt
+
+report_stage detail_place
+save_stage detail_place

@@ -1,0 +1,224 @@
+# Floorplan
+
+source flow/load.tcl
+
+# Keep each row out of a box, splitting rows that cross it
+proc cut_rows_in_box {box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] <= $bottom || [$bounds yMin] >= $top || [$bounds xMax] <= $left || [$bounds xMin] >= $right} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {($left - $x) / $step}]
+        set east_x [expr {$x + $step * (($right - $x + $step - 1) / $step)}]
+        set east_sites [expr {([$bounds xMax] - $east_x) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+# Ports of the top whose names match any pattern, in natural order
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Spread pins evenly over the tracks of one side, layer by layer in turn
+proc place_side_pins {names side layers low high} {
+    global pin_length placed_pins
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set count [llength $names]
+    foreach layer $layers {
+        set share($layer) {}
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lappend share([lindex $layers [expr {$i % [llength $layers]}]]) [lindex $names $i]
+    }
+    foreach layer $layers {
+        set grid [$block findTrackGrid [$tech findLayer $layer]]
+        set coordinates [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set tracks [lmap value $coordinates {
+            set value [expr {$value / double($dbu)}]
+            expr {$value >= $low && $value <= $high ? $value : [continue]}
+        }]
+        set pins $share($layer)
+        if {[llength $tracks] < [llength $pins]} {
+            stop_flow "$side side: [llength $pins] pins on $layer need more than [llength $tracks] tracks"
+        }
+        set line_width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+        set j 0
+        foreach name $pins {
+            set track [lindex $tracks [expr {int(($j + 0.5) * [llength $tracks] / [llength $pins])}]]
+            switch $side {
+                west {set location [list [expr {$pin_length / 2}] $track]; set size [list $pin_length $line_width]}
+                east {set location [list [expr {$width - $pin_length / 2}] $track]; set size [list $pin_length $line_width]}
+                south {set location [list $track [expr {$pin_length / 2}]]; set size [list $line_width $pin_length]}
+                north {set location [list $track [expr {$height - $pin_length / 2}]]; set size [list $line_width $pin_length]}
+            }
+            if {[info exists placed_pins($name)]} {
+                stop_flow "pin $name is on two sides"
+            }
+            set placed_pins($name) $side
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+            incr j
+        }
+    }
+    puts "floorplan: [llength $names] pins on the $side side, layers $layers"
+}
+
+# Stop on a port that no side took
+proc check_pins_placed {} {
+    global placed_pins
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![info exists placed_pins([$bterm getName])]} {
+            stop_flow "port [$bterm getName] has no side"
+        }
+    }
+    puts "check: every port placed on its side"
+}
+
+load_design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} {
+        set site_width [expr {[$found getWidth] / double($dbu)}]
+    }
+}
+
+# Find the SRAM banks
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {![regexp {\[(\d+)\\?\]} [$inst getName] -> number]} {
+            stop_flow "no bank number in [$inst getName]"
+        }
+        lappend banks [list $number $inst]
+    }
+}
+set banks [lsort -integer -index 0 $banks]
+set bank_count [llength $banks]
+if {$bank_count == 0} {
+    stop_flow "no SRAM bank found"
+}
+set macro_master [[lindex $banks 0 1] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+puts "floorplan: $bank_count banks of [$macro_master getName], $macro_width x $macro_height um"
+
+# Size the core from the cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# Rows and the M4 pin tracks of the macros line up every 2.16 um.
+set height_step 2.16
+set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# Make die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site $site
+source $tech/tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# Place the keep-out
+lassign [keepout_box] keepout_left keepout_bottom keepout_right keepout_top
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" $keepout_left $keepout_bottom $keepout_right $keepout_top]
+
+# Place the banks in two rows of columns
+# Columns pair up around a pin channel: the west column is mirrored (pins east) and
+# the east column upright (pins west). The first pair sits at the west edge, the
+# second east of the keep-out, and a fifth column beyond it.
+set columns [expr {($bank_count + 1) / 2}]
+set column_x [list $core_left [expr {$core_left + $macro_width + $macro_channel}]]
+set east_start [expr {$keepout_right + $keepout_clearance}]
+lappend column_x $east_start [expr {$east_start + $macro_width + $macro_channel}]
+lappend column_x [expr {$east_start + 2 * ($macro_width + $macro_channel)}]
+set column_orient {MY R0 MY R0 R0}
+if {[lindex $column_x 1] + $macro_width > $keepout_left - $keepout_halo} {
+    stop_flow "the west banks reach the keep-out"
+}
+if {[lindex $column_x [expr {$columns - 1}]] + $macro_width > $core_right} {
+    stop_flow "$columns bank columns do not fit in the core"
+}
+foreach entry $banks {
+    lassign $entry number inst
+    set column [expr {$number % $columns}]
+    set row [expr {$number / $columns}]
+    set x [expr {$site_width * round([lindex $column_x $column] / $site_width)}]
+    set y [expr {$row == 0 ? $core_bottom : $core_top - $macro_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column] -exact
+    puts [format "floorplan: bank %d at %.3f %.3f %s" $number $x $y [lindex $column_orient $column]]
+}
+check_macros $macro_orientations $keepout_halo
+
+# Block the keep-out
+# Cells keep a halo from it, and routing below M5 stays out of the box itself.
+create_blockage -region [keepout_box $keepout_halo]
+foreach layer $keepout_route_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value [keepout_box] {expr {round($value * $dbu)}}]
+}
+cut_rows_in_box [keepout_box $keepout_halo]
+
+# Place pins by side
+set bank_top [expr {$core_bottom + $macro_height}]
+set bank_bottom [expr {$core_top - $macro_height}]
+set gap_left [expr {[lindex $column_x 1] + $macro_width}]
+set gap_right $east_start
+place_side_pins [ports_matching {ing_*}] west $west_layers $bank_top $bank_bottom
+place_side_pins [ports_matching {egr_*}] east $east_layers $core_bottom $core_top
+place_side_pins [ports_matching {qm_*}] north $north_layers $gap_left $gap_right
+place_side_pins [ports_matching {ring_* core_* scan_*}] south $south_layers $gap_left $gap_right
+check_pins_placed
+
+report_stage floorplan
+save_stage floorplan

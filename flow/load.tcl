@@ -1,0 +1,69 @@
+# Design loading for every stage
+
+set build $::env(BUILD_DIR)
+set tech $::env(TECH_DIR)
+source $tech/libraries.tcl
+source $tech/cells.tcl
+source $tech/layers.tcl
+source flow/settings.tcl
+source flow/checks.tcl
+
+proc load_design {{def ""}} {
+    global tech_lef cell_lefs macro_lefs slow_libs macro_libs tech dont_use signal_layers clock_layers
+
+    # Read views
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat $slow_libs $macro_libs] {
+        read_liberty $lib
+    }
+
+    # Read the netlist or the last checkpoint
+    if {$def eq ""} {
+        read_verilog $::env(NETLIST)
+        link_design $::env(TOP)
+    } else {
+        read_def $def
+    }
+
+    # Apply constraints and wire values
+    read_constraints $::env(FLOW_SDC)
+    source $tech/rc.tcl
+    set_dont_use $dont_use
+    if {$def ne ""} {
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    }
+
+    # Join supply pins
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc save_stage {name} {
+    global build
+    write_def $build/$name.def
+    write_db $build/$name.odb
+}
+
+proc report_stage {name} {
+    global build
+    report_design_area
+    report_design_area > $build/reports/$name.area.rpt
+}
+
+# Keep-out box in um, with an optional halo around it
+proc keepout_box {{halo 0.0}} {
+    global keepout_size keepout_x_share keepout_y_share
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set x [expr {$keepout_x_share * [$die dx] / double($dbu)}]
+    set y [expr {$keepout_y_share * [$die dy] / double($dbu)}]
+    set half [expr {$keepout_size / 2 + $halo}]
+    lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
+        expr {round($value * 1000) / 1000.0}
+    }
+}
