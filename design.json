@@ -4,10 +4,12 @@
     "rtl/mdc_sync.sv",
     "rtl/mdc_reset_sync.sv",
     "rtl/mdc_clock_gate.sv",
+    "rtl/mdc_compact_select.sv",
     "rtl/mdc_compact.sv",
     "rtl/mdc_expand.sv",
     "rtl/mdc_pack.sv",
     "rtl/mdc_bank.sv",
+    "rtl/mdc_alloc_rows.sv",
     "rtl/mdc_alloc.sv",
     "rtl/mdc_unpack.sv",
     "rtl/mdc_regs.sv",
@@ -16,16 +18,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mdc_tb",
-    "files": ["tb/mdc_tb_pkg.sv", "tb/mdc_tb_model.sv", "tb/mdc_tb_ring.sv", "tb/mdc_tb_traffic.sv",
-              "tb/mdc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/mdc_tb_pkg.sv",
+      "tb/mdc_tb_model.sv",
+      "tb/mdc_tb_ring.sv",
+      "tb/mdc_tb_traffic.sv",
+      "tb/mdc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -46,9 +73,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mdc_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mdc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mdc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
