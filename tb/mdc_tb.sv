@@ -92,6 +92,7 @@ module mdc_tb;
   // Traffic knobs
   dequeue_mode_t dequeue_mode = DEQUEUE_OFF;
   int            return_percent = 0;
+  int            newest_percent = 15;
   int            pool_floor = 0;
   int            pool_ceiling = 1 << 30;
   bit            idle_noise = 1'b0;
@@ -169,8 +170,12 @@ module mdc_tb;
       qm.force_last = dequeue_mode == DEQUEUE_DRAIN || qm.size() > pool_ceiling;
       case (dequeue_mode)
         DEQUEUE_RANDOM:
-          if (random.chance(return_percent))
-            returned = qm.pick_random(handle, last);
+          if (random.chance(return_percent)) begin
+            if (random.chance(newest_percent))
+              returned = qm.pick_newest(handle, last);
+            else
+              returned = qm.pick_random(handle, last);
+          end
         DEQUEUE_OLDEST, DEQUEUE_DRAIN:
           returned = qm.pick_oldest(handle, last);
         DEQUEUE_ALIGNED:

@@ -5,7 +5,7 @@
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 30;
     idle_noise = 1'b1;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 10; phase++) begin
       traffic(random.range(40, 100), DEQUEUE_RANDOM, random.range(30, 90));
       $display("[core %0d] random phase %0d: offer %0d%%, return %0d%%", model.cycle, phase,
                ingress.offer_percent, return_percent);
@@ -22,6 +22,24 @@
         reg_write(REG_THRESHOLD, 32'(random.range(60, 400)));
       if (phase == 4)
         reg_write(REG_THRESHOLD, 32'(capacity_for(model.banks)));
+      if (phase == 6)
+        reg_write(REG_BANK_DISABLE, 32'(1 << random.below(model.banks)));
+      if (phase == 8)
+        reg_write(REG_BANK_DISABLE, '0);
+    end
+
+
+    // free at random, then refill, so the free rows scatter
+    qm.multicast_percent = 10;
+    for (int round = 0; round < 8; round++) begin
+      traffic(100, DEQUEUE_OFF, 0);
+      core_cycles(random.range(100, 250));
+      traffic(0, DEQUEUE_RANDOM, random.range(50, 100));
+      core_cycles(random.range(100, 250));
+      pool_floor = random.range(60, 180);
+      traffic(100, DEQUEUE_RANDOM, 100);
+      core_cycles(200);
+      pool_floor = 0;
     end
     settle_and_check();
   endtask
@@ -497,6 +515,19 @@
     model.end_write(REG_THRESHOLD, 32'd321, ring.answer_status, ring.lost);
     reg_check(REG_THRESHOLD);
     reg_check(REG_STATUS);
+
+    // a request that arrives while the node waits on the core is dropped
+    while (!ring.idle())
+      @(negedge ring_clk);
+    model.begin_read(REG_OCCUPANCY);
+    ring.request(ring_command(RING_REQUEST, 1'b0, 0, REG_OCCUPANCY), '0);
+    ring.send_word(ring_command(RING_REQUEST, 1'b1, 1, REG_CONTROL));
+    ring.send_word(32'h1);
+    ring.gap(1);
+    while (!ring.finished)
+      @(negedge ring_clk);
+    model.check_read(REG_OCCUPANCY, ring.answer_status, ring.answer_data);
+    ring_cycles(4);
 
     // a data word without its command after a ring reset
     partial_request();

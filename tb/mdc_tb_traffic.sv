@@ -93,6 +93,14 @@ package mdc_tb_traffic_pkg;
       return 1'b1;
     endfunction
 
+    // The newest handle, returned as early as allowed
+    function bit pick_newest(output handle_t handle, output bit last);
+      if (pool.size() == 0)
+        return 1'b0;
+      take(pool.size() - 1, handle, last);
+      return 1'b1;
+    endfunction
+
     function bit pick_oldest(output handle_t handle, output bit last);
       if (pool.size() == 0)
         return 1'b0;
