@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--stages", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--threads", type=int, default=8)
     options = parser.parse_args()
 
     design = json.load(open(options.design))
@@ -48,7 +49,8 @@ def main():
 
     # RTL reference without the scan outputs
     reference = os.path.join(inputs, "reference.v")
-    command = ["gatesyn", "ref", "--top", top, "--remove-port", "scan_out", "-o", reference]
+    command = ["gatesyn", "ref", "--top", top, "--remove-port", "scan_out", "--threads", str(options.threads),
+               "-o", reference]
     for library in libraries + macros:
         command += ["--lib", library]
     for assignment in options.parameter:
@@ -82,6 +84,7 @@ def main():
         "constants": {"scan_en": 0},
         "hints": ["inputs/stages"],
         "budget_wall_s": options.wall,
+        "threads": options.threads,
         "report_json": "report.json",
     }
     with open(os.path.join(options.folder, "job.yaml"), "w") as out:
