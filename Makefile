@@ -75,6 +75,7 @@ $(addprefix $(STAMPS)/,$(PLACE_STAGES)): $(STAMPS)/%: flow/%.tcl $(FLOW_COMMON) 
 $(addprefix $(BUILD)/,$(addsuffix .def,$(PLACE_STAGES))): $(BUILD)/%.def: $(STAMPS)/%
 	$(call logged,$*,$(PLACE_ROUTE) flow/$*.tcl)
 $(BUILD)/stitch.v: $(BUILD)/stitch.def
+$(BUILD)/detail_place.v: $(BUILD)/detail_place.def
 $(PLACE_STAGES): %: $(BUILD)/%.def
 place: detail_place
 
@@ -83,12 +84,12 @@ runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	$(call logged,picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
 picture: runs/placed.png
 
-# Equivalence of the stitched netlist and the RTL
+# Equivalence of the placed netlist and the RTL
 EQUIVALENCE_DIR := $(BUILD)/equivalence
-$(EQUIVALENCE_DIR)/passed: $(BUILD)/stitch.v $(NETLIST) tools/equiv_job.py
+$(EQUIVALENCE_DIR)/passed: $(BUILD)/detail_place.v $(NETLIST) tools/equiv_job.py
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
-	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(BUILD)/stitch.v \
-		--parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) --files $(RTL_FILES))
+	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $< \
+		--parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) --threads $(THREADS) --files $(RTL_FILES))
 	$(call logged,equivalence,cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
 	@tail -3 $(LOGS)/equivalence.log
 	@touch $@

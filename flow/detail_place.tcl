@@ -23,3 +23,4 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 
 report_stage detail_place
 save_stage detail_place
+write_verilog -remove_cells [list $tap_cell] $build/detail_place.v
