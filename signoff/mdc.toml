@@ -68,3 +68,23 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode takes the reset pins around the synchronizers in test, and the tester drives each reset on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_stage2"]
+reason = "the ring node sees the core's synchronized reset through a two-flop synchronizer, so it answers failed while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_register", "u_ring.data_register"]
+reason = "command, address and write data are held in the ring half from the start of an access until its acknowledge, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_read_data", "u_ring.core_ok"]
+reason = "read data and result are held in the core half from the end of an access, and the ring reads them only after the synchronized acknowledge"
