@@ -64,6 +64,7 @@ package mdc_tb_model_pkg;
     int cycle = 0;
     bit in_reset = 1'b1;
     bit checking = 1'b0;
+    bit returns_dead_handles = 1'b0;
     int reset_epoch = 0;
     int generation = 0;
 
@@ -629,6 +630,8 @@ package mdc_tb_model_pkg;
           live.delete(key);
         end
       end else begin
+        if (!returns_dead_handles && !unsure)
+          fail($sformatf("[core %0d] bench returned handle %h after its last copy", cycle, handle));
         item.kind = EGR_SHAPE;
         item.shape_only = 1'b1;
         if (s.qm_deq_last === 1'b1) begin

@@ -292,6 +292,7 @@
     handle_t handle;
     handle_t forged;
     int bank;
+    model.returns_dead_handles = 1'b1;
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 0;
     traffic(60, DEQUEUE_OFF, 0);
