@@ -175,7 +175,7 @@ package mdc_tb_model_pkg;
       records.delete();
     endfunction
 
-    // Configuration helpers
+    // Configuration queries
     function int enabled_count(input config_t setting);
       int n = 0;
       for (int b = 0; b < banks; b++)
