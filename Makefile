@@ -2,6 +2,8 @@
 
 include flow/config.mk
 include tools/tools.mk
+include tools/bench.mk
+include tb/bench.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -101,7 +103,7 @@ early: $(BUILD)/detail_place.def
 
 # Sign-off of the design description and the testbench
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).bench
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/detail_place.def
@@ -116,7 +118,7 @@ check-floorplan-case: $(BUILD)/detail_place.def
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
 
 # Continuous integration
-CI_STEPS := signoff-bench place equivalence early check-floorplan
+CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
