@@ -31,7 +31,7 @@ First review
      - ``+test=alignment``: an enqueue every cycle against back-to-back dequeues whose banks
        change every cycle, with an assertion that no bank register takes a read and a write on
        one edge
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-2
      - Stale handles after a store clear or core reset. Vector A is stored in bank 0 row 0, the
        store is cleared, and vector B takes the same row. A's handle then comes back as the last
@@ -42,7 +42,7 @@ First review
        another generation is malformed. A clear waits until no vector is admitted and unplaced.
        The queue manager is reset with the core.
      - ``+test=clear``: a store clear with traffic in flight, then handles from before the clear
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-3
      - A bank disable in mid-traffic stranded admitted vectors. With ``BANK_DISABLE`` at 0x07 and
        a read of banks 3, 4 and 5, a three-chunk vector admitted under the old set had only two
@@ -52,7 +52,7 @@ First review
        until every vector admitted under the old set is placed.
      - ``+test=disable``: disable bits set and cleared in mid-traffic under three-chunk traffic
        and reads of the remaining banks
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-4
      - The bridge registers were reset while the other clock sampled them. A ring reset cleared
        the held address after the core had caught the request, so the core could write to a
@@ -65,7 +65,7 @@ First review
      - ``+test=ring_reset``, ``+test=core_reset`` and ``+test=both_resets``: each reset alone
        and both together in each cycle of a ring transfer, and a ring access during a long core
        reset
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-5
      - Ingress stalled below the threshold. With 8 banks and R = 5 the placement guarantee holds
        only up to 753 chunks. With ``THRESHOLD`` at 1,500, or at its reset value with two banks
@@ -77,7 +77,7 @@ First review
        Bcap and derives it.
      - ``+test=full``: that multicast pattern with ``THRESHOLD`` above Bcap and with banks
        disabled, asserting no stall at or below the effective threshold
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-6
      - Ports accepted transfers while reset was asserted. With synchronous-reset port
        flip-flops, ``ing_ready`` stayed high for two or three edges after ``core_rst_n`` fell, so
@@ -90,7 +90,7 @@ First review
        requires the clocks to run during reset (see R2-1).
      - ``+test=core_reset``: a transfer offered in the cycle each reset asserts and in the
        first cycle after it ends, and the four-state simulation after reset
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - DR-7
      - The west-to-east buses were planned on M5 to M7 over the macros, but M5 and M7 are
        vertical. At the cut through banks 1 and 5 the first floorplan had 2,329 nets against
@@ -101,7 +101,7 @@ First review
        over the macros and the keep-out. M6 carries no straps over the macro rows.
      - the global-route congestion map of the first placement, and the CI floorplan check of
        the strap and signal layers
-     - pending first placement
+     - the floorplan check passes in CI; the congestion map waits for the first global route
    * - DR-8
      - Density north of the keep-out. The pack registers, the free-row bitmaps and the choice
        logic put about 5,500 flip-flops and 3,840 selects into 5,000 um², about 70% after
@@ -110,7 +110,8 @@ First review
      - Each bank's bitmap, next-free search and row decode sit in or beside its channel, and
        ``mdc_pack`` in the west band. Only the occupancy compare and the choice stay central.
      - the placement density map and the placed timing of the choice path
-     - pending first placement
+     - run 002: the choice paths meet with +47 ps at the slow corner; the placed picture shows
+       the logic spread along the band and around the keep-out
    * - DR-9
      - ``BANKS`` was to be chosen to reach an instance count, which grew the core by 12,700 um²
        with no function asking for it.
@@ -120,7 +121,7 @@ First review
        (DR-5). ``BANKS`` is set from the first synthesis counts and fixed before the outline is
        frozen.
      - the synthesis counts for each value tried, in the run records
-     - pending first synthesis
+     - run 001: 53,116 cells with 8 banks, 57,160 with 9 and 62,533 with 10, so 8
 
 The same review found these sound: the five-cycle dequeue latency, reads against writes with
 the corrected alignment, a handle returned early, last-copy frees, the masking of the next free
@@ -156,7 +157,7 @@ specification.
        and its asynchronous pins are inactive, so the outputs switch only after a clock edge.
      - ``+test=core_reset`` and ``+test=ring_reset`` check that the handshake outputs change
        only after clock edges
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - R2-2
      - A ring node that missed one word at reset took data words as commands from then on.
      - high
@@ -164,7 +165,7 @@ specification.
        cycle before, and the flip-flop that remembers it has no reset. Requests are separated by
        at least one idle cycle.
      - ``+test=regs`` and ``+test=ring_reset``
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - R2-3
      - A core reset during a ring access blocked the ring, and could replay a store clear after
        the reset ended.
@@ -173,10 +174,10 @@ specification.
        minimum core reset is long enough in both clocks for the withdrawal to reach the core
        half first (interface specification, section Resets).
      - ``+test=core_reset``
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
    * - R2-4
      - A completed command kept hop count zero, so the next node carried it out again.
      - high
      - A command with status done or failed is forwarded unchanged, whatever its hop count.
      - ``+test=regs`` drives completed commands into the ring input
-     - pending first bench run
+     - passes in the sign-off bench run at commit d44a78a
