@@ -1,0 +1,89 @@
+# Own sign-off checks
+
+include tools/sim.mk
+
+CHECKS := build/checks
+CHECK_DIR ?= $(CHECKS)
+CHECK_THREADS := 4
+own_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+comma := ,
+
+# Final netlist where it exists, the placed one until then
+FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/detail_place.v)
+
+# Cell models
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT cells
+# differ from them in name alone, so renamed copies stand in for them.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+THRESHOLD_MODELS := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_$(vt).v,$(CELL_MODELS)))
+SRAM_MODEL := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v
+NETLIST_MODELS := $(CELL_MODELS) $(THRESHOLD_MODELS) $(SRAM_MODEL)
+
+$(CHECKS)/cells/%_L.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/%_SL.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Fail on a missing input
+define require
+	@for file in $(1); do \
+		test -f $$file || { echo "own-checks: FAIL, missing $$file"; exit 1; }; \
+	done
+endef
+
+# Run a testbench from its file list, passing on exit 0 with its PASS line
+# $(call simulate,NAME,FOLDER,TOP,DESIGN)
+define simulate
+	@echo "== $(1) on $(4), logged in $(2)/run.log"
+	@status=0; $(call check_simulation,$(3),$(2)/files.f) > $(2)/run.log 2>&1 || status=$$?; \
+	grep -E '$(1): ' $(2)/run.log || tail -20 $(2)/run.log; \
+	test $$status -eq 0 && grep -q '^$(1): PASS$$' $(2)/run.log
+endef
+
+# Scan shift flush through every chain
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
+.PHONY: check-scan-flush
+check-scan-flush: $(THRESHOLD_MODELS)
+	$(call require,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST))
+	@mkdir -p $(CHECK_DIR)/scan_flush
+	@python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+		--package $(CHECK_DIR)/scan_flush/scan_flush_chains.sv $(NETLIST_MODELS)
+	@printf '%s\n' $(SCAN_NETLIST) $(NETLIST_MODELS) $(CHECK_DIR)/scan_flush/scan_flush_chains.sv \
+		scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
+	$(call simulate,scan_flush,$(CHECK_DIR)/scan_flush,scan_flush_tb,$(SCAN_NETLIST))
+
+# Every check, going on past failures
+OWN_CHECKS := check-scan-flush
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== own-checks: $$check"; \
+		if $(own_make) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each check on a bad input, which must fail with the expected line
+# $(call expect_failure,NAME,EXPECTED,MAKE_ARGUMENTS)
+define expect_failure
+	@mkdir -p $(CHECKS)/cases/$(1)
+	@echo "=== own-checks-cases: $(1)"
+	@if $(own_make) $(3) CHECK_DIR=$(CHECKS)/cases/$(1) > $(CHECKS)/cases/$(1).log 2>&1; then \
+		cat $(CHECKS)/cases/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(CHECKS)/cases/$(1).log || { tail -20 $(CHECKS)/cases/$(1).log; echo "$(1): failed otherwise than expected"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+.PHONY: own-checks-cases
+own-checks-cases:
+	$(call expect_failure,scan_flush_gated,chain 1 .* FAIL$$,check-scan-flush \
+		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt)
+	$(call expect_failure,scan_flush_short,chain 0 wired with 3 flip-flops$(comma) listed with 2,check-scan-flush \
+		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt)
