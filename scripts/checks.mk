@@ -57,8 +57,29 @@ check-scan-flush: $(THRESHOLD_MODELS)
 		scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
 	$(call simulate,scan_flush,$(CHECK_DIR)/scan_flush,scan_flush_tb,$(SCAN_NETLIST))
 
+# Control outputs after reset from power-up, on the RTL and on netlists
+RESET_X_NETLIST ?= $(NETLIST)
+.PHONY: check-reset-x-rtl check-reset-x-netlist check-reset-x-final
+check-reset-x-rtl:
+	$(call require,$(RTL_FILES))
+	@mkdir -p $(CHECK_DIR)/reset_x_rtl
+	@printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_rtl/files.f
+	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_rtl,reset_x_tb,the RTL)
+
+check-reset-x-netlist: $(THRESHOLD_MODELS)
+	$(call require,$(RESET_X_NETLIST))
+	@mkdir -p $(CHECK_DIR)/reset_x_netlist
+	@printf '%s\n' $(RESET_X_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_netlist/files.f
+	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_netlist,reset_x_tb,$(RESET_X_NETLIST))
+
+check-reset-x-final: $(THRESHOLD_MODELS)
+	$(call require,$(FINAL_NETLIST))
+	@mkdir -p $(CHECK_DIR)/reset_x_final
+	@printf '%s\n' $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
+	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_final,reset_x_tb,$(FINAL_NETLIST))
+
 # Every check, going on past failures
-OWN_CHECKS := check-scan-flush
+OWN_CHECKS := check-scan-flush check-reset-x-rtl check-reset-x-netlist check-reset-x-final
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
@@ -87,3 +108,5 @@ own-checks-cases:
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt)
 	$(call expect_failure,scan_flush_short,chain 0 wired with 3 flip-flops$(comma) listed with 2,check-scan-flush \
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt)
+	$(call expect_failure,reset_x_unreset_ready,unknown samples ing_ready [1-9],check-reset-x-rtl \
+		RTL_FILES=tests/cases/reset_x_unreset_ready.sv)
