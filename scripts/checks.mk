@@ -78,8 +78,16 @@ check-reset-x-final: $(THRESHOLD_MODELS)
 	@printf '%s\n' $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_final,reset_x_tb,$(FINAL_NETLIST))
 
+# Threshold mix of the latest layout
+LAYOUT_DEF ?= $(lastword $(BUILD)/detail_place.def $(wildcard $(addprefix $(BUILD)/,cts.def global_route.def detail_route.def eco.def final.def)))
+.PHONY: check-slvt-share
+check-slvt-share:
+	$(call require,$(LAYOUT_DEF))
+	@python3 scripts/slvt_share.py --def $(LAYOUT_DEF)
+
 # Every check, going on past failures
-OWN_CHECKS := check-scan-flush check-reset-x-rtl check-reset-x-netlist check-reset-x-final
+OWN_CHECKS := check-scan-flush check-reset-x-rtl check-reset-x-netlist check-reset-x-final \
+	check-slvt-share
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
@@ -110,3 +118,4 @@ own-checks-cases:
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt)
 	$(call expect_failure,reset_x_unreset_ready,unknown samples ing_ready [1-9],check-reset-x-rtl \
 		RTL_FILES=tests/cases/reset_x_unreset_ready.sv)
+	$(call expect_failure,slvt_share_over,30.00% \(limit 25%\),check-slvt-share LAYOUT_DEF=tests/cases/slvt_share_over.def)
