@@ -85,9 +85,31 @@ check-slvt-share:
 	$(call require,$(LAYOUT_DEF))
 	@python3 scripts/slvt_share.py --def $(LAYOUT_DEF)
 
+# Utilization, insertion delay and port register arrivals at each corner
+# The final layout comes with its extracted parasitics (CORNER in the name stands for the
+# corner's where they differ by corner). Other layouts get parasitics estimated from placement.
+LAYOUT_SPEF ?= $(if $(filter $(BUILD)/final.def,$(LAYOUT_DEF)),$(BUILD)/final.spef)
+CHECK_CORNERS := slow typical fast
+CHECK_SDC ?= $(FUNC_SDC)
+.PHONY: check-layout-clocks
+check-layout-clocks: THREADS = $(CHECK_THREADS)
+check-layout-clocks:
+	$(call require,$(LAYOUT_DEF) $(LAYOUT_SPEF) $(CHECK_SDC) $(TECH)/libraries.tcl $(TECH)/rc.tcl)
+	@mkdir -p $(CHECK_DIR)/layout_clocks
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+		echo "== layout_clocks on $(LAYOUT_DEF) at the $$corner corner"; \
+		log=$(CHECK_DIR)/layout_clocks/$$corner.log; \
+		CHECK_CORNER=$$corner TECH_DIR=$(TECH) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF="$(LAYOUT_SPEF)" CHECK_SDC=$(CHECK_SDC) \
+			$(PLACE_ROUTE) scripts/layout_clocks.tcl > $$log 2>&1 || failed=1; \
+		grep '^layout_clocks: ' $$log || tail -20 $$log; \
+		grep -q "^layout_clocks: PASS at the $$corner corner" $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check, going on past failures
 OWN_CHECKS := check-scan-flush check-reset-x-rtl check-reset-x-netlist check-reset-x-final \
-	check-slvt-share
+	check-slvt-share check-layout-clocks
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
@@ -119,3 +141,5 @@ own-checks-cases:
 	$(call expect_failure,reset_x_unreset_ready,unknown samples ing_ready [1-9],check-reset-x-rtl \
 		RTL_FILES=tests/cases/reset_x_unreset_ready.sv)
 	$(call expect_failure,slvt_share_over,30.00% \(limit 25%\),check-slvt-share LAYOUT_DEF=tests/cases/slvt_share_over.def)
+	$(call expect_failure,layout_clocks_late_register,south side.* FAIL$$,check-layout-clocks \
+		CHECK_SDC=tests/cases/layout_clocks_late_register.sdc CHECK_CORNERS=slow)
