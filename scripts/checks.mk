@@ -107,9 +107,19 @@ check-layout-clocks:
 	done; \
 	test $$failed -eq 0
 
+# Clock-path slew limit
+# The constraints set no set_max_transition -clock_path, so the tree is held only to the
+# Liberty slew limits and the clock-pin slew bar, which sign-off checks itself, and no
+# measurement of our own is needed. The check fails once such a limit appears, because
+# the slew at every tree pin must then be measured at each corner and mode.
+CLOCK_SLEW_SDC ?= $(wildcard constraints/*.sdc)
+.PHONY: check-clock-slew-limit
+check-clock-slew-limit:
+	@python3 scripts/clock_slew_limit.py $(CLOCK_SLEW_SDC)
+
 # Every check, going on past failures
 OWN_CHECKS := check-scan-flush check-reset-x-rtl check-reset-x-netlist check-reset-x-final \
-	check-slvt-share check-layout-clocks
+	check-slvt-share check-layout-clocks check-clock-slew-limit
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
@@ -143,3 +153,5 @@ own-checks-cases:
 	$(call expect_failure,slvt_share_over,30.00% \(limit 25%\),check-slvt-share LAYOUT_DEF=tests/cases/slvt_share_over.def)
 	$(call expect_failure,layout_clocks_late_register,south side.* FAIL$$,check-layout-clocks \
 		CHECK_SDC=tests/cases/layout_clocks_late_register.sdc CHECK_CORNERS=slow)
+	$(call expect_failure,clock_slew_limit,clock_slew_limit.sdc:5: set_max_transition -clock_path,check-clock-slew-limit \
+		CLOCK_SLEW_SDC=tests/cases/clock_slew_limit.sdc)
