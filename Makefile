@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+-include scripts/checks.mk
 include tools/bench.mk
 include tb/bench.mk
 
@@ -23,8 +24,9 @@ export TECH_DIR := $(TECH)
 export TOP := $(DESIGN)
 export NETLIST FLOW_SDC THREADS
 
-.PHONY: all tech synth place picture equivalence early signoff-bench check-floorplan check-floorplan-case ci clean FORCE
-all: place
+.PHONY: all tech synth place cts global_route detail_route eco final gds pictures picture equivalence early \
+	signoff signoff-bench check-floorplan check-floorplan-case ci clean FORCE
+all: gds
 
 # Stamps change only when the hash of their inputs and settings changes, so a
 # stage reruns only after a change in what it reads.
@@ -39,7 +41,7 @@ define logged
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "== $(1)"
 	@$(2) > $(CURDIR)/$(LOGS)/$(1).log 2>&1 || { tail -40 $(CURDIR)/$(LOGS)/$(1).log; echo "== $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
-	@grep -E '^(check|tech|floorplan|scan|place|synth|FLOW)' $(CURDIR)/$(LOGS)/$(1).log || true
+	@grep -E '^(check|tech|floorplan|scan|place|synth|cts|clock|timing|final|gds|FLOW)' $(CURDIR)/$(LOGS)/$(1).log || true
 endef
 
 # Technology setup
@@ -61,9 +63,13 @@ $(NETLIST): $(STAMPS)/synth
 	@grep -E 'FLOW-040' $(LOGS)/synth.log || true
 synth: $(NETLIST)
 
-# Placement stages, each reading the checkpoint of the one before
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/settings.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
+# Layout stages, each reading the checkpoint of the one before
+# A stage from the clock tree on reads the database, and its stamp follows the DEF written
+# beside it.
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
 PLACE_STAGES := floorplan taps grid scan global_place stitch detail_place
+ROUTE_STAGES := cts global_route detail_route eco final
+STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 floorplan_from := $(NETLIST)
 taps_from := $(BUILD)/floorplan.def
 grid_from := $(BUILD)/taps.def
@@ -71,15 +77,30 @@ scan_from := $(BUILD)/grid.def
 global_place_from := $(BUILD)/scan.def
 stitch_from := $(BUILD)/global_place.def
 detail_place_from := $(BUILD)/stitch.def
+cts_from := $(BUILD)/detail_place.def
+global_route_from := $(BUILD)/cts.def
+detail_route_from := $(BUILD)/global_route.def
+eco_from := $(BUILD)/detail_route.def
+final_from := $(BUILD)/eco.def
 
-$(addprefix $(STAMPS)/,$(PLACE_STAGES)): $(STAMPS)/%: flow/%.tcl $(FLOW_COMMON) $$($$*_from) FORCE
+$(addprefix $(STAMPS)/,$(STAGES)): $(STAMPS)/%: flow/%.tcl $(FLOW_COMMON) $$($$*_from) FORCE
 	$(stamp)
-$(addprefix $(BUILD)/,$(addsuffix .def,$(PLACE_STAGES))): $(BUILD)/%.def: $(STAMPS)/%
+$(addprefix $(BUILD)/,$(addsuffix .def,$(STAGES))): $(BUILD)/%.def: $(STAMPS)/%
 	$(call logged,$*,$(PLACE_ROUTE) flow/$*.tcl)
 $(BUILD)/stitch.v: $(BUILD)/stitch.def
 $(BUILD)/detail_place.v: $(BUILD)/detail_place.def
-$(PLACE_STAGES): %: $(BUILD)/%.def
+$(BUILD)/final.v: $(BUILD)/final.def
+$(STAGES): %: $(BUILD)/%.def
 place: detail_place
+
+# GDS merge
+GDS := $(BUILD)/$(DESIGN).gds
+$(STAMPS)/gds: flow/gds.py $(BUILD)/final.def $(TECH_FILES) FORCE
+	$(stamp)
+$(GDS): $(STAMPS)/gds
+	$(call logged,gds,python3 flow/gds.py --def $(BUILD)/final.def --views $(TECH)/libraries.tcl \
+		$(addprefix --abstract ,$(MACROS)) --top $(DESIGN) --out $@)
+gds: $(GDS)
 
 # Layout picture
 runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
@@ -100,6 +121,15 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 # Early sign-off on the placed layout
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
+
+# Whole sign-off from a clean checkout, and the project's own checks
+# Both run to the end, and either failing fails the target.
+SIGNOFF_JOBS ?= 4
+signoff: $(GDS) $(NETLIST)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Sign-off of the design description and the testbench
 signoff-bench:

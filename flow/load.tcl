@@ -7,32 +7,52 @@ source $tech/cells.tcl
 source $tech/layers.tcl
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/reports.tcl
 
-proc load_design {{def ""}} {
-    global tech_lef cell_lefs macro_lefs slow_libs macro_libs tech dont_use signal_layers clock_layers
+proc load_design {{checkpoint ""} {corners slow}} {
+    global tech_lef cell_lefs macro_lefs macro_libs tech dont_use signal_layers clock_layers
 
     # Read views
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
+    # A database checkpoint carries its own LEF data.
+    set database [expr {[file extension $checkpoint] eq ".odb"}]
+    if {!$database} {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
     }
-    foreach lib [concat $slow_libs $macro_libs] {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [concat [set ::${corner}_libs] $macro_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib [concat [set ::${corners}_libs] $macro_libs] {
+            read_liberty $lib
+        }
     }
 
     # Read the netlist or the last checkpoint
-    if {$def eq ""} {
+    if {$checkpoint eq ""} {
         read_verilog $::env(NETLIST)
         link_design $::env(TOP)
+    } elseif {$database} {
+        read_db $checkpoint
     } else {
-        read_def $def
+        read_def $checkpoint
     }
 
     # Apply constraints and wire values
+    # Behind a built tree the port budgets count from the registers' mean clock arrival.
     read_constraints $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $tech/rc.tcl
     set_dont_use $dont_use
-    if {$def ne ""} {
+    if {$checkpoint ne ""} {
         set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     }
 

@@ -41,7 +41,32 @@ set place_density 0.60
 set scan_chains 16
 set ring_chain 15
 set scan_enable_port scan_en
+set test_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*_sync.stage1*}
 set synchronizer_next_stage {_sync.stage1 _sync.stage2}
+
+# Timing corners from the clock tree on
+set timing_corners {slow fast}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_cluster_size 24
+set slow_corner slow
+set macro_clock_pin clk
+set macro_clock_advance 60
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer_delay 30
+set macro_clock_ps_per_um 0.3
+set macro_clock_tries 16
+
+# Repair
+set setup_margin 10
+set hold_margin 5
+
+# Routed repair
+set eco_setup_margin 5
+set eco_hold_margin 3

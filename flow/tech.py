@@ -210,6 +210,17 @@ def main():
                 files.append(path)
         libraries[role] = files
 
+    # Cell layouts and the layer map for the GDS merge
+    gds = {}
+    for vt in THRESHOLDS:
+        path = os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
+        if not os.path.exists(path):
+            fail(f"missing cell layout {path}")
+        gds[vt] = path
+    klayout_tech = os.path.join(platform, "KLayout", "asap7.lyt")
+    if config.get("KLAYOUT_TECH_FILE", "").split("/")[-1] != os.path.basename(klayout_tech):
+        fail(f"the platform names another KLayout technology: {config.get('KLAYOUT_TECH_FILE')}")
+
     macro_lefs, macro_libs = [], []
     for macro in options.macro:
         lef = os.path.join(platform, "lef", f"{macro}.lef")
@@ -225,6 +236,8 @@ def main():
         out.write(f"set tech_lef {tech_lef}\n")
         out.write(f"set cell_lefs {tcl_list(lefs[vt] for vt in THRESHOLDS)}\n")
         out.write(f"set macro_lefs {tcl_list(macro_lefs)}\n")
+        out.write(f"set cell_gds {tcl_list(gds[vt] for vt in THRESHOLDS)}\n")
+        out.write(f"set klayout_tech {klayout_tech}\n")
         for role, files in libraries.items():
             out.write(f"set {role}_libs {tcl_list(files)}\n")
         out.write(f"set macro_libs {tcl_list(macro_libs)}\n")

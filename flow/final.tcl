@@ -1,0 +1,27 @@
+# Final checks and views
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_design $build/eco.odb $timing_corners
+
+# Check placement, routing and antennas
+check_placement -verbose
+detailed_route -check_only -output_drc $build/reports/final.drc.rpt
+set report [open $build/reports/final.drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+set opens [check_wiring]
+set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
+report_figure final "$markers router markers, $opens wiring faults, $antennas antenna violations"
+if {$markers || $opens || $antennas} {
+    stop_flow "the routed layout is not clean"
+}
+check_supplies
+
+# Write the views
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build/final.v
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+report_figure final "views written"
