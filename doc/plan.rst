@@ -691,8 +691,11 @@ notes state this as a requirement on the chip.
      - no straps, since M6 is the west-to-east signal layer over the macros
    * - M7
      - vertical
-     - 0.544
-     - straps over every other M5 pair, one of each rail every 10.8 um
+     -
+     - no straps. M7 runs the same way as M5, so straps there could reach the M5 straps only
+       through M6 metal along them, and M6 is kept for the west-to-east buses. The M8 mesh
+       reaches M5 through via stacks of two cut rows at each crossing instead, so their M6
+       pads close only a few tracks
    * - M8
      - horizontal
      - 1.6
@@ -705,7 +708,7 @@ notes state this as a requirement on the chip.
 The M9 pitch follows from the pads. A 16 um pad must cover at least one whole 1.6 um strap of its
 own rail wherever the bump array falls on the block, so the straps of one rail can be at most
 16 − 1.6 = 14.4 um apart. The mesh takes 10.8 um, twice the M5 pitch. Via arrays between M5 and
-M7 and between M8 and M9 need a cut pitch of their own to meet the spacing rules.
+M8 and between M8 and M9 need a cut pitch of their own to meet the spacing rules.
 
 Static IR drop is judged at the typical corner (0.7 V), so 2.5% is 17.5 mV on each rail.
 
