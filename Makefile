@@ -102,10 +102,16 @@ $(GDS): $(STAMPS)/gds
 		$(addprefix --abstract ,$(MACROS)) --top $(DESIGN) --out $@)
 gds: $(GDS)
 
-# Layout picture
+# Layout pictures
 runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	$(call logged,picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
+runs/routed.png: $(BUILD)/final.def flow/picture.tcl
+	$(call logged,routed_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
+runs/congestion.png: $(BUILD)/global_route.def flow/congestion.py
+	$(call logged,congestion,python3 flow/congestion.py --def $< --views $(TECH)/libraries.tcl \
+		--congestion $(REPORTS)/global_route.congestion.rpt --out $@)
 picture: runs/placed.png
+pictures: runs/placed.png runs/routed.png runs/congestion.png
 
 # Equivalence of the placed netlist and the RTL
 EQUIVALENCE_DIR := $(BUILD)/equivalence
