@@ -924,6 +924,11 @@ package mdc_tb_model_pkg;
       return enqueues.size() == 0 && egresses.size() == 0 && frees.size() == 0;
     endfunction
 
+    // Nothing placed or freed from now on, reads aside
+    function bit settled();
+      return enqueues.size() == 0 && frees.size() == 0;
+    endfunction
+
     function int vectors_pending();
       return enqueues.size();
     endfunction

@@ -69,10 +69,10 @@
     $display("FIGURE cycles %0d", model.cycle);
   endtask
 
-  // Fill with three-chunk vectors until ingress stalls for a while
-  task automatic fill_until_stalled(input int most_cycles);
+  // Fill until ingress stalls for a while
+  task automatic fill_until_stalled(input int most_cycles, input vector_shape_t shape = SHAPE_THREE);
     int stalled = 0;
-    ingress.shape = SHAPE_THREE;
+    ingress.shape = shape;
     traffic(100, dequeue_mode, return_percent);
     for (int i = 0; i < most_cycles && stalled < 24; i++) begin
       @(negedge core_clk);
@@ -170,7 +170,108 @@
     reg_write(REG_BANK_DISABLE, '0);
     reg_write(REG_THRESHOLD, 32'(capacity_for(model.banks)));
     core_cycles(40);
+    fill_upper_rows();
     settle_and_check();
+  endtask
+
+  // Wait until every vector is placed, every free is done and the bank choice has seen both
+  task automatic settle_store();
+    while (!model.settled() || injections.size() > 0)
+      @(negedge core_clk);
+    core_cycles(3);
+  endtask
+
+  function automatic bit in_group(input int bank, input int group[$]);
+    foreach (group[i])
+      if (group[i] == bank)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Bank of the group with the fewest rows in use, ties to the lower number
+  function automatic int least_used(input int group[$]);
+    int best = group[0];
+    foreach (group[i])
+      if (model.used[group[i]] < model.used[best])
+        best = group[i];
+    return best;
+  endfunction
+
+  function automatic string group_rows(input int group[$]);
+    string text = "";
+    foreach (group[i])
+      text = {text, $sformatf(" bank %0d %0d", group[i], model.used[group[i]])};
+    return text;
+  endfunction
+
+  // Raise the least used bank of the group with three-chunk vectors, one at a time or two in
+  // back-to-back cycles. From even rows, a pair starts on every second row, so the search for
+  // the second free row meets each pattern of a group of four rows.
+  task automatic climb(input int group[$], input bit from_even);
+    ingress.shape = SHAPE_THREE;
+    forever begin
+      int bank;
+      settle_store();
+      bank = least_used(group);
+      if (model.occupied() + 6 > model.effective_threshold())
+        break;
+      if (from_even)
+        ingress.queued = (model.used[bank] % 2 == 1) ? 1 : 2;
+      else
+        ingress.queued = random.range(1, 2);
+      while (ingress.queued > 0)
+        @(negedge core_clk);
+    end
+    $display("[core %0d] store holds %0d chunks, rows in use:%s", model.cycle, model.occupied(),
+             group_rows(group));
+  endtask
+
+  // Free-row search in the upper rows. While three banks are read every cycle, one-chunk
+  // vectors fill the other five evenly up to the capacity bound. Two of the five are emptied,
+  // and the other three climb further with three-chunk vectors, whose other two chunks go to
+  // the emptied banks. Then a third of those vectors is freed to leave holes, and the climb
+  // is repeated.
+  task automatic fill_upper_rows();
+    int heavy[$];
+    int group[$];
+    int pinned_banks;
+    handle_t handle;
+
+    // store one three-chunk vector and read it every cycle
+    drain();
+    ingress.shape = SHAPE_THREE;
+    ingress.queued = 1;
+    while (qm.size() == 0)
+      @(negedge core_clk);
+    wait_quiet();
+    pin_three_banks();
+    pinned_banks = handle_banks(pinned_handle);
+    for (int b = 0; b < model.banks; b++)
+      if (!pinned_banks[b])
+        heavy.push_back(b);
+
+    // fill the unread banks
+    fill_until_stalled(1500, SHAPE_ONE);
+    ingress.offer_percent = 0;
+    settle_store();
+    $display("[core %0d] rows in use:%s", model.cycle, group_rows(heavy));
+
+    // empty all but the three highest-numbered
+    group = heavy[heavy.size() - 3 : heavy.size() - 1];
+    for (int i = qm.size() - 1; i >= 0; i--)
+      if (!in_group(handle_bank(qm.pool[i].handle, 0), group) && qm.withdraw(i, handle))
+        inject(handle, 1'b1);
+    settle_store();
+    climb(group, 1'b1);
+
+    // leave holes, then climb again
+    for (int i = qm.size() - 1; i >= 0; i--)
+      if (handle_count(qm.pool[i].handle) == 3 && random.chance(33) && qm.withdraw(i, handle))
+        inject(handle, 1'b1);
+    climb(group, 1'b0);
+
+    unpin();
+    drain();
   endtask
 
   // Enqueue every cycle against dequeues whose banks change every cycle

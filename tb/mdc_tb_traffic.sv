@@ -13,6 +13,7 @@ package mdc_tb_traffic_pkg;
   class ingress_source;
     random_source  random;
     int            offer_percent = 0;
+    int            queued = 0;
     vector_shape_t shape = SHAPE_MIXED;
 
     function new(input random_source source);
@@ -27,6 +28,10 @@ package mdc_tb_traffic_pkg;
         SHAPE_EMPTY: bitmap = '0;
         default:     bitmap = random.bitmap();
       endcase
+      if (queued > 0) begin
+        queued--;
+        return 1'b1;
+      end
       return random.chance(offer_percent);
     endfunction
   endclass
