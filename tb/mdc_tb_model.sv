@@ -81,6 +81,20 @@ package mdc_tb_model_pkg;
     int clear_deadline = 0;
     int clear_closes = -1;
 
+    // store clear stall at ing_ready
+    int clear_begin = 0;
+    bit clear_answered = 1'b0;
+    bit ready_before = 1'b0;
+    int last_accept = -100;
+    int low_start = -1;
+    int low_accept = -100;
+    bit low_explained = 1'b0;
+    bit low_since_begin = 1'b0;
+    bit stall_ended = 1'b0;
+    int stall_accept;
+    int stall_rise;
+    bit stall_explained;
+
     // store
     int owner[MAX_BANKS][ROWS];
     int used[MAX_BANKS];
@@ -254,6 +268,7 @@ package mdc_tb_model_pkg;
         count_since[c] = 0;
       end
       watch_reset = 1'b1;
+      ready_before = 1'b0;
     endfunction
 
     // Store clear as seen in the model
@@ -298,8 +313,11 @@ package mdc_tb_model_pkg;
 
       check_zero_when_idle(s);
       settle_counts();
-      if (clear_unresolved() && cycle >= clear_deadline)
+      if (clear_unresolved() && cycle >= clear_deadline) begin
+        if (checking && !low_since_begin)
+          fail($sformatf("[core %0d] store clear did not hold ing_ready low", cycle));
         apply_clear();
+      end
       if (clear_open && clear_applied && cycle > clear_closes)
         clear_open = 1'b0;
 
@@ -308,6 +326,7 @@ package mdc_tb_model_pkg;
       check_egress(s);
       check_ready(s);
       record_accept(s);
+      track_stall(s);
       record_dequeue(s);
       occupancy_history[cycle & 7] = occupancy;
       predict_ready();
@@ -372,8 +391,14 @@ package mdc_tb_model_pkg;
       string where = $sformatf("[core %0d] handle %h of vector %0d (accepted %0d)",
                                cycle, handle, id, record.accept_cycle);
 
-      if (clear_unresolved() && handle_generation(handle) == ((generation + 1) & 3))
-        apply_clear();
+      if (clear_unresolved() && handle_generation(handle) == ((generation + 1) & 3)) begin
+        if (!stall_ended)
+          fail($sformatf("%s: next generation before ing_ready rose after a store clear", where));
+        else
+          judge_stall(1'b1);
+        if (clear_unresolved())
+          apply_clear();
+      end
       if (handle_generation(handle) != generation) begin
         fail($sformatf("%s: generation %0d, expected %0d", where, handle_generation(handle), generation));
         legal = 1'b0;
@@ -530,6 +555,40 @@ package mdc_tb_model_pkg;
       return n;
     endfunction
 
+    // Runs of ing_ready low while a store clear is unresolved. The clear's own run ends two
+    // cycles after the clear edge, which follows the placement of the last vector accepted
+    // before the run, so it ends seven or more cycles after that vector's accept.
+    function void track_stall(input core_sample_t s);
+      bit ready = s.ing_ready === 1'b1;
+      if (!ready && ready_before) begin
+        low_start = cycle;
+        low_accept = last_accept;
+        low_explained = !ready_expected;
+      end
+      if (!ready && clear_unresolved())
+        low_since_begin = 1'b1;
+      if (ready && !ready_before && low_start >= 0 && clear_unresolved() && cycle > clear_begin) begin
+        stall_ended = 1'b1;
+        stall_accept = low_accept;
+        stall_rise = cycle;
+        stall_explained = low_explained;
+        if (clear_answered)
+          judge_stall(1'b0);
+      end
+      ready_before = ready;
+    endfunction
+
+    // The stall of a clear that is known to be done. Without a handle of the next generation,
+    // a run that began as a threshold or bank stall may have ended before the clear took effect.
+    function void judge_stall(input bit certain);
+      if (checking && (certain || !stall_explained) && stall_rise < stall_accept + 7)
+        fail($sformatf("[core %0d] ing_ready rose in cycle %0d during a store clear, %0d cycles after the vector accepted in cycle %0d",
+                       cycle, stall_rise, stall_rise - stall_accept, stall_accept));
+      // with six banks enabled ing_ready rises exactly two cycles after the clear edge
+      if (enabled_count(active) >= MIN_ENABLED && !admission_relaxed())
+        apply_clear();
+    endfunction
+
     // Admission against the rule
     function void check_ready(input core_sample_t s);
       if (s.ing_ready !== 1'b0 && s.ing_ready !== 1'b1) begin
@@ -567,6 +626,7 @@ package mdc_tb_model_pkg;
         accepted_chunks[cycle & 7] = chunks_for(s.ing_bitmap);
         accepted_total++;
         next_id++;
+        last_accept = cycle;
       end
     endfunction
 
@@ -844,6 +904,10 @@ package mdc_tb_model_pkg;
             clear_open = 1'b1;
             clear_applied = 1'b0;
             clear_deadline = 32'h7FFF_FFFF;
+            clear_begin = cycle;
+            clear_answered = 1'b0;
+            stall_ended = 1'b0;
+            low_since_begin = !ready_before;
           end
         REG_STALL_THRESHOLD, REG_STALL_BANKS, REG_BAD_HANDLE, REG_DOUBLE_FREE: begin
           int c = int'(address) - int'(REG_STALL_THRESHOLD);
@@ -891,10 +955,14 @@ package mdc_tb_model_pkg;
         end
         REG_CONTROL:
           if (clear_open && !clear_applied) begin
-            if (done)
+            if (done) begin
               clear_deadline = cycle + 16;
-            else
+              clear_answered = 1'b1;
+              if (ready_before && stall_ended)
+                judge_stall(1'b0);
+            end else begin
               clear_open = 1'b0;
+            end
           end
         REG_STALL_THRESHOLD, REG_STALL_BANKS, REG_BAD_HANDLE, REG_DOUBLE_FREE: begin
           int c = int'(address) - int'(REG_STALL_THRESHOLD);
