@@ -125,6 +125,7 @@ package mdc_tb_model_pkg;
     bit          watch_open = 1'b0;
     bit          watch_reset = 1'b0;
     bit          watch_running = 1'b0;
+    bit          watch_interrupted = 1'b0;
     longint      watch_low[4];
     int          watch_occupancy_min;
     int          watch_occupancy_max;
@@ -267,6 +268,8 @@ package mdc_tb_model_pkg;
         count_high[c] = 0;
         count_since[c] = 0;
       end
+      if (watch_open && watch_running)
+        watch_interrupted = 1'b1;
       watch_reset = 1'b1;
       ready_before = 1'b0;
     endfunction
@@ -892,6 +895,7 @@ package mdc_tb_model_pkg;
       watch_open = 1'b1;
       watch_reset = in_reset;
       watch_running = !in_reset;
+      watch_interrupted = 1'b0;
       case (address)
         REG_THRESHOLD, REG_BANK_DISABLE: begin
           if (!write_open)
@@ -937,8 +941,9 @@ package mdc_tb_model_pkg;
       if (lost)
         return;
       done = judge_status(what, status, writable(address));
-      // a reset in the window leaves the write done only if the core ran at its end
-      if (watch_reset && !in_reset && status == RING_DONE && writable(address))
+      // A done answer across a reset that began in the window comes from an access made
+      // before that reset, which the reset undid. One that began before the window is done.
+      if (watch_reset && !in_reset && status == RING_DONE && writable(address) && !watch_interrupted)
         done = 1'b1;
       case (address)
         REG_THRESHOLD, REG_BANK_DISABLE: begin

@@ -529,6 +529,15 @@
     reg_check(REG_THRESHOLD);
   endtask
 
+  // One command word and a single idle cycle before the next request
+  task automatic lone_command(input logic [31:0] command);
+    while (!ring.idle())
+      @(negedge ring_clk);
+    $display("[ring %0d] lone command word %h", ring.cycle, command);
+    ring.send_word(command);
+    ring.gap(1);
+  endtask
+
   // Every register, failures, forwarding and framing
   task automatic test_regs();
     logic [1:0] status;
@@ -631,6 +640,16 @@
     model.check_read(REG_OCCUPANCY, ring.answer_status, ring.answer_data);
     ring_cycles(4);
 
+    // A command word alone is dropped and the request after it is served. Had the node taken
+    // the next command word as the data of the lone CONTROL write, its bit 0 would start a clear.
+    lone_command(ring_command(RING_REQUEST, 1'b1, 0, REG_CONTROL));
+    reg_check(REG_THRESHOLD);
+    reg_check(REG_STATUS);
+    lone_command(ring_command(RING_REQUEST, 1'b1, 2, REG_CONTROL));
+    reg_check(REG_THRESHOLD);
+    lone_command(ring_command(RING_DONE, 1'b0, 0, REG_ID));
+    reg_check(REG_STATUS);
+
     // a data word without its command after a ring reset
     partial_request();
     reg_write(REG_THRESHOLD, 32'(capacity_for(model.banks)));
@@ -689,6 +708,26 @@
       wait_core_running();
       core_cycles(4);
       check_all_registers();
+    end
+
+    // a reset of minimum length in every core cycle of a register write's crossing
+    for (int offset = 0; offset < 28; offset++) begin
+      logic [31:0] value = 32'(300 + offset);
+      traffic(70, DEQUEUE_RANDOM, 50);
+      fork
+        reg_write(REG_THRESHOLD, value);
+        begin
+          while (!ring.answer_expected)
+            @(negedge ring_clk);
+          core_cycles(offset);
+          $display("[core %0d] core reset %0d cycles after the data word of a write", model.cycle, offset);
+          core_reset();
+        end
+      join
+      wait_core_running();
+      core_cycles(2);
+      reg_check(REG_THRESHOLD);
+      reg_check(REG_STATUS);
     end
     settle_and_check();
   endtask
