@@ -795,29 +795,19 @@
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 30;
     for (int round = 0; round < 6; round++) begin
-      realtime core_fraction = phase_fraction();
-      realtime ring_fraction = phase_fraction();
       traffic(random.range(50, 100), DEQUEUE_RANDOM, random.range(30, 80));
       core_cycles(random.range(60, 200));
       $display("[core %0d] both resets, pattern %0d", model.cycle, round % 3);
       case (round % 3)
-        0: begin
-          // fall early in the core cycle so the shift off a ring edge stays inside it
-          core_fraction = 0.1 + 0.4 * real'(random.below(1000)) / 1000.0;
-          @(posedge core_clk);
-          #(core_period * core_fraction);
-          avoid_ring_edge();
-          core_rst_n = 1'b0;
-          ring_rst_n = 1'b0;
-          fork
-            hold_core_reset(64, 16, core_fraction);
-            begin
-              hold_ring_reset(8, 8, ring_fraction);
-              wait_ring_running();
-              reg_check(REG_ID);
-            end
-          join
-        end
+        0: fork
+          both_resets_together();
+          begin
+            @(negedge ring_rst_n);
+            ring_cycles(3);
+            wait_ring_running();
+            reg_check(REG_ID);
+          end
+        join
         1: fork
           core_reset();
           begin
@@ -839,7 +829,43 @@
       reg_write(REG_THRESHOLD, 32'(random.range(300, 753)));
       reg_check(REG_THRESHOLD);
     end
+
+    // both resets in every ring cycle of a register write's crossing
+    for (int offset = 0; offset < 10; offset++) begin
+      traffic(70, DEQUEUE_RANDOM, 50);
+      fork
+        reg_write(REG_THRESHOLD, 32'(400 + offset));
+        begin
+          while (!ring.answer_expected)
+            @(negedge ring_clk);
+          ring_cycles(offset);
+          $display("[ring %0d] both resets %0d cycles after the data word of a write", ring.cycle, offset);
+          both_resets_together();
+        end
+      join
+      wait_core_running();
+      wait_ring_running();
+      reg_check(REG_THRESHOLD);
+      reg_check(REG_STATUS);
+    end
     settle_and_check();
+  endtask
+
+  // Both resets fall together and are held for their minimum lengths
+  task automatic both_resets_together();
+    realtime core_fraction = 0.1 + 0.4 * real'(random.below(1000)) / 1000.0;
+    realtime ring_fraction = phase_fraction();
+
+    // fall early in the core cycle so the shift off a ring edge stays inside it
+    @(posedge core_clk);
+    #(core_period * core_fraction);
+    avoid_ring_edge();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      hold_core_reset(64, 16, core_fraction);
+      hold_ring_reset(8, 8, ring_fraction);
+    join
   endtask
 
   // Move a pin change off the ring clock edge
