@@ -38,13 +38,15 @@ Placement and pins
 The pin layers and positions are those of the block's LEF. West pins sit between the bank rows
 on M4 and M6, and north and south pins over the centre gap on M5. East pins are spread over the
 whole east edge on M4. The block uses every routing layer from M1 to M7 for signals
-and M8 and M9 for its power mesh, so the chip routes nothing across it. The outline is fixed at
-RTL freeze, and the LEF gives the final size.
+and M8 and M9 for its power mesh, so the chip routes nothing across it. The outline has been
+fixed since RTL freeze at 264.114 x 222.480 um, and the LEF carries it.
 
 The block leaves a 30 x 30 um box free of cells and of M1 to M4 wiring for the pipe's process
-monitor and thermal sensor, which the chip places there. The block's own signals cross the box on
-M5 and above. How the sensor's wires leave the box is not yet settled, and must be agreed before
-the outline is frozen, because the block has cells and M1 to M4 wiring all around it.
+monitor and thermal sensor, which the chip places there. The box spans x 90.646 to 120.646 um and
+y 85.116 to 115.116 um from the lower-left corner of the block. The block's own signals cross the box on
+M5 and above. How the sensor's wires leave the box is not yet settled. The outline is now fixed,
+so their path must be agreed within the present floorplan, where the block has cells and M1 to M4
+wiring all around the box.
 
 Supplies and IR drop
 --------------------
@@ -152,12 +154,12 @@ Scan
      - ``core_clk``
      - ``scan_in[14:0]``
      - ``scan_out[14:0]``
-     - pending, from the stitched layout
+     - 668, except 667 on chains 0 and 7 and 669 on chain 8 (10,019 flip-flops)
    * - 15
      - ``ring_clk``
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - pending, from the stitched layout
+     - 138
 
 In scan shift, drive ``scan_en`` and ``scan_mode`` to 1 and run both clocks at 100 MHz. In
 functional operation both must be 0. The ASAP7 scan flip-flop has only an inverted output, so the

@@ -122,9 +122,10 @@ Units
      - both
      - wrappers around the synchronizer flip-flops and ``ICGx1_ASAP7_75t_R``
 
-The parameter ``BANKS`` sets the number of banks. It is planned at 8, and 8 to 10 are legal. It is
-set once from the cell counts of the first synthesis, before the outline is frozen. Every bank
-is working storage and also raises the usable capacity (see `Admission and usable capacity`_).
+The parameter ``BANKS`` sets the number of banks. It is 8, the legal value (8 to 10) whose first
+synthesis came nearest 50,000 cells in run 001, and it is fixed with the RTL (see `RTL freeze`_).
+Every bank is working storage and also raises the usable capacity (see `Admission and usable
+capacity`_).
 The flow scripts find the banks by query, so a change of ``BANKS`` needs no edit there.
 
 The compaction network shifts in five stages of 1, 2, 4, 8 and 16 places, least significant
@@ -312,10 +313,10 @@ Clocking
      - sinks
    * - ``core_clk``
      - 943 ps
-     - about 10,000 flip-flops (est.) and the eight SRAM clock pins
+     - 10,021 flip-flops and the eight SRAM clock pins
    * - ``ring_clk``
      - 4 ns
-     - a few hundred flip-flops of the ring node and the ring half of the bridge (est.)
+     - 140 flip-flops of the ring node and the ring half of the bridge
 
 The two clocks are asynchronous. The only crossings are the request and acknowledge of the
 bridge, through ``mdc_sync``, and the held registers, which are stable whenever the other side
@@ -383,9 +384,9 @@ the shift test allows for.
      - by location after the first global placement
 
 No chain ends on the first stage of a synchronizer. In ``shift``, ``scan_en`` and ``scan_mode``
-are 1 and both clocks run at 100 MHz. In ``func`` both are 0. With about 10,000 core flip-flops a
-core chain is about 670 long (est.). The chain lengths of the layout are listed in the
-integration notes.
+are 1 and both clocks run at 100 MHz. In ``func`` both are 0. The 10,019 core flip-flops on the
+chains give core chains of 667 to 669 stages, and the ring chain has 138. The integration notes
+list the length of each chain.
 
 Floorplan
 ---------
@@ -398,8 +399,8 @@ south row, and the packed chunks cross from west to east between the rows.
 Cell area
 ~~~~~~~~~
 
-The first outline is sized from the estimate below. It is replaced by the cell area of the first
-synthesis, since the outline is fixed at RTL freeze.
+The estimate below was the planning figure, and it sized the first floorplan. The frozen outline
+rests on the synthesized cell area instead.
 
 .. list-table:: Flip-flop estimate (8 banks)
    :header-rows: 1
@@ -443,38 +444,50 @@ At 0.36 um² for ``SDFHx1_ASAP7_75t_R`` (1.35 x 0.27 um) the flip-flops take abo
 other 40,000 instances are mostly two-input multiplexers and AND-OR gates of the networks, selects
 and buffers, at about 0.085 um² on average, or 3,400 um². The cells come to about 7,000 um².
 
+The first synthesis of the frozen RTL has 53,108 standard cells besides the eight SRAMs, 10,161 of
+them registers. The floorplan stage of the flow (run 002) measures their area from the cell
+outlines as 7,125 um², 2% above the estimate.
+
 Outline
 ~~~~~~~
 
 One ``fakeram7_256x256`` measures 33.25 x 84.0 um (2,793 um²), so the eight banks take 22,344 um².
-At 52% utilization the core is
+With the synthesized cell area, 52% utilization asks for a core of
 
 .. math::
 
-   A = \frac{7{,}000 + 22{,}344}{0.52} = 56{,}430\ \mathrm{um^2}
+   A = \frac{7{,}125 + 22{,}344}{0.52} = 56{,}671\ \mathrm{um^2}
 
-and at 1.2 to 1 its height is sqrt(56,430 / 1.2) = 216.9 um. The height is rounded to a multiple
+and at 1.2 to 1 its height is sqrt(56,671 / 1.2) = 217.3 um. The height is rounded to a multiple
 of 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins line up again, so
-the core is 216.00 um high. The width then follows from the area on the 0.054 um site grid,
-261.25 um. A margin of 2.16 um on every side carries the pins, so the die is 265.57 x 220.32 um
-(1.205 to 1, with the rounding) and the utilization 52.0%.
+the core is 101 x 2.16 = 218.16 um high (808 rows). The width then follows from the area,
+259.77 um, which the 0.054 um site grid makes 259.794 um (4,811 sites). The core is therefore
+259.794 x 218.160 um (1.191 to 1) with its lower-left corner at (2.16, 2.16). A margin of 2.16 um
+on every side carries the pins, so the die is 264.114 x 222.480 um. The cells and macros
+(29,469 um²) fill 52.0% of the 56,677 um² core.
 
 Cell area grows with scan, the clock tree and repair after the outline is fixed. The 52% is the
-starting figure, measured on the synthesized netlist before scan replacement.
+starting figure, measured on the synthesized netlist before scan replacement. The floorplan stage
+of run 002 reports the outline, the keep-out, the macro positions and the pin counts given in this
+section.
 
 Keep-out
 ~~~~~~~~
 
-The keep-out for the pipe's process monitor and thermal sensor is centred at 0.40 x 265.57 =
-106.23 um from the west edge of the die and 0.45 x 220.32 = 99.14 um from its south edge. It is
-the box x 91.23 to 121.23 um, y 84.14 to 114.14 um. It carries a routing blockage on M1 to M4 and
-a placement blockage that extends 4 um beyond it, and the rows are cut around it. The M1 and M2
-followpin rails therefore stop at the blockage, and the cells beside it are fed from the other
-end of their rows.
+The keep-out for the pipe's process monitor and thermal sensor is centred at 0.40 x 264.114 =
+105.646 um from the west edge of the die and 0.45 x 222.480 = 100.116 um from its south edge. The
+flow takes both shares of the die, which is the block's outline as the chip sees it, and not of
+the core. Shares of the core would move the centre 0.43 um east and 0.22 um north. The keep-out
+is the box x 90.646 to 120.646 um, y 85.116 to 115.116 um in die coordinates. It carries a
+routing blockage on M1 to M4 and a placement blockage that extends 4 um beyond it, and the rows
+are cut around it. The M1 and M2 followpin rails therefore stop at the blockage, and the cells
+beside it are fed from the other end of their rows.
 
-The keep-out lies in the centre gap between the bank columns. Its lower edge is 2.0 um below the
+The keep-out lies in the centre gap between the bank columns. Its lower edge is 1.04 um below the
 top of the south row (86.16 um), so in the gap the box reaches from the band down into the south
-row's height. Nothing but M5 and above crosses it, and the west-to-east buses pass it on M6.
+row's height. The placement blockage (x 86.646 to 124.646 um) stays 3.99 um clear of the west pair
+and 7.01 um clear of the east pair. Nothing but M5 and above crosses the box, and the west-to-east
+buses pass it on M6.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -498,55 +511,56 @@ snapped to the site grid.
      - pins face
    * - 0
      - south
-     - 2.16
-     - 2.16
+     - 2.160
+     - 2.160
      - MY
      - east
    * - 1
      - south
-     - 49.41
-     - 2.16
+     - 49.410
+     - 2.160
      - R0
      - west
    * - 2
      - south
-     - 132.25
-     - 2.16
+     - 131.652
+     - 2.160
      - MY
      - east
    * - 3
      - south
-     - 179.50
-     - 2.16
+     - 178.902
+     - 2.160
      - R0
      - west
    * - 4
      - north
-     - 2.16
-     - 134.16
+     - 2.160
+     - 136.320
      - MY
      - east
    * - 5
      - north
-     - 49.41
-     - 134.16
+     - 49.410
+     - 136.320
      - R0
      - west
    * - 6
      - north
-     - 132.25
-     - 134.16
+     - 131.652
+     - 136.320
      - MY
      - east
    * - 7
      - north
-     - 179.50
-     - 134.16
+     - 178.902
+     - 136.320
      - R0
      - west
 
-The west channel runs from x 35.41 to 49.41 um and the east channel from x 165.50 to 179.50 um.
-The band between the rows runs from y 86.16 to 134.16 um (48.0 um).
+The east pair starts 11 um east of the keep-out at x 131.646 um, which the site grid moves to
+131.652 um. The west channel runs from x 35.41 to 49.41 um and the east channel from x 164.902 to
+178.902 um, both 14 um wide. The band between the rows runs from y 86.16 to 136.32 um (50.16 um).
 
 .. list-table:: Regions
    :header-rows: 1
@@ -560,23 +574,23 @@ The band between the rows runs from y 86.16 to 134.16 um (48.0 um).
      - banks 0, 1, 4 and 5, their bank registers, bitmaps, next-free search and row decode in the
        channel, and ``mdc_pack`` in the band between the rows
    * - centre gap
-     - 82.66 to 132.25
+     - 82.66 to 131.652
      - the keep-out. North of it the bank choice, ``D1`` and the ``qm_enq`` register under the
        ``qm_`` pins. South of it ``mdc_ring``, ``mdc_regs`` and the reset synchronizers over the
        south pins.
    * - east pair
-     - 132.25 to 212.75
+     - 131.652 to 212.152
      - banks 2, 3, 6 and 7 and their channel logic
    * - east strip
-     - 212.75 to 263.41
+     - 212.152 to 261.954
      - ``D3`` chunk register, expansion network and ``D4`` egress register under the ``egr_``
        pins
 
 Only the occupancy compare and the choice itself are central. Each bank's bitmap, next-free search
 and row decode sit in or beside its channel. A rough density check at 8 banks: ``mdc_pack``
-(about 3,300 flip-flops and the compaction network, 1,900 um²) in the west band (80.5 x 48 um,
-3,860 um²) is at about 49% before repair, the channel logic of four banks (about 960 um²) in a
-channel of 3,020 um² at about 32%, and the east strip (about 1,100 um² in 10,900 um²) at about
+(about 3,300 flip-flops and the compaction network, 1,900 um²) in the west band (80.5 x 50.16 um,
+4,040 um²) is at about 47% before repair, the channel logic of four banks (about 960 um²) in a
+channel of 3,050 um² at about 31%, and the east strip (about 1,100 um² in 10,900 um²) at about
 10%.
 
 Pins
@@ -593,7 +607,7 @@ Pins
    * - west
      - ``ing_valid``, ``ing_data``, ``ing_bitmap``, ``ing_ready``
      - 794
-     - M4 and M6 alternately, within the band (1,000 M4 and 750 M6 tracks), straight into
+     - M4 and M6 alternately, within the band (1,045 M4 and 784 M6 tracks), straight into
        ``mdc_pack``
    * - east
      - ``egr_valid``, ``egr_data``, ``egr_bitmap``
@@ -632,13 +646,13 @@ The tightest cut is through banks 2 and 6:
    * - band
      - M4
      - 0.048
-     - 48.0
-     - 1,000
+     - 50.16
+     - 1,045
    * - band
      - M6
      - 0.064
-     - 48.0
-     - 750
+     - 50.16
+     - 784
    * - over the macros
      - M6
      - 0.064
@@ -648,7 +662,7 @@ The tightest cut is through banks 2 and 6:
      -
      -
      -
-     - 4,375
+     - 4,454
 
 The buses use about 35% of those tracks, which leaves most of the band's M4 for local wiring. M6
 carries no power straps anywhere, to keep these tracks free. At the keep-out the cut is wider,
@@ -657,10 +671,11 @@ because M4 also runs above and below the box and M6 runs over it.
 More banks
 ~~~~~~~~~~
 
-With 9 banks the same rules give a die of about 279 x 231 um, and with 10 about 291 x 242 um
-(cells of about 250 um² per added bank). Both need a fifth column east of the second pair, and
-in both the keep-out's lower edge (89.0 and 93.9 um) clears the south row. The floorplan is drawn
-again for the chosen ``BANKS`` before the outline is frozen.
+With 9 banks the same rules give a die of about 281 x 233 um, and with 10 about 292 x 246 um,
+with the cell area of each taken from the synthesis of run 001 (about 600 um² more per added
+bank). Both need a fifth column east of the second pair, which leaves only about 12 and 19 um for
+the east strip. In both the keep-out's lower edge (90.0 and 95.8 um) clears the south row. This is
+the alternative that was not taken, because run 001 kept 8 banks.
 
 Power grid and IR drop
 ----------------------
@@ -726,7 +741,7 @@ Static IR drop is judged at the typical corner (0.7 V), so 2.5% is 17.5 mV on ea
    * - total
      - 88 mW, 126 mA on each rail, 1.6 W/mm² of core
 
-About 23 bumps of each rail land on the block (58,500 um² at 2,500 um² a bump), each carrying
+About 23 bumps of each rail land on the block (58,760 um² at 2,500 um² a bump), each carrying
 about 5.4 mA. Over an SRAM the density is higher (6 mW on 2,793 um²), 7.7 mA a bump. The M8 and
 M9 straps at 0.4 ohm a square, 1.6 um wide every 10.8 um, act as a sheet of 2.7 ohm a square for
 each rail. A finite-difference solution of that sheet, fed by a 16 um pad at the centre of each
@@ -857,11 +872,19 @@ the reset gate of a handshake output and the wire to the pin. The north ports ar
 so the ``D1`` and ``qm_enq`` registers sit right under the ``qm_`` pins. The minimum delays are 0,
 so hold at a port register is met by the input buffer and wire, with hold buffers where needed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b518953 with ``BANKS`` = 8, and the outline derived under `Outline`_
+is fixed from then on. After the freeze, change the RTL only for a reason that a report, a review
+finding or a failing test gives, and name that reason in the commit message.
+
 Estimates to be measured
 ------------------------
 
-The figures below are estimates of this plan. The first synthesis and the first placement
-replace them, and the README's table gives the measured values.
+The figures below are estimates of this plan. Those that the frozen RTL settles are measured on
+its synthesis, floorplan and scan stitching. The README's table gives the others as the layout
+runs measure them.
 
 .. list-table::
    :header-rows: 1
@@ -871,19 +894,19 @@ replace them, and the README's table gives the measured values.
      - measured
    * - instances
      - about 50,000
-     - see README
+     - 53,116 synthesized, SRAMs included
    * - flip-flops on ``core_clk``
      - about 10,000
-     - see README
+     - 10,021
    * - cell area
      - 7,000 um²
-     - see README
+     - 7,125 um² synthesized
    * - die (8 banks)
      - 265.57 x 220.32 um
-     - see README
+     - 264.114 x 222.480 um
    * - utilization before scan
      - 52.0%
-     - see README
+     - 52.0%
    * - placed setup slack, slow corner
      - within 5% of the period
      - see README
@@ -895,7 +918,7 @@ replace them, and the README's table gives the measured values.
      - see README
    * - core scan chain length
      - about 670
-     - see README
+     - 667 to 669
 
 The SRAM has only a typical-corner view. Every figure that rests on it, the read path and the
 SRAM power among them, stays an estimate until a characterized view exists.
