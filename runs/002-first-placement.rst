@@ -22,7 +22,7 @@ corner with 5% OCV and the specification's uncertainty, with ideal clocks.
    * - setup WNS, TNS
      - +47.25 ps, 0
    * - scan chains
-     - 15 on ``core_clk`` with 650 or 651 flip-flops, one on ``ring_clk`` with about 140
+     - 15 on ``core_clk`` with 667 to 669 flip-flops, one on ``ring_clk`` with 138
 
 The two worst paths both lie in the bank choice, as the review of the plan expected:
 
