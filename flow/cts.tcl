@@ -112,11 +112,13 @@ foreach {inst net} $sram_clocks {
     }
 
     # Try the best few through a buffer at the pin
+    # The new names take no brackets, which the extractor's SPEF would not escape.
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
     set first [lindex [lsort -real -index 0 $ranked] 0 1]
     [$inst findITerm $macro_clock_pin] connect [[$first findITerm Y] getNet]
     set driver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $name/$macro_clock_pin] \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name ${name}_clock -net_name ${name}_clock]
+        -buffer_name ${label}_clock -net_name ${label}_clock]
     set driver [$block findInst [get_full_name $driver]]
     set best {}
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
