@@ -494,9 +494,11 @@ Macro placement
 
 The SRAM's signal pins are all on its west edge on M4, with the clock and address near its top.
 The banks stand in columns that pair up around a 14 um pin channel. The west column of a pair is
-mirrored (MY, pins east) and the east column upright (R0, pins west). The first pair sits at the
-west edge of the core and the second 11 um east of the keep-out. Banks 0 to 3 form the south row,
-flush with the south edge of the core, and banks 4 to 7 the north row, flush with its north edge.
+mirrored (MY, pins east) and the east column upright (R0, pins west). The north row is flipped top
+to bottom as well (R180 and MX), so that the clock and address pins of every bank face the band
+between the rows, where the tree and the bank registers are. The first pair sits at the west edge
+of the core and the second 11 um east of the keep-out. Banks 0 to 3 form the south row, flush with
+the south edge of the core, and banks 4 to 7 the north row, flush with its north edge.
 Only R0, MY, MX and R180 are legal, because the M4 pins need a horizontal approach. Each x is
 snapped to the site grid.
 
@@ -536,31 +538,33 @@ snapped to the site grid.
    * - 4
      - north
      - 2.160
-     - 136.320
-     - MY
+     - 136.296
+     - R180
      - east
    * - 5
      - north
      - 49.410
-     - 136.320
-     - R0
+     - 136.296
+     - MX
      - west
    * - 6
      - north
      - 131.652
-     - 136.320
-     - MY
+     - 136.296
+     - R180
      - east
    * - 7
      - north
      - 178.902
-     - 136.320
-     - R0
+     - 136.296
+     - MX
      - west
 
 The east pair starts 11 um east of the keep-out at x 131.646 um, which the site grid moves to
 131.652 um. The west channel runs from x 35.41 to 49.41 um and the east channel from x 164.902 to
-178.902 um, both 14 um wide. The band between the rows runs from y 86.16 to 136.32 um (50.16 um).
+178.902 um, both 14 um wide. A flipped bank's pins fall half a track off the M4 grid when it is
+flush with the core's top, so the north row sits 0.024 um lower, at y 136.296 um. The band between
+the rows runs from y 86.16 to 136.296 um (50.136 um).
 
 .. list-table:: Regions
    :header-rows: 1

@@ -176,27 +176,41 @@ puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" $keepout_left $keepout_bo
 # Place the banks in two rows of columns
 # Columns pair up around a pin channel: the west column is mirrored (pins east) and
 # the east column upright (pins west). The first pair sits at the west edge, the
-# second east of the keep-out, and a fifth column beyond it.
+# second east of the keep-out, and a fifth column beyond it. The north row is also
+# flipped top to bottom, so that the clock and address pins, near the top of the pin
+# edge when upright, face the band between the rows in both rows.
 set columns [expr {($bank_count + 1) / 2}]
 set column_x [list $core_left [expr {$core_left + $macro_width + $macro_channel}]]
 set east_start [expr {$keepout_right + $keepout_clearance}]
 lappend column_x $east_start [expr {$east_start + $macro_width + $macro_channel}]
 lappend column_x [expr {$east_start + 2 * ($macro_width + $macro_channel)}]
-set column_orient {MY R0 MY R0 R0}
+set column_orient {{MY R180} {R0 MX} {MY R180} {R0 MX} {R0 MX}}
 if {[lindex $column_x 1] + $macro_width > $keepout_left - $keepout_halo} {
     stop_flow "the west banks reach the keep-out"
 }
 if {[lindex $column_x [expr {$columns - 1}]] + $macro_width > $core_right} {
     stop_flow "$columns bank columns do not fit in the core"
 }
+set pin_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridY]
 foreach entry $banks {
     lassign $entry number inst
     set column [expr {$number % $columns}]
     set row [expr {$number / $columns}]
     set x [expr {$site_width * round([lindex $column_x $column] / $site_width)}]
     set y [expr {$row == 0 ? $core_bottom : $core_top - $macro_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column] -exact
-    puts [format "floorplan: bank %d at %.3f %.3f %s" $number $x $y [lindex $column_orient $column]]
+    set orient [lindex $column_orient $column $row]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+    # Move a flipped bank down until its pins lie on the tracks
+    set pin_y [[[$inst findITerm $macro_clock_pin] getBBox] yCenter]
+    set track_y [lindex [lmap track $pin_tracks {expr {$track <= $pin_y ? $track : [continue]}}] end]
+    lassign [$inst getLocation] origin_x origin_y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y - ($pin_y - $track_y)}]
+    $inst setPlacementStatus $status
+    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+    puts [format "floorplan: bank %d at %.3f %.3f %s" $number $x $y $orient]
 }
 check_macros $macro_orientations $keepout_halo
 

@@ -13,6 +13,7 @@ set keepout_halo 4.0
 set keepout_route_layers {M1 M2 M3 M4}
 set keepout_clearance 11.0
 set macro_orientations {R0 MY MX R180}
+set macro_pin_layer M4
 
 # Pins
 set pin_length 0.4
