@@ -7,3 +7,8 @@ source [file join [file dirname [info script]] mdc_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_edge -max 300 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+# Resets
+# Scan shift times the reset pins on their clocks with a hold check at the synchronizers, so
+# implementation repairs that hold as well.
+unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]

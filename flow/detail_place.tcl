@@ -3,6 +3,9 @@
 source flow/load.tcl
 load_design $build/stitch.def
 
+# Buffer the ports
+buffer_ports
+
 # Repair slew, load and setup on placed wires
 estimate_parasitics -placement
 repair_design
