@@ -1,0 +1,74 @@
+# RC correlation and stage setup margins
+
+include tools/correlation.mk
+
+CORRELATION := build/correlation
+CORRELATION_THREADS := 4
+
+# The targets read the flow's outputs and never rebuild them, so they name no flow file as a
+# prerequisite.
+CORRELATION_DB ?= $(BUILD)/final.odb
+CORRELATION_DEF ?= $(BUILD)/final.def
+CORRELATION_SDC ?= $(FUNC_SDC)
+CORRELATION_RC ?= $(TECH)/rc.tcl
+OPENRCX_SPEF := $(CORRELATION)/openrcx.spef
+CORRELATION_SPEF ?= $(OPENRCX_SPEF)
+CORRELATION_DIR ?= $(CORRELATION)/rc
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+
+.PHONY: openrcx-extraction rc-correlation stage-margins correlation-cases
+
+# Extract the final layout with OpenRCX, unless the last extraction was of the same DEF
+openrcx-extraction: THREADS = $(CORRELATION_THREADS)
+openrcx-extraction:
+	@test -f $(CORRELATION_DEF) || { echo "openrcx: FAIL, missing $(CORRELATION_DEF)"; exit 1; }
+	@mkdir -p $(CORRELATION)
+	@digest=$$(sha256sum < $(CORRELATION_DEF)); \
+	if [ -f $(OPENRCX_SPEF) ] && [ "$$digest" = "$$(cat $(OPENRCX_SPEF).def 2>/dev/null)" ]; then \
+		echo "== OpenRCX extraction of $(CORRELATION_DEF) is current"; \
+	else echo "== OpenRCX extraction of $(CORRELATION_DEF)"; rm -f $(OPENRCX_SPEF) $(OPENRCX_SPEF).def; \
+		TECH_DIR=$(TECH) CORRELATION_DEF=$(CORRELATION_DEF) CORRELATION_EXTRACT=$(OPENRCX_SPEF).new \
+		$(OPENRCX) scripts/rc_correlation.tcl > $(CORRELATION)/openrcx.log 2>&1 \
+		|| { tail -20 $(CORRELATION)/openrcx.log; echo "openrcx: FAIL, log in $(CORRELATION)/openrcx.log"; exit 1; }; \
+		mv $(OPENRCX_SPEF).new $(OPENRCX_SPEF); echo "$$digest" > $(OPENRCX_SPEF).def; fi
+
+# Estimated against extracted wires on the final layout
+# $(call correlation_command,WIRE_VALUES,FOLDER)
+correlation_command = TECH_DIR=$(TECH) CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(CORRELATION_SPEF) \
+	CORRELATION_SDC=$(CORRELATION_SDC) CORRELATION_RC=$(1) CORRELATION_DIR=$(2) \
+	$(PLACE_ROUTE) scripts/rc_correlation.tcl
+
+rc-correlation: THREADS = $(CORRELATION_THREADS)
+rc-correlation: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-extraction)
+	@mkdir -p $(CORRELATION_DIR)
+	@echo "== rc_correlation on $(CORRELATION_DB), logged in $(CORRELATION_DIR)/run.log"
+	@status=0; $(call correlation_command,$(CORRELATION_RC),$(CORRELATION_DIR)) > $(CORRELATION_DIR)/run.log 2>&1 \
+		|| status=$$?; \
+	grep '^rc_correlation: ' $(CORRELATION_DIR)/run.log || tail -20 $(CORRELATION_DIR)/run.log; \
+	test $$status -eq 0 && grep -q '^rc_correlation: PASS$$' $(CORRELATION_DIR)/run.log
+
+# Setup slack of each stage against sign-off's
+stage-margins:
+	@mkdir -p $(CORRELATION)
+	@python3 scripts/stage_margins.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_REPORT) \
+		--def $(CORRELATION_DEF) --out $(CORRELATION)/margins.txt
+
+# Each on a bad input, which must fail with the expected line
+# $(call correlation_case,NAME,EXPECTED,COMMAND)
+define correlation_case
+	@mkdir -p $(CORRELATION)/cases
+	@echo "=== correlation-cases: $(1)"
+	@if $(3) > $(CORRELATION)/cases/$(1).log 2>&1; then \
+		cat $(CORRELATION)/cases/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(CORRELATION)/cases/$(1).log || { tail -20 $(CORRELATION)/cases/$(1).log; \
+		echo "$(1): failed otherwise than expected"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+correlation-cases: THREADS = $(CORRELATION_THREADS)
+correlation-cases: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-extraction)
+	$(call correlation_case,correlation_halved_capacitance,wire capacitance +0\.[4-6][0-9]* over .* FAIL$$,\
+		$(call correlation_command,tests/cases/correlation_halved_capacitance.tcl,$(CORRELATION)/cases/halved_capacitance))
+	$(call correlation_case,correlation_report_without_modes,has no figure setup_slack_func_SS_ns,\
+		python3 scripts/stage_margins.py --logs $(LOGS) --reports $(REPORTS) \
+		--signoff tests/cases/correlation_report_without_modes.json)
