@@ -130,10 +130,12 @@ early: $(BUILD)/detail_place.def
 
 # Whole sign-off from a clean checkout, and the project's own checks
 # Both run to the end, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(NETLIST)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
