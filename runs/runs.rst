@@ -38,3 +38,33 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      -
      - 30,772
      - 002-first-placement.rst
+   * - 003
+     - d011b55
+     - GDS, whole sign-off (timing could not run)
+     - +47.7 (flow)
+     - 0
+     - +7.3 (flow, FF)
+     - 0 (344 tracks over the adjusted capacity)
+     - 0 router markers, DRC passed
+     - 31,338
+     - 003-first-route.rst
+   * - 004
+     - f13ab10
+     - sign-off timing, power and IR drop
+     - +65.1
+     - 0
+     - -40.4 (shift, SS)
+     - 0
+     - not judged
+     - 31,338
+     - 004-first-timing.rst
+   * - 005
+     - 537474a
+     - whole sign-off, SIGNOFF PASS
+     - +53.5
+     - 0
+     - +5.6 (FF)
+     - 0 (189 tracks over the adjusted capacity)
+     - 0
+     - 31,451
+     - 005-signoff-pass.rst
