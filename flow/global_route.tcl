@@ -28,5 +28,13 @@ report_tree global_route
 report_port_skew global_route
 report_timing_summary global_route
 
+# Stop short of detailed routing while setup is far from met
+# The router stops on overflow by itself, since no call allows congestion.
+with_output_to_variable text {report_worst_slack -max -digits 1}
+regexp {worst slack max (\S+)} $text -> worst_slack
+if {$worst_slack < -$route_setup_reach * [get_property [get_clocks core_clk] period]} {
+    stop_flow "setup misses by $worst_slack ps at global route, too far for detailed routing"
+}
+
 report_stage global_route
 save_stage global_route

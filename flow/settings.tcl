@@ -68,6 +68,10 @@ set macro_clock_tries 16
 set setup_margin 10
 set hold_margin 5
 
+# Global route
+# Detailed routing starts only while setup misses by less than this share of the period.
+set route_setup_reach 0.02
+
 # Routed repair
 set eco_setup_margin 5
 set eco_hold_margin 3
