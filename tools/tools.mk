@@ -3,8 +3,9 @@
 # Synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Place and route, in OpenROAD's command language
-PLACE_ROUTE = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# Place and route, in OpenROAD's command language, with the tool's own options
+PLACE_ROUTE_OPTIONS := tools/place_route.tcl
+PLACE_ROUTE = PLACE_ROUTE_OPTIONS=$(PLACE_ROUTE_OPTIONS) laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # Simulation
 SIMULATION = poppy sim
