@@ -66,7 +66,8 @@ synth: $(NETLIST)
 # Layout stages, each reading the checkpoint of the one before
 # A stage from the clock tree on reads the database, and its stamp follows the DEF written
 # beside it.
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(PLACE_ROUTE_OPTIONS) \
+	$(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
 PLACE_STAGES := floorplan taps grid scan global_place stitch detail_place
 ROUTE_STAGES := cts global_route detail_route eco final
 STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)

@@ -77,8 +77,7 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 # Build the trees
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
-    -apply_ndr none
+    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_options
 
 # Hang each SRAM on the tree ahead of its bank registers
 # A buffer at the macro's clock pin takes its 25 fF off the tree net. Of the ungated tree

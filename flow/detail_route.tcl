@@ -18,7 +18,7 @@ check_antennas -report_file $build/reports/detail_route.antenna.rpt
 check_supplies
 
 # Report the extracted timing
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+time_extracted $build/detail_route.spef
 report_wire_length -summary -detailed_route
 report_tree detail_route
 report_port_skew detail_route

@@ -6,7 +6,7 @@ load_design $build/detail_route.odb $timing_corners
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+time_extracted $build/eco_before.spef
 report_timing_summary eco_before
 
 # Repair what still fails and route the changes
@@ -26,7 +26,7 @@ check_antennas -report_file $build/reports/eco.antenna.rpt
 check_supplies
 
 # Report the extracted timing
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+time_extracted $build/eco.spef
 report_tree eco
 report_port_skew eco
 report_timing_summary eco

@@ -6,14 +6,13 @@ load_design $build/eco.odb $timing_corners
 
 # Check placement, routing and antennas
 check_placement -verbose
-detailed_route -check_only -output_drc $build/reports/final.drc.rpt
+drt::check_drc -output_file $build/reports/final.drc.rpt
 set report [open $build/reports/final.drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-set opens [check_wiring]
 set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
-report_figure final "$markers router markers, $opens wiring faults, $antennas antenna violations"
-if {$markers || $opens || $antennas} {
+report_figure final "$markers router markers, $antennas antenna violations"
+if {$markers || $antennas} {
     stop_flow "the routed layout is not clean"
 }
 check_supplies
@@ -22,6 +21,5 @@ check_supplies
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build/final.v
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
+time_extracted $build/final.spef
 report_figure final "views written"

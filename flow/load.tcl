@@ -9,6 +9,12 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/reports.tcl
 
+# Options of the place-and-route tool beyond OpenROAD's
+set tree_options {}
+if {[info exists ::env(PLACE_ROUTE_OPTIONS)]} {
+    source $::env(PLACE_ROUTE_OPTIONS)
+}
+
 proc load_design {{checkpoint ""} {corners slow}} {
     global tech_lef cell_lefs macro_lefs macro_libs tech dont_use signal_layers clock_layers
 
@@ -86,4 +92,12 @@ proc keepout_box {{halo 0.0}} {
     lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
         expr {round($value * 1000) / 1000.0}
     }
+}
+
+# Time on parasitics extracted from the routed wires
+proc time_extracted {spef} {
+    global rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    read_spef $spef
 }
