@@ -1,0 +1,152 @@
+Stage setup margins
+===================
+
+Each layout stage times setup on its own view of the wires, and the specification asks that on
+the final run each stage's WNS lands within 30 ps of sign-off's. ``make stage-margins`` takes the
+closing WNS, TNS and hold WNS of each stage from its log, the worst path from its paths report,
+and sign-off's ``setup_slack_func_SS_ns`` from build/signoff/mdc/report.json. It fails when a
+stage is more than 30 ps away, when a figure is missing, when sign-off timed another final DEF,
+or when the stage logs are older than the stage before them, which means they come from
+different runs.
+
+The stages time the flow's constraints (the functional ones with ``scan_en`` free) at the slow
+corner with OCV and the specification's uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clocks
+     - wires
+   * - placement, after repair and legalization
+     - ideal
+     - estimated from placement
+   * - clock tree, after repair
+     - propagated
+     - estimated from placement
+   * - global route, after repair and the incremental route
+     - propagated
+     - estimated from the global routes
+   * - routed ECO (for information)
+     - propagated
+     - the router's own extraction
+
+Run 005
+-------
+
+The final run, built by the flow of commit 537474a, final DEF sha256 738429cf246e. Sign-off
+(``make signoff SIGNOFF_FLAGS=--record``) passed with 53.5 ps of setup slack in ``func`` at SS.
+Slack is in ps, TNS in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - to sign-off
+     - verdict
+     - worst path
+   * - placement
+     - +29.8
+     - 0
+     -
+     - -23.7
+     - PASS
+     - ``u_alloc.gen_rows[0].u_rows.bitmap_free_rows[0]`` to ``u_alloc.rank_q[22]``
+   * - clock tree
+     - +34.6
+     - 0
+     - +8.2
+     - -18.9
+     - PASS
+     - ``gen_bank[6].u_bank.write_q`` to ``u_alloc.gen_rows[6].u_rows.bitmap_free_rows[7]``
+   * - global route
+     - +32.9
+     - 0
+     - +6.1
+     - -20.6
+     - PASS
+     - ``u_unpack.d3_bitmap[7]`` to ``u_unpack.egr_data[745]``
+   * - routed ECO
+     - +42.4
+     - 0
+     - +5.7
+     - -11.1
+     -
+     - ``u_alloc.gen_rows[0].u_rows.pending_high_q[11]`` to ``u_alloc.gen_rows[0].u_rows.next_row[2]``
+   * - sign-off, ``func`` SS
+     - +53.5
+     -
+     -
+     -
+     -
+     -
+
+Run 004
+-------
+
+The layout before it, built by the flow of commit f13ab10, without port buffers and with the
+north bank row unflipped. Sign-off timing (``--only`` the timing checks) read 65.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - to sign-off
+     - verdict
+   * - placement
+     - +47.3
+     - 0
+     -
+     - -17.9
+     - PASS
+   * - clock tree
+     - +29.1
+     - 0
+     - +5.1
+     - -36.0
+     - FAIL
+   * - global route
+     - +36.8
+     - 0
+     - +5.8
+     - -28.3
+     - PASS
+   * - routed ECO
+     - +47.7
+     - 0
+     - +7.3
+     - -17.4
+     -
+
+Diagnosis
+---------
+
+Every stage reads setup pessimistically. In run 004 the clock tree stage read 36 ps below
+sign-off and missed the limit by 6 ps. In run 005 sign-off's slack fell by 12 ps with the port
+buffers and a longer tree (see the run 005 record), while the clock tree stage read 5 ps more, so
+all three stages land within 24 ps.
+
+Most of the remaining gap is the wire estimate. On the final layout of run 005 the global-route
+estimate gives the 100 worst paths 23 ps less slack than OpenRCX at the median (2 to 37 ps), and
+its path delays run 2.4% long (see the correlation record). The router's own extraction, which
+the ECO stage times, finds 6.7% more wire capacitance than OpenRCX and reads 11 ps below
+sign-off. Placement keeps the least room, 6 ps, since it has neither the clock tree nor routes.
+
+With the tech setup's M2 to M7 capacitance at OpenRCX's fit, the correlation trial cut the median
+path delay error from +2.4% to +0.8%, about 13 ps on the worst paths. That would bring the clock
+tree and global route stages nearer to sign-off, though the stages' repair would also spend less.
+
+Not checked
+-----------
+
+Only setup in ``func`` at the slow corner is compared, as the specification asks. Hold WNS is
+recorded for each stage but has no limit, and every stage ended with no negative TNS. The stage
+logs of run 005 were overwritten by the next run of the flow after this table was taken, so the
+figures above must be taken again with ``make stage-margins`` on the next final layout and its
+sign-off report.
