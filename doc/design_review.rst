@@ -101,7 +101,9 @@ First review
        over the macros and the keep-out. M6 carries no straps over the macro rows.
      - the global-route congestion map of the first placement, and the CI floorplan check of
        the strap and signal layers
-     - the floorplan check passes in CI; the congestion map waits for the first global route
+     - the floorplan check passes in CI; run 005's global route has no overflow of the real
+       capacity (189 tracks over the derated capacity, in the east pair's channel), and its
+       congestion map is runs/congestion.png
    * - DR-8
      - Density north of the keep-out. The pack registers, the free-row bitmaps and the choice
        logic put about 5,500 flip-flops and 3,840 selects into 5,000 um², about 70% after
