@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include scripts/checks.mk
+-include scripts/correlation.mk
 include tools/bench.mk
 include tb/bench.mk
 
