@@ -40,6 +40,12 @@ FILL_CELLS = ["DECAPx10_ASAP7_75t_{vt}", "DECAPx6_ASAP7_75t_{vt}", "DECAPx4_ASAP
               "FILLERxp5_ASAP7_75t_{vt}"]
 SCAN_PAIRS = [("DFFHQNx1", "SDFHx1"), ("DFFHQNx2", "SDFHx2"), ("DFFHQNx3", "SDFHx3")]
 
+# Wire capacitance in fF/um correlated to OpenRCX on the routed block of run 005, from the layer
+# table and the clock nets of the RC correlation record. They replace the kit's capacitance,
+# which is high by up to 50% on M2 and M3, and the kit's resistance stays.
+FITTED_CAPACITANCE = {"M2": 0.1391, "M3": 0.1336, "M4": 0.1872, "M5": 0.1700, "M6": 0.1837, "M7": 0.1723}
+FITTED_CLOCK_CAPACITANCE = 0.1440
+
 CORNERS = {"slow": "WC", "typical": "TC", "fast": "BC"}
 CORNER_TAGS = {"WC": "SS", "TC": "TT", "BC": "FF"}
 
@@ -102,6 +108,21 @@ def read_resistance_per_um(rules_path):
                     values.setdefault(f"M{number}", float(cells[3]))
                     break
     return values
+
+
+def fit_capacitance(line):
+    """Kit line with its capacitance replaced by the fitted value."""
+    words = line.split()
+    if words[:2] == ["set_layer_rc", "-layer"] and words[2] in FITTED_CAPACITANCE:
+        value = FITTED_CAPACITANCE[words[2]]
+    elif words[:2] == ["set_wire_rc", "-clock"]:
+        value = FITTED_CLOCK_CAPACITANCE
+    else:
+        return line
+    if "-capacitance" not in words:
+        fail(f"no capacitance to replace in: {line}")
+    words[words.index("-capacitance") + 1] = f"{value:.5E}"
+    return " ".join(words)
 
 
 def tcl_list(items):
@@ -174,7 +195,11 @@ def main():
 
     # Write wire resistance and capacitance
     kit_rc = os.path.join(platform, "setRC.tcl")
-    rc_lines = [line.rstrip() for line in open(kit_rc) if line.startswith("set_")]
+    rc_lines = [fit_capacitance(line.rstrip()) for line in open(kit_rc) if line.startswith("set_")]
+    fitted = [line.split()[2] for line in rc_lines if line.startswith("set_layer_rc -layer")
+              and line.split()[2] in FITTED_CAPACITANCE]
+    if sorted(fitted) != sorted(FITTED_CAPACITANCE) or not any(l.startswith("set_wire_rc -clock") for l in rc_lines):
+        fail(f"{kit_rc} lacks a layer or the clock wire that the fitted capacitance replaces")
     defined = {line.split()[2] for line in rc_lines if line.startswith("set_layer_rc -layer")}
     resistance = read_resistance_per_um(os.path.join(platform, "rcx_patterns.rules"))
     with open(os.path.join(options.out, "rc.tcl"), "w") as out:
