@@ -1,0 +1,4 @@
+# Hand-off view commands
+
+# OpenRCX, which gives the extraction that sign-off times
+VIEWS_EXTRACTOR = openroad -no_init -no_splash -exit -threads $(THREADS)
