@@ -216,27 +216,57 @@ neighbour's own logic to or from its register.
 Hand-off views
 --------------
 
+``make handoff`` writes the views from the routed database into ``build/mdc/handoff`` and reads
+them back (``make views`` writes them only). Every view comes from the same final layout that
+sign-off times.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 22 56 22
 
-   * - view
+   * - file
      - contents
-   * - GDS
+     - corner
+   * - ``mdc.gds``
      - the routed block, merged with the layouts of the standard cells and the SRAMs
-   * - LEF
-     - the outline, pins, supply straps and routing obstructions of the block
-   * - Liberty
-     - one view for each corner (slow, fast and typical), each written with that corner alone
-       loaded, with the clock latency to the port registers in its arcs
-   * - netlist
-     - the final Verilog netlist, scan chains stitched
-   * - SPEF
-     - the extracted parasitics, one file for each corner
-   * - SDC
-     - the block's constraints of the ``func`` and ``shift`` modes
+     - all
+   * - ``mdc.lef``
+     - the abstract: outline, pins, supply straps, and every routing layer in use blocked over
+       the die
+     - all
+   * - ``mdc_SS.lib``
+     - timing model of the ``func`` mode
+     - slow, 0.63 V, 100 C
+   * - ``mdc_TT.lib``
+     - timing model of the ``func`` mode
+     - typical, 0.70 V, 25 C
+   * - ``mdc_FF.lib``
+     - timing model of the ``func`` mode
+     - fast, 0.77 V, 0 C
+   * - ``mdc.v``
+     - the final netlist, scan chains stitched, without tap and filler cells
+     - all
+   * - ``mdc_SS.spef``, ``mdc_TT.spef``, ``mdc_FF.spef``
+     - the extracted parasitics of every routed net
+     - one each
+   * - ``mdc_func.sdc``, ``mdc_shift.sdc``
+     - the block's constraints of each mode
+     - all
 
-The Makefile builds every view from the signed-off database, and the README names the target.
-Every port is registered, so no SRAM arc appears in the views. The block's own slow and fast
-timing rests on the SRAM's typical-corner model with a 10% derate, and is an estimate for the
-paths through the SRAMs.
+Each timing model is written in a session with only its own corner loaded, because with several
+corners loaded the fast model gets the slow clock-to-output. The models are written from a
+constraint set without driving cells, since the model writer would add the clock port's driver
+to every arc. They hold no clock uncertainty and no port budget, so you apply your own. The clock
+latency to the port registers is inside the arcs. The late clock-to-output at the smallest load
+is 238 to 697 ps at SS, 165 to 488 ps at TT and 123 to 382 ps at FF.
+
+The parasitics are extracted by OpenRCX with the platform's rules and the kit's via resistance,
+which is exactly how sign-off extracts, and the files equal sign-off's apart from the date. The
+ASAP7 platform has one set of rules, so the three files are the same and are given once a corner
+for tools that expect that.
+
+The SDC files are written from the routed block, so each port budget counts from a named register
+clock pin (``-reference_pin``) rather than from a script. Use them for flat timing with ``mdc.v``
+and the SPEF files. Every port is registered, so no SRAM arc appears in the views. The block's own
+slow and fast timing rests on the SRAM's typical-corner model with a 10% derate, and is an
+estimate for the paths through the SRAMs.
