@@ -6,6 +6,11 @@ load_design $build/stitch.def
 # Buffer the ports
 buffer_ports
 
+# Legalize before the repair
+# The repair must see legal positions, because legalizing after it moved cells of the worst
+# paths by up to 15 um and cost 140 ps.
+detailed_placement
+
 # Repair slew, load and setup on placed wires
 estimate_parasitics -placement
 repair_design
