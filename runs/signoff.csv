@@ -3,16 +3,16 @@ mdc,bench_cycles,3184
 mdc,bench_dequeue_latency_cycles,5
 mdc,bench_vectors_in_per_cycle,1
 mdc,bench_vectors_out_per_cycle,1
-mdc,cell_area_um2,8899.94
+mdc,cell_area_um2,8797
 mdc,core_area_um2,56676.7
 mdc,die_area_um2,58760.1
 mdc,excepted_endpoints,910
 mdc,exceptions,14
-mdc,hold_slack_ns,0.005569
+mdc,hold_slack_ns,0.008895
 mdc,max_delays_ns,10.943
 mdc,period_ns,0.943
-mdc,power_mw,106.362
-mdc,setup_slack_ns,0.053517
+mdc,power_mw,106.051
+mdc,setup_slack_ns,0.03362
 mdc,synth_cells,53108
 mdc,timed_endpoints,46755
-mdc,wire_length_um,992766
+mdc,wire_length_um,992523
