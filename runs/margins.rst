@@ -31,10 +31,63 @@ corner with OCV and the specification's uncertainty:
      - propagated
      - the router's own extraction
 
+Run 006
+-------
+
+The final run, built by the flow of commit e5b0e7e with the OpenRCX-fitted wire capacitance, final
+DEF sha256 7dbaa27a3464. Sign-off (``make signoff SIGNOFF_FLAGS=--record``) passed with 33.6 ps
+of setup slack in ``func`` at SS. Slack is in ps, TNS in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - to sign-off
+     - verdict
+     - worst path
+   * - placement
+     - +48.0
+     - 0
+     -
+     - +14.4
+     - PASS
+     - ``u_alloc.gen_rows[2].u_rows.pending_high_q[10]`` to ``u_alloc.gen_rows[2].u_rows.next_row[4]``
+   * - clock tree
+     - +29.5
+     - 0
+     - +6.3
+     - -4.1
+     - PASS
+     - ``u_regs.gen_counter[0].count[1]`` to ``u_regs.gen_counter[0].count[31]``
+   * - global route
+     - +30.6
+     - 0
+     - +9.6
+     - -3.0
+     - PASS
+     - ``u_unpack.d1_handle[38]`` to ``u_alloc.gen_rows[5].u_rows.next_row[4]``
+   * - routed ECO
+     - +26.9
+     - 0
+     - +8.8
+     - -6.7
+     -
+     - ``u_regs.gen_counter[0].count[1]`` to ``u_regs.gen_counter[0].count[31]``
+   * - sign-off, ``func`` SS
+     - +33.6
+     -
+     -
+     -
+     -
+     -
+
 Run 005
 -------
 
-The final run, built by the flow of commit 537474a, final DEF sha256 738429cf246e. Sign-off
+The run before it, built by the flow of commit 537474a, final DEF sha256 738429cf246e. Sign-off
 (``make signoff SIGNOFF_FLAGS=--record``) passed with 53.5 ps of setup slack in ``func`` at SS.
 Slack is in ps, TNS in ps.
 
@@ -127,26 +180,36 @@ north bank row unflipped. Sign-off timing (``--only`` the timing checks) read 65
 Diagnosis
 ---------
 
-Every stage reads setup pessimistically. In run 004 the clock tree stage read 36 ps below
+With the fitted wire values the clock tree and global route stages land within 4 ps of sign-off,
+against 19 to 21 ps in run 005. The estimate no longer reads wires high, so the stages' repair
+stops nearer its 10 ps margin in real slack, and sign-off's slack fell from 53.5 to 33.6 ps. The
+worst path of the clock tree stage is also sign-off's worst path, the ring counter's carry chain.
+Placement now reads 14 ps above sign-off, because it runs with ideal clocks and without the
+global routes' detours.
+
+The first build of run 006 read -99.8 ps at placement, where the repair had ended at +40.0 ps.
+Legalization after the repair moved cells of the worst paths by up to 15 um (a full adder of the
+occupancy compare, from x = 109.6 to 124.8 um). The placement stage now legalizes before the
+repair, so the repair times legal positions, and the stage reads +48.0 ps.
+
+In run 005 every stage read setup pessimistically. In run 004 the clock tree stage read 36 ps below
 sign-off and missed the limit by 6 ps. In run 005 sign-off's slack fell by 12 ps with the port
 buffers and a longer tree (see the run 005 record), while the clock tree stage read 5 ps more, so
 all three stages land within 24 ps.
 
-Most of the remaining gap is the wire estimate. On the final layout of run 005 the global-route
-estimate gives the 100 worst paths 23 ps less slack than OpenRCX at the median (2 to 37 ps), and
-its path delays run 2.4% long (see the correlation record). The router's own extraction, which
-the ECO stage times, finds 6.7% more wire capacitance than OpenRCX and reads 11 ps below
-sign-off. Placement keeps the least room, 6 ps, since it has neither the clock tree nor routes.
+Most of run 005's gap was the wire estimate. On that layout the global-route estimate gave the
+100 worst paths 23 ps less slack than OpenRCX at the median (2 to 37 ps), and its path delays ran
+2.4% long. The router's own extraction, which the ECO stage times, found 6.7% more wire
+capacitance than OpenRCX and read 11 ps below sign-off.
 
 With the tech setup's M2 to M7 capacitance at OpenRCX's fit, the correlation trial cut the median
-path delay error from +2.4% to +0.8%, about 13 ps on the worst paths. That would bring the clock
-tree and global route stages nearer to sign-off, though the stages' repair would also spend less.
+path delay error from +2.4% to +0.8%, about 13 ps on the worst paths. Run 006 took that fit into
+the flow.
 
 Not checked
 -----------
 
 Only setup in ``func`` at the slow corner is compared, as the specification asks. Hold WNS is
-recorded for each stage but has no limit, and every stage ended with no negative TNS. The flow
-was rerun at commit 819027b after run 005 and wrote the same final DEF and the same stage figures,
-on which ``make stage-margins`` passes against run 005's sign-off report. A layout that changes
-needs a new sign-off report before the check can pass.
+recorded for each stage but has no limit, and every stage ended with no negative TNS. A layout
+that changes needs a new sign-off report before the check can pass. Run 006's figures come from
+``make stage-margins`` against the sign-off report of the same final DEF.
