@@ -68,3 +68,13 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 31,451
      - 005-signoff-pass.rst
+   * - 006
+     - e5b0e7e
+     - whole sign-off, SIGNOFF PASS, wire capacitance fitted to OpenRCX
+     - +33.6
+     - 0
+     - +8.9 (FF)
+     - 0 (571 tracks over the adjusted capacity)
+     - 0
+     - 31,348
+     - 006-rc-fit.rst
