@@ -42,7 +42,7 @@ SCAN_PAIRS = [("DFFHQNx1", "SDFHx1"), ("DFFHQNx2", "SDFHx2"), ("DFFHQNx3", "SDFH
 
 # Wire capacitance in fF/um correlated to OpenRCX on the routed block of run 005, from the layer
 # table and the clock nets of the RC correlation record. They replace the kit's capacitance,
-# which is high by up to 50% on M2 and M3, and the kit's resistance stays.
+# which reads M2 33% and M3 15% high on this block, and the kit's resistance stays.
 FITTED_CAPACITANCE = {"M2": 0.1391, "M3": 0.1336, "M4": 0.1872, "M5": 0.1700, "M6": 0.1837, "M7": 0.1723}
 FITTED_CLOCK_CAPACITANCE = 0.1440
 
@@ -198,7 +198,8 @@ def main():
     rc_lines = [fit_capacitance(line.rstrip()) for line in open(kit_rc) if line.startswith("set_")]
     fitted = [line.split()[2] for line in rc_lines if line.startswith("set_layer_rc -layer")
               and line.split()[2] in FITTED_CAPACITANCE]
-    if sorted(fitted) != sorted(FITTED_CAPACITANCE) or not any(l.startswith("set_wire_rc -clock") for l in rc_lines):
+    clock_wire = [line for line in rc_lines if line.startswith("set_wire_rc -clock")]
+    if sorted(fitted) != sorted(FITTED_CAPACITANCE) or not clock_wire:
         fail(f"{kit_rc} lacks a layer or the clock wire that the fitted capacitance replaces")
     defined = {line.split()[2] for line in rc_lines if line.startswith("set_layer_rc -layer")}
     resistance = read_resistance_per_um(os.path.join(platform, "rcx_patterns.rules"))
