@@ -158,7 +158,7 @@ check-floorplan-case: $(BUILD)/detail_place.def
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
 
 # Continuous integration
-CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan
+CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
