@@ -78,3 +78,13 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 31,348
      - 006-rc-fit.rst
+   * - 007
+     - e224367
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 31,348
+     - 007-clean-signoff.rst
