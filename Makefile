@@ -201,3 +201,6 @@ clean:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Release 1.1 ECO
+include flow/function_eco.mk

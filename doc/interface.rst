@@ -420,7 +420,8 @@ Registers
      - ``ID``
      - read
      - see content
-     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x01``, bits 7:0 ``BANKS``
+     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x02`` (``0x01`` in release 1.0), bits 7:0
+       ``BANKS``
    * - 0x01
      - ``THRESHOLD``
      - read/write
@@ -467,11 +468,36 @@ Registers
      - read/write
      - 0
      - last copies that found a row already free, modulo 2\ :sup:`32`; any write clears it
+   * - 0x0A
+     - ``PEAK_OCCUPANCY``
+     - read/write
+     - 0
+     - bits 11:0 highest ``OCC`` since the core reset or the last write; bits 31:12 read as 0; any
+       write restarts it (from version ``0x02``)
 
 Every other address fails. A write that clears a counter and an event in the same cycle leave the
 counter at zero. A stall counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its
 condition held in cycle *t*, whether or not ``ing_valid`` is high. Both stall counters can count
 in one cycle.
+
+Peak occupancy
+~~~~~~~~~~~~~~
+
+``PEAK_OCCUPANCY`` follows ``OCC`` one core cycle late, because it compares a registered copy of
+the occupancy. Let *w* be the core cycle in which the last write of ``PEAK_OCCUPANCY`` took effect.
+A read that takes effect in core cycle *r* returns the highest ``OCC`` of the cycles *w* − 1 to
+*r* − 2. With no write since the last core reset, the cycles run from the end of that reset, and
+``OCC`` is 0 there. The data word of a write is ignored. A read in cycle *w* + 1 returns ``OCC`` of
+cycle *w* − 1.
+
+A change of ``OCC`` in the cycle of a write is never lost: the restart takes ``OCC`` of cycle
+*w* − 1, and every later value, that of cycle *w* included, is compared from then on. Only values
+before cycle *w* − 1 are dropped. A repeated write acts as one write in the cycle of the last
+one.
+
+A store clear does not change the register, although ``OCC`` falls to 0 on the clear edge. A core
+reset sets it to 0, and it stays 0 while the core is in reset. A ring reset alone does not change
+it. A write whose answer was lost in a ring reset may have taken effect or not, so repeat it.
 
 Where requests meet
 -------------------
@@ -502,3 +528,6 @@ Where requests meet
        traffic is otherwise free
    * - a counter clear and its event in one cycle
      - the counter reads zero
+   * - a write of ``PEAK_OCCUPANCY`` and an occupancy change in one cycle
+     - the register restarts at ``OCC`` of the cycle before the write, and the change is compared
+       in the cycles that follow, so it is not lost
