@@ -44,8 +44,8 @@ ahead, the reads of ``D1`` are taken out by lookup, an allocation is held an edg
 enters the bitmap, and the row that a free opens is looked up a cycle early. The placed slack
 meets the target of the trial netlist (no worse than -47 ps) with the same figure to spare.
 
-The picture (runs/placed.png) shows the pack logic in the west band between the bank rows, the
-bank choice around the keep-out and the dequeue logic toward the east strip. The bank registers
-sit in the band and not in the 14 um channels between paired banks, so the wires to the SRAM pins
-run up to about 84 um. That is left as it is while the paths meet. Hold was not judged, because
-there is no clock tree yet.
+The placed picture of this run showed the pack logic in the west band between the bank rows, the
+bank choice around the keep-out and the dequeue logic toward the east strip. runs/placed.png now
+shows the placed block of run 010. The bank registers sit in the band and not in the 14 um channels
+between paired banks, so the wires to the SRAM pins run up to about 84 um. That is left as it is
+while the paths meet. Hold was not judged, because there is no clock tree yet.

@@ -88,9 +88,10 @@ mostly on input ports and scan inputs. The second lot pads endpoints that global
 below the 5 ps hold margin, while only two missed hold outright.
 
 Global route left 186 gcell edges 189 tracks over the capacity less the 25% adjustment and none
-over the real capacity (``congestion.png``). The crowded edges lie mostly in the east pair's
-channel and at its mouths, and in the band east of the keep-out. Detailed routing and the ECO ended with no marker, no open and no
-antenna violation.
+over the real capacity. The crowded edges lie mostly in the east pair's channel and at its mouths,
+and in the band east of the keep-out. The congestion map of this run is not kept, and
+runs/congestion.png now shows that of run 010. Detailed routing and the ECO ended with no marker,
+no open and no antenna violation.
 
 Not checked or estimated
 ------------------------

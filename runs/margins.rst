@@ -2,34 +2,148 @@ Stage setup margins
 ===================
 
 Each layout stage times setup on its own view of the wires, and the specification asks that on
-the final run each stage's WNS lands within 30 ps of sign-off's. ``make stage-margins`` takes the
-closing WNS, TNS and hold WNS of each stage from its log, the worst path from its paths report,
-and sign-off's ``setup_slack_func_SS_ns`` from build/signoff/mdc/report.json. It fails when a
-stage is more than 30 ps away, when a figure is missing, when sign-off timed another final DEF,
-or when the stage logs are older than the stage before them, which means they come from
-different runs.
-
-The stages time the flow's constraints (the functional ones with ``scan_en`` free) at the slow
-corner with OCV and the specification's uncertainty:
+the final run each stage's WNS lands within 30 ps of sign-off's. The stages repair and log their
+timing under the flow's constraints, in which ``scan_en`` is left free so that the shift paths get
+hold repair. Sign-off times ``func`` mode, with ``scan_en`` held at 0. ``make stage-margins``
+therefore times the saved database of each stage again under the ``func`` constraints, with the
+clocks and the wire estimate of the stage's closing report, and compares its WNS with sign-off's
+``setup_slack_func_SS_ns`` from the report that ``SIGNOFF_REPORT`` names (by default
+build/signoff/mdc/report.json). Each stage is timed with OCV and the specification's uncertainty,
+at the corners that the stage itself timed (slow at placement, slow and fast after it):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - database
      - clocks
      - wires
    * - placement, after repair and legalization
+     - detail_place.odb
      - ideal
      - estimated from placement
    * - clock tree, after repair
+     - cts.odb
      - propagated
-     - estimated from placement
+     - estimated from placement, clock wires priced on M5
    * - global route, after repair and the incremental route
+     - global_route.odb
      - propagated
-     - estimated from the global routes
+     - estimated from the global routes of the replayed stage
    * - routed ECO (for information)
+     - eco.odb
      - propagated
-     - the router's own extraction
+     - the router's own extraction, as the stage saved it
+
+The target also times every stage under the flow's constraints, and each WNS, TNS and hold WNS
+must then come within 1 ps of what the stage logged. That shows that the session rebuilt the
+stage's view of clocks and wires. The global route stage routes every net before its repair and
+only the changed ones after it, and neither the guides saved in its database nor a new full route
+give its estimate back. The target therefore runs that stage again from cts.odb in
+build/mdc/margins/replay, checks that the replay writes the saved global_route.def byte for byte,
+and times global_route.odb on the replay's estimate.
+
+The target fails when a stage is more than 30 ps from sign-off, when a figure is missing or is no
+number, when a figure under the flow's constraints is more than 1 ps from the log, when the replay
+differs from the saved stage, when sign-off timed another final DEF, or when the stage logs are
+older than the stage before them, which means they come from different runs. It takes about a
+minute on 4 threads, and the figures, paths reports and table land in build/mdc/margins. The
+sections on runs 004 to 010 below hold tables that were taken from the stage logs, under the
+flow's constraints, before the target timed ``func``.
+
+Stage margins under the func constraints
+----------------------------------------
+
+The data is the layout of run 010 (final DEF sha256 e8dc603ad3aa), timed by ``make stage-margins``
+against the sign-off report of that run, which passed with 39.8 ps of setup slack in ``func`` at SS.
+The flow column is the WNS that the stage logged under the flow's constraints. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS, ``func``
+     - flow
+     - to sign-off
+     - verdict
+     - worst path in ``func``
+   * - placement
+     - +61.2
+     - +61.2
+     - +21.4
+     - PASS
+     - ``u_alloc.gen_rows[4].u_rows.pending_high_q[11]`` to ``u_alloc.gen_rows[4].u_rows.next_row[4]``
+   * - clock tree
+     - +31.1
+     - +27.3
+     - -8.7
+     - PASS
+     - ``u_alloc.gen_rows[2].u_rows.pending_low_q[6]`` to ``u_alloc.gen_rows[2].u_rows.next_row[4]``
+   * - global route
+     - +44.4
+     - +44.4
+     - +4.6
+     - PASS
+     - ``u_unpack.d3_bitmap[10]`` to ``u_unpack.egr_data[685]``
+   * - routed ECO
+     - +32.3
+     - +32.3
+     - -7.6
+     -
+     - ``u_alloc.gen_rows[2].u_rows.pending_high_q[14]`` to ``u_alloc.gen_rows[2].u_rows.next_row[3]``
+   * - sign-off, ``func`` SS
+     - +39.8
+     -
+     -
+     -
+     -
+
+Only the clock tree stage changes. Under the flow's constraints its worst path ran from
+``scan_en`` to the scan enable pin of ``u_ring.u_core_active_sync.stage2``, a shift path that
+``func`` does not time. Under ``func`` its worst path is the next-row search of bank row 2, and the
+stage lands 8.7 ps under sign-off instead of 12.5 ps. The other stages already had a functional
+worst path, so their figures stay as logged. Every stage ends with no negative TNS in ``func``,
+and the hold WNS reads +20.6 ps at placement (ideal clocks), +7.2 ps at the clock tree, +5.8 ps
+at global route and +6.1 ps after the ECO.
+
+The method check under the flow's constraints read as follows, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS logged
+     - WNS timed again
+     - hold WNS logged
+     - hold WNS timed again
+   * - placement
+     - +61.19
+     - +61.19
+     -
+     - +19.53
+   * - clock tree
+     - +27.3
+     - +26.74
+     - +7.2
+     - +7.21
+   * - global route
+     - +44.4
+     - +44.44
+     - +5.8
+     - +5.81
+   * - routed ECO
+     - +32.3
+     - +32.25
+     - +6.1
+     - +6.09
+
+The clock tree stage reads 0.56 ps low on its worst path, which starts at a port. The stage reads
+its constraints again behind the new tree but before its repair, and the port budgets take their
+reference register from the tree at that point. Timed again, the reference register comes from
+the repaired tree and arrives 0.55 ps later (the input delay of ``scan_en`` ends at 695.25 ps
+against 694.70 ps in the stage's report). Before the replay, the global route stage was timed on
+the guides saved in its database, which read +43.13 ps, and on a new full global route of the
+saved database, which read +41.16 ps, against the +44.4 ps logged. The replay reads +44.44 ps.
 
 Run 010
 -------
@@ -269,5 +383,10 @@ Not checked
 
 Only setup in ``func`` at the slow corner is compared, as the specification asks. Hold WNS is
 recorded for each stage but has no limit, and every stage ended with no negative TNS. A layout
-that changes needs a new sign-off report before the check can pass. Run 006's figures come from
+that changes needs a new sign-off report before the check can pass. Run 006's figures came from
 ``make stage-margins`` against the sign-off report of the same final DEF.
+
+The replay relies on the global route stage giving the same layout again from the same clock tree
+database. On run 010 it did at 4 threads, and a replay that differs fails the target rather than
+time another layout. The routed ECO row is timed on the SPEF that the ECO stage saved and is not
+judged. The ``shift`` mode has no stage margin.

@@ -67,11 +67,41 @@ rc-fit-resistance: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-ex
 	@mkdir -p $(CORRELATION_DIR)
 	@$(call fit_resistance_command,$(CORRELATION_DEF),$(CORRELATION_DIR))
 
-# Setup slack of each stage against sign-off's
+# Setup slack of each stage under the functional constraints, against sign-off's
+# Each stage is timed on its saved database with its own wire estimate, under the functional
+# constraints and again under the flow's, which must give back the figures that the stage logged.
+MARGINS ?= $(BUILD)/margins
+MARGIN_STAGES := detail_place cts global_route eco
+REPLAY := $(MARGINS)/replay
+
+# $(call margin_command,STAGE,SDC)
+margin_command = MARGIN_STAGE=$(1) MARGIN_SDC=$(2) MARGIN_OUT=$(MARGINS) \
+	MARGIN_ESTIMATE=$(REPLAY)/global_route_estimate_CORNER.spef $(PLACE_ROUTE) scripts/stage_margins.tcl
+
+# $(call margins_table_command,MEASURED,REPLAYED)
+margins_table_command = python3 scripts/stage_margins.py --logs $(LOGS) --measured $(1) --sdc $(FUNC_SDC) \
+	--flow-sdc $(FLOW_SDC) --signoff $(SIGNOFF_REPORT) --replayed $(2) --routed $(BUILD)/global_route.def
+
+stage-margins: THREADS = $(CORRELATION_THREADS)
 stage-margins:
-	@mkdir -p $(CORRELATION)
-	@python3 scripts/stage_margins.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_REPORT) \
-		--def $(CORRELATION_DEF) --out $(CORRELATION)/margins.txt
+	@rm -rf $(REPLAY) $(MARGINS)/*.txt
+	@mkdir -p $(REPLAY)/reports
+	@echo "== stage_margins: replaying the global route stage in $(REPLAY)"
+	@ln -s $(abspath $(BUILD)/cts.odb) $(REPLAY)/cts.odb
+	@BUILD_DIR=$(REPLAY) $(PLACE_ROUTE) scripts/global_route_replay.tcl > $(REPLAY)/run.log 2>&1 \
+		|| { tail -20 $(REPLAY)/run.log; echo "stage_margins: FAIL, the replay stopped, log in $(REPLAY)/run.log"; exit 1; }
+	@grep '^timing: global_route ' $(REPLAY)/run.log
+	@rm -f $(REPLAY)/global_route.odb
+	@for sdc in $(FUNC_SDC) $(FLOW_SDC); do \
+		for stage in $(MARGIN_STAGES); do \
+			log=$(MARGINS)/$$stage.$$(basename $$sdc .sdc).log; \
+			$(call margin_command,$$stage,$$sdc) > $$log 2>&1 \
+				|| { tail -20 $$log; echo "stage_margins: FAIL, log in $$log"; exit 1; }; \
+			grep '^stage_margins: .* under ' $$log | tail -1; \
+		done; \
+	done
+	@$(call margins_table_command,$(MARGINS),$(REPLAY)/global_route.def) --def $(CORRELATION_DEF) \
+		--out $(MARGINS)/margins.txt
 
 # Each on a bad input, which must fail with the expected line
 # $(call correlation_case,NAME,EXPECTED,COMMAND)
@@ -98,5 +128,15 @@ correlation-cases: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-ex
 	$(call correlation_case,correlation_nets_without_diagnostic,FAIL.* has no column global_segments_um$$,\
 		$(call diagnosis_command,tests/cases/correlation_nets_without_diagnostic.tsv))
 	$(call correlation_case,correlation_report_without_modes,has no figure setup_slack_func_SS_ns,\
-		python3 scripts/stage_margins.py --logs $(LOGS) --reports $(REPORTS) \
+		python3 scripts/stage_margins.py --logs $(LOGS) --measured $(MARGINS) \
 		--signoff tests/cases/correlation_report_without_modes.json)
+	$(call correlation_case,margins_missing_database,FAIL.* missing tests/cases/detail_place.odb$$,\
+		BUILD_DIR=tests/cases $(call margin_command,detail_place,$(FUNC_SDC)))
+	$(call correlation_case,margins_replay_elsewhere,FAIL.* the replayed global route .* differs from ,\
+		$(call margins_table_command,$(MARGINS),$(BUILD)/cts.def))
+	$(call correlation_case,margins_missing_figure,FAIL.* no figure hold_wns_ps in .*/detail_place.mdc_func.txt$$,\
+		$(call margins_table_command,tests/cases/margins_missing_figure,$(BUILD)/global_route.def))
+	$(call correlation_case,margins_unparsable_figure,FAIL.* figure setup_wns_ps in .* is no number: n/a$$,\
+		$(call margins_table_command,tests/cases/margins_unparsable_figure,$(BUILD)/global_route.def))
+	$(call correlation_case,margins_method_off,FAIL.* under mdc_flow reads setup_wns_ps .* its log ,\
+		$(call margins_table_command,tests/cases/margins_method_off,$(BUILD)/global_route.def))

@@ -2,137 +2,225 @@
 """Stage setup margins against sign-off."""
 
 import argparse
+import decimal
 import hashlib
 import json
+import math
 import os
 import re
 import sys
 
 LIMIT_PS = 30.0
+METHOD_LIMIT_PS = 1.0
 
-# Stage, log, line of its closing figures, paths report
+# Stage, database and log, line of its closing figures in the log
 STAGES = [
-    ("placement", "detail_place", None, "detail_place.paths.rpt"),
-    ("clock tree", "cts", "cts", "cts.paths.rpt"),
-    ("global route", "global_route", "global_route", "global_route.paths.rpt"),
+    ("placement", "detail_place", None),
+    ("clock tree", "cts", "cts"),
+    ("global route", "global_route", "global_route"),
 ]
-ROUTED = ("routed, own extraction", "eco", "eco", "eco.paths.rpt")
+ROUTED = ("routed ECO", "eco", "eco")
+FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps")
 
 SUMMARY = re.compile(r"^timing: (\S+) worst slack max (\S+), tns max (\S+), worst slack min (\S+)$")
 PLAIN_SETUP = re.compile(r"^worst slack max (\S+)$")
 PLAIN_TOTAL = re.compile(r"^tns max (\S+)$")
 
 
-def read_stage(logs, reports, stage, log_name, summary_name, paths_name):
-    path = os.path.join(logs, f"{log_name}.log")
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) else None
+
+
+def tenths(value, sign=True):
+    """Value rounded half away from zero to 0.1, as the flow's logs round."""
+    rounded = decimal.Decimal(f"{value:.6f}").quantize(decimal.Decimal("0.1"), decimal.ROUND_HALF_UP)
+    if rounded == 0:
+        rounded = abs(rounded)
+    return f"{rounded:+}" if sign else f"{rounded}"
+
+
+def read_logged(logs, name, summary_name):
+    """Closing setup WNS, TNS and hold WNS that the stage logged."""
+    path = os.path.join(logs, f"{name}.log")
     if not os.path.isfile(path):
         return None, f"missing {path}"
-    setup = total = hold = None
+    figures = {}
     for line in open(path, errors="replace"):
         line = line.strip()
         found = SUMMARY.match(line)
         if found and summary_name and found.group(1) == summary_name:
-            setup, total, hold = (float(value) for value in found.group(2, 3, 4))
+            figures = dict(zip(FIGURES, (number(value) for value in found.group(2, 3, 4))))
         if summary_name is None:
             found = PLAIN_SETUP.match(line)
             if found:
-                setup = float(found.group(1))
+                figures["setup_wns_ps"] = number(found.group(1))
             found = PLAIN_TOTAL.match(line)
             if found:
-                total = float(found.group(1))
-    if setup is None or total is None:
+                figures["setup_tns_ps"] = number(found.group(1))
+    if figures.get("setup_wns_ps") is None or figures.get("setup_tns_ps") is None:
         return None, f"no setup figures in {path}"
+    figures["log"] = path
+    figures["mtime"] = os.path.getmtime(path)
+    return figures, None
 
-    # Worst path from the stage's report
-    start = endpoint = ""
-    report = os.path.join(reports, paths_name)
-    if not os.path.isfile(report):
-        return None, f"missing {report}"
-    for line in open(report, errors="replace"):
-        if line.startswith("Startpoint: "):
-            start = line.split()[1]
-        if line.startswith("Endpoint: "):
-            endpoint = f"{start} to {line.split()[1]}"
-            break
-    if not endpoint:
-        return None, f"no path in {report}"
-    return {"stage": stage, "log": path, "mtime": os.path.getmtime(path), "setup": setup, "total": total,
-            "hold": hold, "path": endpoint}, None
+
+def read_measured(folder, name, label):
+    """Figures that the measuring script wrote for one stage under one set of constraints."""
+    path = os.path.join(folder, f"{name}.{label}.txt")
+    if not os.path.isfile(path):
+        return None, f"missing {path}"
+    fields = {}
+    for line in open(path, errors="replace"):
+        words = line.split(None, 1)
+        if len(words) == 2:
+            fields[words[0]] = words[1].strip()
+    if fields.get("stage") != name:
+        return None, f"{path} is not of stage {name}"
+    if os.path.basename(fields.get("constraints", "")) != f"{label}.sdc":
+        return None, f"{path} was not timed under {label}.sdc"
+    figures = {}
+    for key in FIGURES:
+        if key not in fields:
+            return None, f"no figure {key} in {path}"
+        figures[key] = number(fields[key])
+        if figures[key] is None:
+            return None, f"figure {key} in {path} is no number: {fields[key]}"
+    path_words = fields.get("worst_path", "").split()
+    if len(path_words) != 2:
+        return None, f"no worst path in {path}"
+    figures["path"] = " to ".join(path_words)
+    return figures, None
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def fail(message):
+    print(f"stage_margins: FAIL, {message}")
+    return 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", required=True, help="folder of the stage logs")
-    parser.add_argument("--reports", required=True, help="folder of the stage reports")
+    parser.add_argument("--measured", required=True, help="folder of the figures of scripts/stage_margins.tcl")
+    parser.add_argument("--sdc", default="constraints/mdc_func.sdc", help="constraints that the verdict takes")
+    parser.add_argument("--flow-sdc", default="constraints/mdc_flow.sdc", help="constraints of the flow's own logs")
     parser.add_argument("--signoff", required=True, help="report.json of a sign-off run")
     parser.add_argument("--def", dest="layout", help="final DEF, which the sign-off run must have read")
+    parser.add_argument("--replayed", help="DEF of the replayed global route stage")
+    parser.add_argument("--routed", help="DEF that the global route stage saved")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--out", help="file for the table")
     options = parser.parse_args()
+    label = os.path.splitext(os.path.basename(options.sdc))[0]
+    flow_label = os.path.splitext(os.path.basename(options.flow_sdc))[0]
 
     # Read sign-off's slack
     print(f"stage_margins: reading {options.signoff}", flush=True)
     if not os.path.isfile(options.signoff):
-        print(f"stage_margins: FAIL, missing {options.signoff}")
-        return 1
+        return fail(f"missing {options.signoff}")
     try:
         report = json.load(open(options.signoff))
     except json.JSONDecodeError as error:
-        print(f"stage_margins: FAIL, {options.signoff} is not JSON: {error}")
-        return 1
+        return fail(f"{options.signoff} is not JSON: {error}")
     figure = f"setup_slack_{options.mode}_{options.corner}_ns"
     value = report.get("figures", {}).get(figure)
     if isinstance(value, dict):
         value = value.get("value")
     if not isinstance(value, (int, float)):
-        print(f"stage_margins: FAIL, {options.signoff} has no figure {figure}")
-        return 1
+        return fail(f"{options.signoff} has no figure {figure}")
     signoff_ps = 1000.0 * value
     print(f"stage_margins: sign-off {figure} {signoff_ps:.1f} ps, verdict {report.get('verdict')}")
 
     # Check that sign-off timed this layout
     if options.layout:
         if not os.path.isfile(options.layout):
-            print(f"stage_margins: FAIL, missing {options.layout}")
-            return 1
-        digest = hashlib.sha256(open(options.layout, "rb").read()).hexdigest()
+            return fail(f"missing {options.layout}")
+        digest = sha256(options.layout)
         if digest not in report.get("inputs", {}).values():
-            print(f"stage_margins: FAIL, the sign-off run read another layout than {options.layout}")
-            return 1
+            return fail(f"the sign-off run read another layout than {options.layout}")
         print(f"stage_margins: sign-off read {options.layout} (sha256 {digest[:12]})")
 
-    # Read the stage figures
+    # Check that the replayed global route rebuilt the saved one
+    if options.replayed or options.routed:
+        for path in (options.replayed, options.routed):
+            if not path or not os.path.isfile(path):
+                return fail(f"missing {path or 'the other DEF of the global route replay'}")
+        if sha256(options.replayed) != sha256(options.routed):
+            return fail(f"the replayed global route {options.replayed} differs from {options.routed}")
+        print(f"stage_margins: the replayed global route equals {options.routed}")
+
+    # Read the logged and the measured figures
     stages = []
-    for entry in STAGES + [ROUTED]:
-        stage, problem = read_stage(options.logs, options.reports, *entry)
+    for stage, name, summary_name in STAGES + [ROUTED]:
+        logged, problem = read_logged(options.logs, name, summary_name)
         if problem:
-            print(f"stage_margins: FAIL, {problem}")
-            return 1
-        stages.append(stage)
+            return fail(problem)
+        measured, problem = read_measured(options.measured, name, label)
+        if problem:
+            return fail(problem)
+        remeasured, problem = read_measured(options.measured, name, flow_label)
+        if problem:
+            return fail(problem)
+        stages.append({"stage": stage, "logged": logged, "measured": measured, "remeasured": remeasured})
 
     # Check that the logs come from one run of the flow
     # A stage log older than the one before it was left from an earlier run.
-    times = [stage["mtime"] for stage in stages]
+    times = [stage["logged"]["mtime"] for stage in stages]
     if options.layout:
         times.append(os.path.getmtime(options.layout))
     if times != sorted(times):
-        print("stage_margins: FAIL, the stage logs and the layout are not of one run")
+        return fail("the stage logs and the layout are not of one run")
+
+    # Check the method against the logs
+    # Under the flow's constraints the measuring script must give back what each stage logged.
+    lines = []
+    method_failed = False
+    for stage in stages:
+        gaps = []
+        for key in FIGURES:
+            logged = stage["logged"].get(key)
+            if logged is None:
+                continue
+            gap = stage["remeasured"][key] - logged
+            gaps.append(f"{key} {stage['remeasured'][key]:+.2f} against {logged:+.2f}")
+            if abs(gap) > METHOD_LIMIT_PS:
+                method_failed = True
+                print(f"stage_margins: FAIL, {stage['stage']} under {flow_label} reads {key} "
+                      f"{stage['remeasured'][key]:+.2f} ps, its log {logged:+.2f} ps")
+        lines.append(f"method check, {stage['stage']} under {flow_label}: " + ", ".join(gaps))
+    if method_failed:
+        for line in lines:
+            print(f"stage_margins: {line}")
         return 1
 
     # Compare each stage with sign-off
-    lines = [f"{'stage':<24} {'WNS ps':>8} {'TNS ps':>8} {'hold ps':>8} {'to sign-off':>12}  verdict  worst path"]
+    lines.append(f"stage setup under {label}, with the flow's logged WNS for reference, in ps")
+    lines.append(f"{'stage':<14} {'WNS':>8} {'TNS':>8} {'hold':>8} {'flow WNS':>9} {'to sign-off':>12}  "
+                 "verdict  worst path")
     failed = False
     for index, stage in enumerate(stages):
-        gap = stage["setup"] - signoff_ps
+        measured = stage["measured"]
+        gap = measured["setup_wns_ps"] - signoff_ps
         judged = index < len(STAGES)
         passed = abs(gap) <= LIMIT_PS
         verdict = ("PASS" if passed else "FAIL") if judged else "-"
         failed = failed or (judged and not passed)
-        hold = f"{stage['hold']:8.1f}" if stage["hold"] is not None else f"{'-':>8}"
-        lines.append(f"{stage['stage']:<24} {stage['setup']:8.1f} {stage['total']:8.1f} {hold} {gap:+12.1f}  "
-                     f"{verdict:<7}  {stage['path']}")
-    lines.append(f"{'sign-off ' + options.mode + ' ' + options.corner:<24} {signoff_ps:8.1f}")
+        lines.append(f"{stage['stage']:<14} {tenths(measured['setup_wns_ps']):>8} "
+                     f"{tenths(measured['setup_tns_ps'], False):>8} {tenths(measured['hold_wns_ps']):>8} "
+                     f"{tenths(stage['logged']['setup_wns_ps']):>9} {tenths(gap):>12}  {verdict:<7}  {measured['path']}")
+    lines.append(f"{'sign-off':<14} {tenths(signoff_ps):>8}  ({options.mode} {options.corner})")
     for line in lines:
         print(f"stage_margins: {line}")
     if options.out:
