@@ -16,3 +16,7 @@ EQUIVALENCE = eqcheck --config
 
 # Layout pictures
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Registers that a functional ECO changes, by comparing two syntheses in the equivalence checker
+ECO_POINTS_TOOL := tools/eco_points.py
+ECO_POINTS = python3 $(ECO_POINTS_TOOL)
