@@ -68,7 +68,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=alignment +seed=11"
+      "+test=alignment +seed=11",
+      "+test=upper_rows +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

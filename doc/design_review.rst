@@ -183,3 +183,43 @@ specification.
      - A command with status done or failed is forwarded unchanged, whatever its hop count.
      - ``+test=regs`` drives completed commands into the ring input
      - passes in the sign-off bench run at commit d44a78a
+
+Mutant survivors in the free-row search
+---------------------------------------
+
+The sign-off mutant run on release 1.0 left two survivors in the next-free-row search of the
+banks. One is a stuck index bit in bank 4 that shows only when rows 0 to 226 are in use and row
+227 is free, so the search returns row 226. The other is a stuck free flag in bank 7 that shows
+only when rows 0 to 220 are in use and row 221 is free, so the search returns row 220. Admission
+was taken to keep these rows out of reach. With a queue manager that returns only the handles it
+was given, the deepest climb of the testbench (``+test=full``) fills banks 5 and 6 to 184 rows,
+because a chunk that lifts one bank above the others comes with chunks in other banks that stay
+until the whole vector is freed. A well-formed handle that names only some of a
+vector's rows frees exactly those rows, as the interface specification defines in its section
+Dequeue, and the vector's other chunks stay stored. With such one-row handles every row that
+admission allows can be kept in three banks, about 250 rows each. No proof bounds the highest
+row, and rows 251 to 255 were not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - MS-1
+     - The upper rows of the free-row search were never reached by the testbench. A stuck bit in
+       the search of bank 4 (row 226 returned while it is in use) and one in bank 7 (row 220
+       returned while it is in use) went undetected.
+     - medium
+     - A test that reaches those rows. The RTL is unchanged, because the search is correct and
+       the rows are reachable with handles that each free one row.
+     - ``+test=upper_rows``: banks 0 to 2 are read every cycle, three-chunk vectors are offered
+       every second cycle, and every chunk outside banks 4, 6 and 7 is freed at once by a
+       one-row handle, until admission stops
+     - bench: bank 4 reaches row 250 and banks 6 and 7 row 249. Mutant run: both mutants fail
+       this test with a chunk placed on a row in use, so 30 of 30 are caught in the full draw,
+       and only the two reset mutants of the control draw survive.

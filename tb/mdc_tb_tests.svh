@@ -1,5 +1,7 @@
 // Compressor test sequences
 
+`include "mdc_tb_rows.svh"
+
   // Random traffic, returns and register reads
   task automatic test_random();
     ingress.shape = SHAPE_MIXED;
@@ -878,6 +880,7 @@
 
   task automatic run_test();
     case (test_name)
+      "upper_rows":  test_upper_rows();
       "random":      test_random();
       "workload":    test_workload();
       "full":        test_full();
