@@ -68,8 +68,7 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=alignment +seed=11",
-      "+test=upper_rows +seed=12"
+      "+test=alignment,upper_rows +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

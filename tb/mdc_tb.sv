@@ -455,6 +455,20 @@ module mdc_tb;
 
   `include "mdc_tb_tests.svh"
 
+  // Run each test of a comma-separated list in turn
+  task automatic run_tests();
+    string list = test_name;
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_name = list.substr(start, i - 1);
+        if (test_name != list)
+          $display("[core %0d] test %s", model.cycle, test_name);
+        run_test();
+        start = i + 1;
+      end
+  endtask
+
   // Run
   initial begin
     real value;
@@ -485,7 +499,7 @@ module mdc_tb;
       end
     join_none
     start_up();
-    run_test();
+    run_tests();
     finish_run();
   end
 
