@@ -64,11 +64,11 @@
       "+test=disable +seed=4",
       "+test=clear +seed=5",
       "+test=errors +seed=6",
-      "+test=regs +seed=7 +ring_ns=3.97",
+      "+test=regs,peak +seed=7 +ring_ns=3.97",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=both_resets +seed=10",
-      "+test=alignment +seed=11"
+      "+test=both_resets,peak_resets +seed=10",
+      "+test=alignment,upper_rows +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
