@@ -223,3 +223,58 @@ row, and rows 251 to 255 were not reached.
      - bench: bank 4 reaches row 250 and banks 6 and 7 row 249. Mutant run: both mutants fail
        this test with a chunk placed on a row in use, so 30 of 30 are caught in the full draw,
        and only the two reset mutants of the control draw survive.
+
+Release 1.1: peak occupancy
+---------------------------
+
+The change that adds ``PEAK_OCCUPANCY`` was reviewed from the requirements, the plan and the
+interface specification alone, by working cases through them cycle by cycle. The findings and
+what was done with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P-1
+     - The plan enabled the new register's clock gate only on a write or a higher occupancy, so a
+       synchronous clear in core reset would never reach it: a peak of 700 would read 700 after
+       the reset.
+     - high, in the plan's text
+     - The gate's enable includes the core reset, as for every gated register of ``mdc_regs``; the
+       plan now says so.
+     - ``+test=peak_resets`` reads 0 after a core reset in mid-traffic; the four-state reset check
+       on the patched RTL and netlists
+   * - P-2
+     - The outcome was given in core cycles *w* and *r* that no port shows; an occupancy step
+       inside the access window could be kept or dropped, and the specification named one outcome.
+     - medium
+     - The interface now defines the window at the ports and says that a testbench accepts every
+       cycle in it. The sentence about a read in cycle *w* + 1, which no ring access can make,
+       is gone.
+     - the bench model checks each read between the highest occupancy of the shortest and of the
+       longest window; the reference model's tests check the cycle-exact rule
+   * - P-3
+     - "Follows one core cycle late", "takes effect" and "since the last write" each allowed two
+       readings, one of them a cycle off.
+     - low
+     - "Takes effect in the core" is defined once, the lag is given as *r* − 2, and the register
+       table says "from the cycle before the last write".
+     - as P-2
+   * - P-4
+     - The plan did not say how the 24 new flip-flops and the new clock gate join scan, and kept
+       release 1.0's chain lengths.
+     - medium
+     - The plan and the integration notes give the chains of release 1.1 (six more flip-flops on
+       each of four chains, 673 to 675) and the gate's test enable, ``scan_en``.
+     - the scan flush on the ECO's netlist; the floorplan check's chain rules on the ECO's chain
+       list
+   * - P-5
+     - The plan cited the interface specification by file name.
+     - low
+     - cited by title and section
+     - reading

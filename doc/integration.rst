@@ -176,7 +176,8 @@ Scan
      - ``core_clk``
      - ``scan_in[14:0]``
      - ``scan_out[14:0]``
-     - 668, except 667 on chains 0 and 7 and 669 on chain 8 (10,019 flip-flops)
+     - release 1.0: 668, except 667 on chains 0 and 7 and 669 on chain 8 (10,019 flip-flops);
+       release 1.1: six more on each of chains 7 to 10 (10,043 flip-flops)
    * - 15
      - ``ring_clk``
      - ``scan_in[15]``

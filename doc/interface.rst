@@ -472,8 +472,8 @@ Registers
      - ``PEAK_OCCUPANCY``
      - read/write
      - 0
-     - bits 11:0 highest ``OCC`` since the core reset or the last write; bits 31:12 read as 0; any
-       write restarts it (from version ``0x02``)
+     - bits 11:0 highest ``OCC`` since the core reset, or from the cycle before the last write;
+       bits 31:12 read as 0; any write restarts it (from version ``0x02``)
 
 Every other address fails. A write that clears a counter and an event in the same cycle leave the
 counter at zero. A stall counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its
@@ -483,12 +483,17 @@ in one cycle.
 Peak occupancy
 ~~~~~~~~~~~~~~
 
-``PEAK_OCCUPANCY`` follows ``OCC`` one core cycle late, because it compares a registered copy of
-the occupancy. Let *w* be the core cycle in which the last write of ``PEAK_OCCUPANCY`` took effect.
-A read that takes effect in core cycle *r* returns the highest ``OCC`` of the cycles *w* − 1 to
-*r* − 2. With no write since the last core reset, the cycles run from the end of that reset, and
-``OCC`` is 0 there. The data word of a write is ignored. A read in cycle *w* + 1 returns ``OCC`` of
-cycle *w* − 1.
+An access takes effect in the core in one core cycle: a write's register is updated on the edge
+that ends that cycle, and a read's value is taken on that edge. The cycle lies after the core edge
+that follows the access's data word on ``ring_in_*`` and before the answer's command word on
+``ring_out_*``. Which cycle of that window it is cannot be seen at the ports, so a testbench must
+accept every cycle in the window.
+
+``PEAK_OCCUPANCY`` compares a registered copy of the occupancy, so it sees ``OCC`` two cycles
+before a read. Let *w* be the core cycle in which the last write of ``PEAK_OCCUPANCY`` took
+effect. A read that takes effect in core cycle *r* returns the highest ``OCC`` of the cycles
+*w* − 1 to *r* − 2. With no write since the last core reset, the cycles run from the end of that
+reset, and ``OCC`` is 0 there. The data word of a write is ignored.
 
 A change of ``OCC`` in the cycle of a write is never lost: the restart takes ``OCC`` of cycle
 *w* − 1, and every later value, that of cycle *w* included, is compared from then on. Only values

@@ -301,6 +301,40 @@ half starts a request only after it has seen the acknowledge low. A node that se
 reset answers failed at once, and one that sees the core reset assert while it waits withdraws the
 request and answers failed. Every register access is idempotent, with no clear-on-read.
 
+Release 1.1: peak occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``PEAK_OCCUPANCY`` (address 0x0A) to ``mdc_regs`` and moves the ``ID`` version
+to 0x02. The register holds the highest occupancy since the core reset or its last write, as the
+interface specification gives in its section Peak occupancy. It is built from two 12-bit registers
+and a compare:
+
+* ``occupancy_seen`` copies ``u_alloc.occupancy`` every core cycle;
+* ``peak`` loads ``occupancy_seen`` through its own clock gate, enabled by the core reset, by a
+  write of the register or by ``occupancy_seen > peak``, and loads 0 in reset, as the other gated
+  registers of ``mdc_regs`` do;
+* the read multiplexer of ``mdc_regs`` gains one 12-bit input at 0x0A.
+
+The compare reads the copy, not ``u_alloc.occupancy`` itself, because the occupancy register starts
+the admission path to ``ing_ready``, one of the longest in the block. The copy adds one inverter
+load to each occupancy bit and nothing to the path, and it makes the register follow the occupancy
+one cycle late, which the interface states.
+
+The patched RTL synthesizes to 24 more flip-flops and one more clock gate. The cones of the new and
+changed registers (the new flip-flops, 12 bits of the bridge's read data register and its result
+bit) hold 150 gates, of which the read multiplexer is most, and read 28 gates that release 1.0
+already holds. The release's own read-multiplexer gates that nothing reads any more, 59 in the
+routed layout, are removed. The change is delivered as a functional ECO on the routed database of
+release 1.0, which has no spare cells, so it changes the base layers. The new cells lie beside
+``mdc_regs`` and the bridge's core half, near (121, 39) um, south of the keep-out.
+
+The 24 new flip-flops are scan flip-flops on ``core_clk``. The ECO splices them into the four core
+chains that run nearest, six into each, after the chain flip-flop nearest to each, so the core
+chains hold 673 to 675 flip-flops in release 1.1 and stay within the balance that the floorplan
+check allows. The new clock gate takes ``scan_en`` as its test enable, so ``peak`` shifts in
+``shift`` mode, and its clock pin hangs on the tree leaf whose arrival, plus the gate's own delay,
+matches the flip-flops around it. ``core_clk`` then has 10,045 flip-flops.
+
 Clocking
 --------
 
@@ -313,7 +347,7 @@ Clocking
      - sinks
    * - ``core_clk``
      - 943 ps
-     - 10,021 flip-flops and the eight SRAM clock pins
+     - 10,021 flip-flops (10,045 in release 1.1) and the eight SRAM clock pins
    * - ``ring_clk``
      - 4 ns
      - 140 flip-flops of the ring node and the ring half of the bridge
@@ -385,8 +419,8 @@ the shift test allows for.
 
 No chain ends on the first stage of a synchronizer. In ``shift``, ``scan_en`` and ``scan_mode``
 are 1 and both clocks run at 100 MHz. In ``func`` both are 0. The 10,019 core flip-flops on the
-chains give core chains of 667 to 669 stages, and the ring chain has 138. The integration notes
-list the length of each chain.
+chains give core chains of 667 to 669 stages (673 to 675 in release 1.1), and the ring chain has
+138. The integration notes list the length of each chain.
 
 Floorplan
 ---------
