@@ -133,29 +133,45 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# Whole sign-off from a clean checkout
+# Release 1.1 ECO
+include flow/function_eco.mk
+
+# Whole sign-off from a clean checkout, of release 1.0 and of its ECO, release 1.1
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the two levels then run one after the other,
+# since both write that file.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_PARTS := own-checks rc-correlation stage-margins
-signoff: $(GDS) $(NETLIST)
+SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN)
+SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
+	eco-own-checks eco-rc-correlation
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST)
 	@failed=""; \
-	echo "=== signoff: command"; \
 	mkdir -p build/signoff; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(DESIGN).log || true; \
-	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).log || failed="$$failed command"; \
+	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
+	for level in $(SIGNOFF_LEVELS); do \
+		command="signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
+		if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then $$command > build/signoff/$$level.log 2>&1 || true; \
+		else $$command > build/signoff/$$level.log 2>&1 & fi; \
+	done; \
+	wait; \
+	for level in $(SIGNOFF_LEVELS); do \
+		cat build/signoff/$$level.log; \
+		grep -q '^SIGNOFF PASS' build/signoff/$$level.log || failed="$$failed command:$$level"; \
+	done; \
 	for part in $(SIGNOFF_PARTS); do \
 		echo "=== signoff: $$part"; \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	echo "=== signoff: summary"; \
-	grep -h '^SIGNOFF ' build/signoff/$(DESIGN).log | tail -1 || echo 'no verdict from the command'; \
+	for level in $(SIGNOFF_LEVELS); do \
+		grep -h '^SIGNOFF ' build/signoff/$$level.log | tail -1 || echo "no verdict from the command on $$level"; \
+	done; \
 	grep -v '^#' signoff/pending 2>/dev/null | grep -E '^[A-Za-z0-9_]+ ' | sed 's/^/open in signoff\/pending: /' | cut -c1-160 || true; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed:$$failed"; exit 1; fi; \
-	echo "signoff: signed off, the command and $(words $(SIGNOFF_PARTS)) scripts passed"
+	echo "signoff: signed off, the command on $(words $(SIGNOFF_LEVELS)) levels and $(words $(SIGNOFF_PARTS)) scripts passed"
 
 # Sign-off of the design description and the testbench
 signoff-bench:
@@ -185,7 +201,7 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case
+	check-floorplan-corridor-case eco-model-test eco-signoff-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -202,5 +218,3 @@ clean:
 # Hand-off views
 include flow/handoff.mk
 
-# Release 1.1 ECO
-include flow/function_eco.mk

@@ -5,7 +5,7 @@ ECO_BUILD := build/$(ECO_DESIGN)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*.ini)
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*.ini) tests/cases/model_pack.txt
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: eco-source eco-model-test
@@ -77,3 +77,56 @@ $(ECO_GDS): $(ECO_STAMPS)/gds
 eco-gds: $(ECO_GDS)
 eco-layout: $(ECO_FINAL)
 .PHONY: eco-layout eco-synth eco-gds
+
+# Equivalence of the ECO's final netlist and the patched RTL, in functional mode
+ECO_EQUIVALENCE_DIR := $(ECO_BUILD)/equivalence
+$(ECO_EQUIVALENCE_DIR)/passed: $(ECO_BUILD)/final.v $(ECO_NETLIST) tools/equiv_job.py eco/design.json
+	@rm -rf $(ECO_EQUIVALENCE_DIR) && mkdir -p $(ECO_EQUIVALENCE_DIR)
+	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --design eco/design.json --tech $(TECH) --netlist $< \
+		--parameter BANKS=$(BANKS) --stages $(ECO_BUILD)/synth/stages --folder $(ECO_EQUIVALENCE_DIR) \
+		--threads $(THREADS) --files $(ECO_RTL_FILES))
+	$(call logged,equivalence,cd $$(realpath $(ECO_EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
+	@tail -3 $(ECO_BUILD)/logs/equivalence.log
+	@touch $@
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/passed
+.PHONY: eco-equivalence
+
+# Own checks and RC correlation on the ECO's layout
+ECO_CHECK_VARIABLES := CHECK_DIR=build/checks/$(ECO_DESIGN) FINAL_NETLIST=$(ECO_BUILD)/final.v \
+	SCAN_CHAIN_LIST=$(ECO_BUILD)/reports/scan_chains.txt RTL_FILES="$(ECO_RTL_FILES)" \
+	RESET_X_NETLIST=$(ECO_NETLIST) LAYOUT_DEF=$(ECO_BUILD)/final.def LAYOUT_SPEF=$(ECO_BUILD)/final.spef \
+	RESERVED_DEF=$(ECO_BUILD)/final.def
+ECO_CORRELATION_VARIABLES := CORRELATION=build/correlation/$(ECO_DESIGN) CORRELATION_DB=$(ECO_BUILD)/final.odb \
+	CORRELATION_DEF=$(ECO_BUILD)/final.def SIGNOFF_REPORT=build/signoff/$(ECO_DESIGN)/report.json
+.PHONY: eco-own-checks eco-rc-correlation
+eco-own-checks:
+	@$(own_make) own-checks $(ECO_CHECK_VARIABLES)
+eco-rc-correlation:
+	@$(own_make) rc-correlation $(ECO_CORRELATION_VARIABLES)
+
+# Release 1.0's routed layout, which the ECO starts from, as released
+RELEASE_DEF_SHA256 := e8dc603ad3aaa102bd5dfbe58ddc39ef85febcb8aaeaa2b5b05e16274c374a1d
+.PHONY: release-layout-check
+release-layout-check:
+	@digest=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$digest" = "$(RELEASE_DEF_SHA256)" ]; then echo "release-layout-check: $(BUILD)/final.def is release 1.0's (sha256 $${digest:0:12})"; \
+	else echo "release-layout-check: FAIL, $(BUILD)/final.def has sha256 $${digest:0:12}, release 1.0 has $(shell echo $(RELEASE_DEF_SHA256) | cut -c1-12)"; exit 1; fi
+
+# Hand-off views of release 1.1: the release's view rules and read-backs on the ECO's build
+ECO_HANDOFF_KEPT := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_GDS) $(TECH_FILES)
+.PHONY: eco-handoff
+eco-handoff: $(ECO_GDS) $(ECO_FINAL)
+	@env $(addprefix -u ,$(filter VIEW_%,$(.VARIABLES))) $(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) \
+		TECH=$(TECH) $(addprefix -o ,$(ECO_HANDOFF_KEPT)) 2>&1 | { grep -v 'recipe for target' || true; }
+
+# Floorplan and scan targets on the ECO's layout and chains
+.PHONY: eco-check-floorplan
+eco-check-floorplan:
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def \
+		--chains $(ECO_BUILD)/reports/scan_chains.txt --settings flow/settings.tcl \
+		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
+
+# Sign-off of the patched copy's design description and testbench, for CI
+.PHONY: eco-signoff-bench
+eco-signoff-bench: $(ECO_SRC)/applied
+	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO_DESIGN).bench

@@ -169,14 +169,76 @@ def main():
     released_drivers = driver_map(released_instances, directions)
     _, layout_instances = read_netlist(options.layout)
     released_key = structure_keys(released_ports, released_instances, released_drivers, directions)
+    # A released gate counts as kept only where the layout still wires it as synthesized: each
+    # input reaches, behind buffers and inverter pairs, the same source, and a source that is a
+    # gate is kept too. Repair may have remapped logic around a gate whose name survived.
+    layout_drivers = driver_map(layout_instances, directions)
+
+    def source(drivers_of, instances_of, net):
+        while net in drivers_of:
+            instance, pin = drivers_of[net]
+            master, connections = instances_of[instance]
+            if re.match(r"^(BUF|HB)", master) and "A" in connections:
+                net = connections["A"]
+                continue
+            if master.startswith("INV") and "A" in connections and connections["A"] in drivers_of:
+                before, _ = drivers_of[connections["A"]]
+                before_master, before_connections = instances_of[before]
+                if before_master.startswith("INV") and "A" in before_connections:
+                    net = before_connections["A"]
+                    continue
+            return (instance, pin)
+        return ("port", net)
+
+    verdicts = {}
+
+    def wired_as_synthesized(instance):
+        pending = [instance]
+        while pending:
+            current = pending[-1]
+            if current in verdicts:
+                pending.pop()
+                continue
+            master, connections = released_instances[current]
+            if current not in layout_instances or family(layout_instances[current][0]) != family(master):
+                verdicts[current] = False
+                pending.pop()
+                continue
+            layout_connections = layout_instances[current][1]
+            upstream = []
+            verdict = True
+            for pin, net in connections.items():
+                if directions[master][pin] != "INPUT":
+                    continue
+                if pin not in layout_connections:
+                    verdict = False
+                    break
+                expected = source(released_drivers, released_instances, net)
+                found = source(layout_drivers, layout_instances, layout_connections[pin])
+                if expected != found:
+                    verdict = False
+                    break
+                if expected[0] != "port" and not SEQUENTIAL.match(released_instances[expected[0]][0]):
+                    upstream.append(expected[0])
+            if not verdict:
+                verdicts[current] = False
+                pending.pop()
+                continue
+            waiting = [gate for gate in upstream if gate not in verdicts]
+            if waiting:
+                pending.extend(waiting)
+                continue
+            verdicts[current] = all(verdicts[gate] for gate in upstream)
+            pending.pop()
+        return verdicts[instance]
+
     kept = {}
     for net, (instance, pin) in released_drivers.items():
         master = released_instances[instance][0]
-        if SEQUENTIAL.match(master) or instance not in layout_instances:
+        if SEQUENTIAL.match(master):
             continue
-        if family(layout_instances[instance][0]) != family(master):
-            continue
-        kept.setdefault(released_key(net), (instance, pin))
+        if wired_as_synthesized(instance):
+            kept.setdefault(released_key(net), (instance, pin))
     print(f"function_eco: {len(kept)} gate outputs of the released synthesis are still in the layout", flush=True)
 
     # Read the points
@@ -275,6 +337,51 @@ def main():
         for name in changed:
             out.write(f"    {{{{{name}}} D {{{patch_net(instances[name][1]['D'])}}}}}\n")
         out.write("}\n")
+
+    # Predict the change from the two syntheses
+    # Removed: the released gates that fed only the changed registers' old next states.
+    released_loads = {}
+    for name, (master, connections) in released_instances.items():
+        for pin, net in connections.items():
+            if directions[master][pin] == "INPUT":
+                released_loads.setdefault(net, []).append(name)
+    old_cone = set()
+    pending = [released_instances[name][1]["D"] for name in changed]
+    while pending:
+        net = pending.pop()
+        if net not in released_drivers:
+            continue
+        instance, _ = released_drivers[net]
+        master, connections = released_instances[instance]
+        if SEQUENTIAL.match(master) or instance in old_cone:
+            continue
+        old_cone.add(instance)
+        pending.extend(net for pin, net in connections.items() if directions[master][pin] == "INPUT")
+    changed_set = set(changed)
+    exclusive = set(old_cone)
+    shrinking = True
+    while shrinking:
+        shrinking = False
+        for instance in list(exclusive):
+            master, connections = released_instances[instance]
+            outputs = [net for pin, net in connections.items() if directions[master][pin] == "OUTPUT"]
+            readers = {reader for net in outputs for reader in released_loads.get(net, [])}
+            if any(reader not in exclusive and reader not in changed_set for reader in readers) \
+                    or any(net in released_ports for net in outputs):
+                exclusive.discard(instance)
+                shrinking = True
+    boundary = {net for instance in exclusive
+                for pin, net in released_instances[instance][1].items()
+                if directions[released_instances[instance][0]][pin] == "INPUT"
+                and not (net in released_drivers and released_drivers[net][0] in exclusive)}
+    patch_nets = {net for name in cone for pin, net in instances[name][1].items()}
+    patch_nets |= {net for name in new for pin, net in instances[name][1].items()}
+    print(f"function_eco: predicted cells added {len(cone) + len(new)} "
+          f"({len(cone)} gates, {len(new)} registers and clock gates)", flush=True)
+    print(f"function_eco: predicted cells removed {len(exclusive)} "
+          f"(of {len(old_cone)} gates in the changed registers' released cones)", flush=True)
+    print(f"function_eco: predicted nets rerouted {len(patch_nets | boundary)} "
+          f"({len(patch_nets)} nets of the patch, {len(boundary - patch_nets)} released nets that lose loads)", flush=True)
 
     kinds = {}
     for kind, _, _ in leaves.values():

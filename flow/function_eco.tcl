@@ -227,7 +227,9 @@ foreach register $eco_registers {
     if {[$block findInst $name] ne "NULL"} {
         stop_flow "the release already holds $name"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+
+    # Brackets inside a flat instance name are escaped, as the netlist reader stores them
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     lappend new_insts $inst
     if {[string match SDF* $master]} {
         lappend new_flops $inst
@@ -416,8 +418,11 @@ foreach flop $new_flops {
     set link [$target getNet]
     $target disconnect
     [$flop findITerm SI] connect $link
-    set output [odb::dbNet_create $block "[$flop getName]_scan"]
-    [$flop findITerm QN] connect $output
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm QN] connect $output
+    }
     $target connect $output
     lappend touched_nets $link $output
     dict set chains $chain [linsert $members [expr {$index + 1}] [list [$flop getName] core_clk]]
@@ -440,9 +445,9 @@ lappend touched_nets $scan_enable_net
 
 # Balance each new clock gate's branch against the flip-flops around it
 # The gate's own delay puts its flip-flops late, so its clock pin moves up the tree to the
-# buffer output whose arrival, plus that delay, comes nearest the neighbours' arrival.
-global_route -end_incremental
-estimate_parasitics -global_routing
+# buffer output whose arrival, plus that delay, comes nearest the neighbours' arrival. Wires
+# are estimated from placement from here on, for the new nets as for the released ones.
+estimate_parasitics -placement
 set tree_outputs {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
@@ -507,7 +512,6 @@ foreach gate $new_insts {
     puts [format "eco: %s clock from %s, neighbours at %.1f ps, gate and its net %.1f ps, tap missed by %.1f ps" \
         [$gate getName] [[$best getNet] getName] $target $through $best_miss]
 }
-global_route -start_incremental
 
 # Repair only the patch
 # Released cells stay as they are, and so do released nets the patch leaves alone; the repair
