@@ -130,3 +130,8 @@ eco-check-floorplan:
 .PHONY: eco-signoff-bench
 eco-signoff-bench: $(ECO_SRC)/applied
 	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO_DESIGN).bench
+
+# Picture of the ECO's cells on the layout
+runs/eco.png: $(ECO_FINAL) $(BUILD)/final.def flow/eco_picture.py
+	$(call logged,eco_picture,python3 flow/eco_picture.py --def $(ECO_FINAL) --released $(BUILD)/final.def \
+		--removed $(ECO_BUILD)/reports/function_eco.removed.txt --views $(TECH)/libraries.tcl --width 500 --out $@)
