@@ -112,11 +112,11 @@ release-layout-check:
 	if [ "$$digest" = "$(RELEASE_DEF_SHA256)" ]; then echo "release-layout-check: $(BUILD)/final.def is release 1.0's (sha256 $${digest:0:12})"; \
 	else echo "release-layout-check: FAIL, $(BUILD)/final.def has sha256 $${digest:0:12}, release 1.0 has $(shell echo $(RELEASE_DEF_SHA256) | cut -c1-12)"; exit 1; fi
 
-# Hand-off views of release 1.1: the release's view rules and read-backs on the ECO's build
+# Hand-off views of release 1.1, by the release's view rules and read-backs on the ECO's build
 ECO_HANDOFF_KEPT := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_GDS) $(TECH_FILES)
 .PHONY: eco-handoff
 eco-handoff: $(ECO_GDS) $(ECO_FINAL)
-	@env $(addprefix -u ,$(filter VIEW_%,$(.VARIABLES))) $(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) \
+	@env $(addprefix -u ,$(filter VIEW_%,$(.VARIABLES))) $(MAKE) --no-print-directory views views-check BUILD=$(ECO_BUILD) \
 		TECH=$(TECH) $(addprefix -o ,$(ECO_HANDOFF_KEPT)) 2>&1 | { grep -v 'recipe for target' || true; }
 
 # Floorplan and scan targets on the ECO's layout and chains

@@ -51,7 +51,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(VIEWS_SPEF) $$(HANDOFF_SDC_$$*)
 	@$(call views_run,$(HANDOFF),constraints,VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_SDC_$*) $(PLACE_ROUTE),constraints_$*)
 
 views: $(HANDOFF_VIEWS)
-handoff: views views-check
+handoff: views views-check eco-handoff
 
 # Read-back of the views
 # Each check reads the files named below, so a case can swap in one bad view.
