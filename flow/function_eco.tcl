@@ -331,6 +331,35 @@ for {set round 0} {$round < 8} {incr round} {
         }
     }
 }
+
+# Drive each new clock gate's flip-flops through a clock buffer, as the tree drives the
+# release's gated branches, so that the gate's weak output does not set their clock slew
+set gate_buffer [$db findMaster [lindex $clock_buffers 1]]
+foreach gate $new_insts {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set buffered [odb::dbNet_create $block "eco_[$gated getName]_buffered"]
+    set buffer [odb::dbInst_create $block $gate_buffer "eco_clkbuf_[$gated getName]"]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [location [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lappend new_insts $buffer
+    puts "eco: [$gate getName] drives [llength $xs] flip-flops through [$buffer getName]"
+}
 foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
@@ -484,7 +513,22 @@ foreach gate $new_insts {
         continue
     }
     set here [location $gate]
-    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend sinks $sink
+            }
+        }
+    }
     set neighbours [lsort -real -index 0 [lmap iterm [lindex [array get clock_pins] 1] {
         list [distance [location [$iterm getInst]] $here] $iterm
     }]]
