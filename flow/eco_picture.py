@@ -7,34 +7,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from layout_picture import lef_classes, read_views
+
 BACKGROUND = 0xffffff
 TEXT = 0x202020
 
 
 def fail(message):
     sys.exit(f"eco_picture: {message}")
-
-
-def read_views(path):
-    views = {}
-    for line in open(path):
-        words = line.split(None, 2)
-        if len(words) == 3 and words[0] == "set":
-            views[words[1]] = words[2].strip().strip("{}").split()
-    return views
-
-
-def lef_classes(paths):
-    classes, name = {}, None
-    for path in paths:
-        for line in open(path):
-            words = line.replace(";", " ").split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and words and words[0] == "CLASS":
-                classes[name] = words[1:]
-                name = None
-    return classes
 
 
 def read_def(path, lefs):
