@@ -72,7 +72,7 @@ rc-fit-resistance: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-ex
 # constraints and again under the flow's, which must give back the figures that the stage logged.
 MARGINS ?= $(BUILD)/margins
 MARGIN_STAGES := detail_place cts global_route eco
-REPLAY := $(MARGINS)/replay
+REPLAY = $(MARGINS)/replay
 
 # $(call margin_command,STAGE,SDC)
 margin_command = MARGIN_STAGE=$(1) MARGIN_SDC=$(2) MARGIN_OUT=$(MARGINS) \
