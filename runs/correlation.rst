@@ -11,6 +11,39 @@ then reads that run's tables with the final DEF, the extraction and the global r
 report, and writes the causes of the long-net misses to build/correlation/rc/diagnosis.txt.
 ``make signoff`` runs the correlation and counts it.
 
+Run 011
+-------
+
+Run 011 rebuilt release 1.0's layout, with the same DEF and the same figures as run 010 below,
+and correlated the layout of release 1.1, the functional ECO on it, in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1, run 011
+     - verdict
+     - diagnostic, routed lengths
+   * - median estimated to extracted wire capacitance
+     - within 5%
+     - 1.027 over 67,262 nets
+     - PASS
+     - 0.863
+   * - nets over 20 um within 15%
+     - at least 90%
+     - 81.2% of 11,361
+     - FAIL
+     - 55.6%
+   * - delays of the 100 worst paths
+     - each within 5%
+     - all, worst -3.14%
+     - PASS
+     -
+
+The ECO adds 188 cells and reroutes 425 nets, so the figures move only in the last digit, and the
+long-net miss keeps the cause found on release 1.0.
+
 Run 010
 -------
 

@@ -54,6 +54,12 @@ flow's constraints, before the target timed ``func``.
 Stage margins under the func constraints
 ----------------------------------------
 
+In run 011, a clean checkout of commit 6effaea that rebuilt the same layout, ``make signoff``
+stopped this target on a make variable that was read before the build folder was set. After the
+fix (commit d2e05eb), ``make stage-margins`` in that checkout gave the table below again, digit for
+digit: placement +21.4, clock tree -8.7, global route +4.6 ps against sign-off's +39.8 ps. The
+functional ECO of release 1.1 has no placement, clock tree or global route stage of its own.
+
 The data is the layout of run 010 (final DEF sha256 e8dc603ad3aa), timed by ``make stage-margins``
 against the sign-off report of that run, which passed with 39.8 ps of setup slack in ``func`` at SS.
 The flow column is the WNS that the stage logged under the flow's constraints. Slack is in ps.

@@ -118,3 +118,14 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 31,427
      - 010-egress-pins.rst
+   * - 011
+     - 6effaea
+     - make signoff from a clean checkout of both levels: release 1.0 again (same DEF) and the
+       functional ECO of release 1.1, SIGNOFF PASS on both
+     - +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +6.0 (FF, both)
+     - 0 (no marker from the ECO's incremental route)
+     - 0
+     - 31,445 (1.1)
+     - 011-peak-occupancy-eco.rst

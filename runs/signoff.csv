@@ -16,3 +16,20 @@ mdc,setup_slack_ns,0.039804
 mdc,synth_cells,53108
 mdc,timed_endpoints,46755
 mdc,wire_length_um,969690
+mdc_eco,bench_cycles,3278
+mdc_eco,bench_dequeue_latency_cycles,5
+mdc_eco,bench_vectors_in_per_cycle,1
+mdc_eco,bench_vectors_out_per_cycle,1
+mdc_eco,cell_area_um2,8881.1
+mdc_eco,core_area_um2,56676.7
+mdc_eco,die_area_um2,58760.1
+mdc_eco,excepted_endpoints,914
+mdc_eco,exceptions,14
+mdc_eco,hold_slack_ns,0.006041
+mdc_eco,max_delays_ns,10.943
+mdc_eco,period_ns,0.943
+mdc_eco,power_mw,105.539
+mdc_eco,setup_slack_ns,0.040671
+mdc_eco,synth_cells,53102
+mdc_eco,timed_endpoints,46853
+mdc_eco,wire_length_um,970926
