@@ -239,9 +239,11 @@ neighbour's own logic to or from its register.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the signed-off layout into ``build/mdc/handoff`` and then
-reads every one of them back (``make views`` writes them only, ``make views-check`` only reads
-them). All views come from the same routed database that sign-off times.
+``make handoff`` writes the views of release 1.0 into ``build/mdc/handoff`` and those of release
+1.1 into ``build/mdc_eco/handoff``, and then reads every one of them back (``make views`` writes
+release 1.0's only, ``make views-check`` only reads them, ``make eco-handoff`` does both for release
+1.1). Each release's views come from the routed database that sign-off times. Release 1.1 keeps
+the cell name, ports, pins and outline of release 1.0, so the files below describe both.
 
 .. list-table::
    :header-rows: 1
