@@ -5,9 +5,8 @@ import argparse
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-from layout_picture import lef_classes, read_views
+from layout_picture import lef_classes, read_views, render
 
 BACKGROUND = 0xffffff
 TEXT = 0x202020
@@ -128,27 +127,7 @@ def main():
     right = max(frame.right, labels.bbox().right * picture.dbu)
     view_box = db.DBox(frame.left - size, y - size, right + size, frame.top + size)
 
-    # Render
-    view = lay.LayoutView()
-    index = view.create_layout(False)
-    view.cellview(index).layout().assign(picture)
-    view.select_cell(view.cellview(index).layout().cell("eco").cell_index(), index)
-    for layer_index, frame_colour, fill, dither, width in styles:
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer_index = layer_index
-        properties.source_cellview = index
-        properties.frame_color = frame_colour
-        properties.fill_color = fill
-        properties.dither_pattern = dither
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-    view.set_config("background-color", f"#{BACKGROUND:06x}")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.max_hier()
-    view.zoom_box(view_box)
-    height = round(options.width * view_box.height() / view_box.width())
-    view.save_image(options.out, options.width, height)
+    height = render(picture, "eco", styles, view_box, options.out, options.width)
     print(f"eco_picture: wrote {options.out} ({options.width} x {height}), frame "
           f"{frame.left:.1f} {frame.bottom:.1f} {frame.right:.1f} {frame.top:.1f} um", flush=True)
 

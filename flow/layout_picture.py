@@ -51,6 +51,29 @@ def layer_range(names):
     return ", ".join(f"M{number}" for number in numbers)
 
 
+def render(picture, cell, styles, view_box, out, width):
+    """Draw the picture's layers, the last on top, and return the image height."""
+    view = lay.LayoutView()
+    index = view.create_layout(False)
+    view.cellview(index).layout().assign(picture)
+    view.select_cell(view.cellview(index).layout().cell(cell).cell_index(), index)
+    for layer, frame, fill, dither, line_width in styles:
+        properties = lay.LayerPropertiesNode()
+        info = picture.get_info(layer)
+        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = dither
+        properties.width = line_width
+        view.insert_layer(view.end_layers(), properties)
+    view.set_config("background-color", f"#{BACKGROUND:06x}")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    height = round(width * view_box.height() / view_box.width())
+    view.save_image_with_options(out, width, height, 0, 2, 0, view_box, False)
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -253,25 +276,7 @@ def main():
     add_layer("labels", TEXT, TEXT, 0, 0, [labels])
     view_box = db.DBox(die.left - margin, y - size, die.right + margin, die.top + margin)
 
-    # Render, the last layer on top
-    view = lay.LayoutView()
-    index = view.create_layout(False)
-    view.cellview(index).layout().assign(picture)
-    view.select_cell(view.cellview(index).layout().cell("layout").cell_index(), index)
-    for layer, frame, fill, dither, width in styles:
-        properties = lay.LayerPropertiesNode()
-        info = picture.get_info(layer)
-        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = dither
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-    view.set_config("background-color", f"#{BACKGROUND:06x}")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    height = round(options.width * view_box.height() / view_box.width())
-    view.save_image_with_options(options.out, options.width, height, 0, 2, 0, view_box, False)
+    height = render(picture, "layout", styles, view_box, options.out, options.width)
     print(f"layout_picture: wrote {options.out}, {options.width} x {height} px", flush=True)
 
 
