@@ -1,3 +1,101 @@
+Release 1.1
+===========
+
+Release 1.1 adds the ``PEAK_OCCUPANCY`` register (address 0x0A) and moves the ``ID`` version to
+0x02, as the interface specification gives in its sections Registers and Peak occupancy. It is a
+functional ECO on the routed database of release 1.0: the RTL change stands in eco/rtl.patch, the
+test changes in eco/tb.patch and eco/model.patch, and the ECO stage (flow/function_eco.tcl) adds
+188 cells and removes 59 of release 1.0's layout, with no released cell moved. Release 1.0 has no
+spare cells, so the ECO changes the base layers as well as the metal, and its GDS replaces release
+1.0's whole.
+
+Its figures come from run 011, a ``make signoff`` from a clean checkout of commit 6effaea, which
+rebuilt release 1.0 with the same final DEF as run 010 (sha256 e8dc603ad3aa) and built the ECO on
+it (final DEF sha256 9a1d3f0f481d). The hand-off views come from ``make handoff`` in the same
+checkout, which writes release 1.0's views to build/mdc/handoff and release 1.1's to
+build/mdc_eco/handoff and reads each one back. Later commits change documents, run records, one
+make variable of the stage margins (commit d2e05eb, after which ``make stage-margins`` passed in
+the same checkout) and the ECO picture's script, none of which the layout builds read.
+
+The design is not signed off, because the long-net share of the RC correlation misses on both
+layouts. Everything else that ``make signoff`` runs passes on both.
+
+Open items of release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - best figure
+     - cause
+   * - nets over 20 um with estimated wire capacitance within 15% of OpenRCX (limit 90%), release
+       1.1's layout
+     - 81.2% of 11,361 nets (run 011)
+     - as for release 1.0 below; the ECO keeps the layout and the flow's estimate
+
+Release bars of release 1.1
+---------------------------
+
+``signoff run signoff/mdc_eco.toml --release -j 8 --out build/signoff/release11`` on the layouts of
+run 011, in the same clean checkout, after ``make signoff`` had written release 1.1's rows into
+runs/signoff.csv:
+
+::
+
+   signoff 1.6d: mdc_eco (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 172 s
+           note: placement: frozen.except allows 59 changes
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  equiv        6 of 6 items passed, 297 s
+   PASS  bench        16 of 16 items passed, 344 s
+   PASS  rtl          7 of 7 items passed, 696 s
+   PASS  drc          3 of 3 items passed, 954 s
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 1026 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mdc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+As for release 1.0, the release bars cover the sign-off command's own checks, and every one of
+them passes. The RC correlation's miss on both layouts is why the design is not signed off.
+
+Hand-off views of release 1.1
+-----------------------------
+
+``make handoff`` wrote these views of release 1.1 to build/mdc_eco/handoff, by the same rules as
+release 1.0's, and read each one back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - GDS (sha256 5a8e01b64f3b)
+     - ``mdc.gds``
+   * - abstract
+     - ``mdc.lef``
+   * - timing models, one session a corner
+     - ``mdc_SS.lib``, ``mdc_TT.lib``, ``mdc_FF.lib``
+   * - netlist
+     - ``mdc.v``
+   * - parasitics
+     - ``mdc_SS.spef``, ``mdc_TT.spef``, ``mdc_FF.spef``
+   * - constraints by mode
+     - ``mdc_func.sdc``, ``mdc_shift.sdc``
+   * - routed DEF (sha256 9a1d3f0f481d) and database
+     - ``mdc.def``, ``mdc.odb``
+
+::
+
+   views-check: 9 passed, 0 failed
+
+The cell keeps the name ``mdc`` and its ports, pins and outline, so a top that took release 1.0
+takes release 1.1 by swapping the files. Software tells the two apart by the version in ``ID``.
+
 Release 1.0
 ===========
 
