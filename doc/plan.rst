@@ -323,11 +323,11 @@ one cycle late, which the interface states.
 The patched RTL synthesizes to 24 more flip-flops and one more clock gate, and the ECO adds one
 clock buffer behind that gate. The cones of the new and changed registers (the new flip-flops, 12
 bits of the bridge's read data register and its result bit) hold 154 gates, of which the read
-multiplexer is most, and read 26 gates that release 1.0 already holds. The release's own read-multiplexer gates that nothing reads any more, 59 in the
-routed layout, are removed. The change is delivered as a functional ECO on the routed database of
-release 1.0, which has no spare cells, so it changes the base layers. The new cells lie beside
-``mdc_regs`` and the bridge's core half, near (120, 37) um, south of the keep-out and east of the
-sensor corridor.
+multiplexer is most, and read 26 gates that release 1.0 already holds. The release's own
+read-multiplexer gates that nothing reads any more, 59 in the routed layout, are removed. The change
+is delivered as a functional ECO on the routed database of release 1.0, which has no spare cells, so
+it changes the base layers. The new cells lie beside ``mdc_regs`` and the bridge's core half, near
+(120, 37) um, south of the keep-out and east of the sensor corridor.
 
 The 24 new flip-flops are scan flip-flops on ``core_clk``. The ECO splices them into the four core
 chains that run nearest, six into each, after the chain flip-flop nearest to each, so the core
