@@ -201,7 +201,7 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case eco-model-test eco-signoff-bench
+	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

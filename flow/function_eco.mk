@@ -135,3 +135,8 @@ eco-signoff-bench: $(ECO_SRC)/applied
 runs/eco.png: $(ECO_FINAL) $(BUILD)/final.def flow/eco_picture.py
 	$(call logged,eco_picture,python3 flow/eco_picture.py --def $(ECO_FINAL) --released $(BUILD)/final.def \
 		--removed $(ECO_BUILD)/reports/function_eco.removed.txt --views $(TECH)/libraries.tcl --width 500 --out $@)
+
+# Four-state runs of the patched bench from random start states of the patched design
+.PHONY: eco-random-start
+eco-random-start: $(ECO_SRC)/applied
+	python3 tb/random_start.py --design eco/design.json --seeds 2 --out build/tb/random_start_eco

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=3, help="random start states per run")
     parser.add_argument("--out", default="build/tb/random_start", help="folder for logs")
     parser.add_argument("--only", help="run only plusargs entries containing this text")
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     args = parser.parse_args()
 
     # The simulator's command comes from the tools layer, with these fields filled in.
@@ -44,7 +45,7 @@ def main():
     if not template:
         sys.exit("random_start: SIM_RANDOM_START is not set (see tools/)")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     files = file_list(design, out)
