@@ -15,7 +15,9 @@ it (final DEF sha256 9a1d3f0f481d). The hand-off views come from ``make handoff`
 checkout, which writes release 1.0's views to build/mdc/handoff and release 1.1's to
 build/mdc_eco/handoff and reads each one back. Later commits change documents, run records, one
 make variable of the stage margins (commit d2e05eb, after which ``make stage-margins`` passed in
-the same checkout) and the ECO picture's script, none of which the layout builds read.
+the same checkout) and the ECO picture's script, none of which the layout builds read. Run 012, a
+``make signoff`` from a clean checkout of commit e67985b, built the same two layouts and passed
+every part but the long-net share.
 
 The design is not signed off, because the long-net share of the RC correlation misses on both
 layouts. Everything else that ``make signoff`` runs passes on both.

@@ -168,6 +168,26 @@ ECO has no placement, clock tree or global route stage of its own, so it has no 
 
 The release bars and the hand-off views of release 1.1 are in doc/release.rst.
 
+Run 012
+-------
+
+Run 012 repeated ``make signoff SIGNOFF_JOBS=8 THREADS=8`` from a clean checkout of commit
+e67985b, which holds the fix, without ``--record``. Both final DEFs came out the same as in run 011
+and every figure with them, and every part passed but the long-net share:
+
+::
+
+   SIGNOFF PASS mdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release-layout-check: build/mdc/final.def is release 1.0's (sha256 e8dc603ad3aa)
+   own-checks: 8 passed, 0 failed            (each layout)
+   stage_margins: PASS                       (+21.4, -8.7, +4.6 ps against sign-off)
+   Verdict: EQUIVALENT (exit 0)
+   all floorplan and scan targets held
+   signoff: not signed off, failed: rc-correlation eco-rc-correlation
+
+It took 28 minutes, with both levels signed off side by side.
+
 Not checked
 -----------
 

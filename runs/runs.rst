@@ -129,3 +129,14 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 31,445 (1.1)
      - 011-peak-occupancy-eco.rst
+   * - 012
+     - e67985b
+     - make signoff from a clean checkout of both levels, as run 011 with the stage margins'
+       fix: SIGNOFF PASS on both, record included, every part but the long-net share passes
+     - +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +6.0 (FF, both)
+     - 0
+     - 0
+     - 31,445 (1.1)
+     - 011-peak-occupancy-eco.rst
