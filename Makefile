@@ -18,12 +18,12 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export BUILD_DIR := $(BUILD)
 export TECH_DIR := $(TECH)
 export TOP := $(DESIGN)
-export NETLIST FLOW_SDC THREADS
+export NETLIST FLOW_SDC THREADS LEVEL_SETTINGS
 
 .PHONY: all tech synth place cts global_route detail_route eco final gds pictures picture equivalence early \
 	signoff signoff-bench check-floorplan check-floorplan-case check-floorplan-corridor-case ci clean FORCE
@@ -67,7 +67,7 @@ synth: $(NETLIST)
 # Layout stages, each reading the checkpoint of the one before
 # A stage from the clock tree on reads the database, and its stamp follows the DEF written
 # beside it.
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(PLACE_ROUTE_OPTIONS) \
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(PLACE_ROUTE_OPTIONS) \
 	$(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
 PLACE_STAGES := floorplan taps grid scan global_place stitch detail_place
 ROUTE_STAGES := cts global_route detail_route eco final
@@ -123,7 +123,8 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 $(EQUIVALENCE_DIR)/passed: $(BUILD)/detail_place.v $(NETLIST) tools/equiv_job.py
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
 	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $< \
-		--parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) --threads $(THREADS) --files $(RTL_FILES))
+		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) \
+		--threads $(THREADS) --files $(RTL_FILES))
 	$(call logged,equivalence,cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
 	@tail -3 $(LOGS)/equivalence.log
 	@touch $@
@@ -133,8 +134,13 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# Release 1.1 ECO
+# Release 1.1 ECO on release 1.0's layout
+ifeq ($(LEVEL),mdc)
 include flow/function_eco.mk
+endif
+
+# Ten-bank derivative's source
+include flow/derivative.mk
 
 # Whole sign-off from a clean checkout, of release 1.0 and of its ECO, release 1.1
 # The command, the project's own checks, the RC correlation and the stage margins all run to

@@ -1,7 +1,19 @@
 # Design and flow configuration
 
-DESIGN := mdc
-BANKS ?= 8
+# Level to build: release 1.0 (mdc) or the ten-bank derivative (mdc10), by the same flow
+LEVEL ?= mdc
+DESIGN := $(LEVEL)
+ifeq ($(LEVEL),mdc10)
+BANKS := 10
+DESIGN_JSON := mdc10/design.json
+LEVEL_SETTINGS := flow/settings_mdc10.tcl
+else ifeq ($(LEVEL),mdc)
+BANKS := 8
+DESIGN_JSON := design.json
+LEVEL_SETTINGS :=
+else
+$(error unknown level $(LEVEL))
+endif
 MACROS := fakeram7_256x256
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -6,6 +6,9 @@ source $tech/libraries.tcl
 source $tech/cells.tcl
 source $tech/layers.tcl
 source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
 source flow/checks.tcl
 source flow/reports.tcl
 

@@ -1,4 +1,4 @@
-include = ["signoff/mdc.limits.toml", "signoff/mdc.common.toml"]
+include = ["signoff/mdc.limits.toml", "signoff/mdc.common.toml", "signoff/mdc.power.toml"]
 design = "design.json"
 
 [files]
