@@ -186,7 +186,7 @@ signoff-bench:
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
-		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl \
+		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl $(LEVEL_SETTINGS) \
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
 
 # The same check on settings that miss the targets, which must fail
@@ -198,7 +198,7 @@ check-floorplan-case: $(BUILD)/detail_place.def
 # A sensor corridor narrower than the one built, which must fail on its blockages
 check-floorplan-corridor-case: $(BUILD)/detail_place.def
 	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
-		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl tests/cases/floorplan_corridor_narrow.tcl \
+		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl $(LEVEL_SETTINGS) tests/cases/floorplan_corridor_narrow.tcl \
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl > $(REPORTS)/corridor_case.txt || true
 	@grep '^FAIL' $(REPORTS)/corridor_case.txt
 	@grep -q '^FAIL  routing blockage on M3 over the sensor corridor' $(REPORTS)/corridor_case.txt \
@@ -224,3 +224,12 @@ clean:
 # Hand-off views
 include flow/handoff.mk
 
+
+# Supply feed points under the bump pads, for the level's sign-off set-up
+# The file is committed; run this after a change of outline or grid and commit the result.
+.PHONY: feed-points
+feed-points: $(BUILD)/grid.def
+	@{ echo "# Supply feed points under the bump pads of $(DESIGN)'s outline, written by flow/bumps.py from"; \
+		echo "# $(DESIGN)'s grid by make feed-points"; echo "[power]"; python3 flow/bumps.py --def $<; } > signoff/$(DESIGN).power.toml.new
+	@mv signoff/$(DESIGN).power.toml.new signoff/$(DESIGN).power.toml
+	@echo "feed-points: wrote signoff/$(DESIGN).power.toml"

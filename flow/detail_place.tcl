@@ -26,6 +26,7 @@ check_supplies
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_growing_paths detail_place
 report_checks -path_delay max -group_path_count 20 -format end > $build/reports/detail_place.endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $build/reports/detail_place.paths.rpt
 

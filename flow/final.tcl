@@ -23,3 +23,4 @@ save_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build/final.v
 time_extracted $build/final.spef
 report_figure final "views written"
+report_growing_paths final

@@ -177,22 +177,28 @@ lassign [keepout_box] keepout_left keepout_bottom keepout_right keepout_top
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" $keepout_left $keepout_bottom $keepout_right $keepout_top]
 
 # Place the banks in two rows of columns
-# Columns pair up around a pin channel: the west column is mirrored (pins east) and
-# the east column upright (pins west). The first pair sits at the west edge, the
-# second east of the keep-out, and a fifth column beyond it. The north row is also
-# flipped top to bottom, so that the clock and address pins, near the top of the pin
-# edge when upright, face the band between the rows in both rows.
+# Each column's west edge is set from the core's west edge, the keep-out or the sensor corridor,
+# as the settings list them. Bank b stands in column b modulo the column count, in the south row
+# for the first half of the banks and in the north row for the rest. The north row is flipped top
+# to bottom, so that the clock and address pins, near the top of the pin edge when upright, face
+# the band between the rows in both rows.
 set columns [expr {($bank_count + 1) / 2}]
-set column_x [list $core_left [expr {$core_left + $macro_width + $macro_channel}]]
-set east_start [expr {$keepout_right + $keepout_clearance}]
-lappend column_x $east_start [expr {$east_start + $macro_width + $macro_channel}]
-lappend column_x [expr {$east_start + 2 * ($macro_width + $macro_channel)}]
-set column_orient {{MY R180} {R0 MX} {MY R180} {R0 MX} {R0 MX}}
-if {[lindex $column_x 1] + $macro_width > $keepout_left - $keepout_halo} {
-    stop_flow "the west banks reach the keep-out"
+if {$columns > [llength $bank_columns]} {
+    stop_flow "$columns bank columns needed, [llength $bank_columns] set"
 }
-if {[lindex $column_x [expr {$columns - 1}]] + $macro_width > $core_right} {
-    stop_flow "$columns bank columns do not fit in the core"
+lassign [sensor_corridor_box] corridor_left - corridor_right
+set anchors [dict create core_west $core_left keepout_east $keepout_right corridor_east $corridor_right]
+set column_x {}
+set column_orient {}
+foreach column [lrange $bank_columns 0 [expr {$columns - 1}]] {
+    lassign $column anchor offset orientations
+    lappend column_x [expr {[dict get $anchors $anchor] + [expr $offset]}]
+    lappend column_orient $orientations
+}
+foreach x $column_x {
+    if {$x + $macro_width > $core_right} {
+        stop_flow "$columns bank columns do not fit in the core"
+    }
 }
 set pin_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridY]
 foreach entry $banks {
@@ -216,6 +222,13 @@ foreach entry $banks {
     puts [format "floorplan: bank %d at %.3f %.3f %s" $number $x $y $orient]
 }
 check_macros $macro_orientations $keepout_halo
+foreach entry $banks {
+    set box [[lindex $entry 1] getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    if {[boxes_overlap $corners [sensor_corridor_box $sensor_corridor_halo]]} {
+        stop_flow "bank [lindex $entry 0] stands in the sensor corridor"
+    }
+}
 
 # Block the keep-out
 # Cells keep a halo from it, and routing below M5 stays out of the box itself.
@@ -239,10 +252,17 @@ foreach layer $keepout_route_layers {
 cut_rows_in_box [sensor_corridor_box $sensor_corridor_halo]
 
 # Place pins by side
+# The queue manager's and the south pins use the widest gap between bank columns.
 set bank_top [expr {$core_bottom + $macro_height}]
 set bank_bottom [expr {$core_top - $macro_height}]
-set gap_left [expr {[lindex $column_x 1] + $macro_width}]
-set gap_right $east_start
+set gap_left 0
+set gap_right 0
+foreach west [lrange $column_x 0 end-1] east [lrange $column_x 1 end] {
+    if {$east - ($west + $macro_width) > $gap_right - $gap_left} {
+        set gap_left [expr {$west + $macro_width}]
+        set gap_right $east
+    }
+}
 # The egress bus leaves the band straight east, as the ingress bus enters it from the west, so
 # that its wires run in one bundle and not spread over the empty strip east of the banks.
 place_side_pins [ports_matching {ing_*}] west $west_layers $bank_top $bank_bottom

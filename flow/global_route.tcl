@@ -27,6 +27,7 @@ report_wire_length -summary -global_route
 report_tree global_route
 report_port_skew global_route
 report_timing_summary global_route
+report_growing_paths global_route
 
 # Stop short of detailed routing while setup is far from met
 # The router stops on overflow by itself, since no call allows congestion.

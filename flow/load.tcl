@@ -104,11 +104,18 @@ proc keepout_box {{halo 0.0}} {
 }
 
 # Sensor corridor in um, from the foot of the keep-out straight down to the die's south edge
+# It leaves the keep-out at the middle of its south edge, or flush with its west or east end.
 proc sensor_corridor_box {{halo 0.0}} {
-    global sensor_corridor_width
+    global sensor_corridor_width sensor_corridor_position
     lassign [keepout_box] left bottom right top
-    set centre [expr {($left + $right) / 2}]
-    set half [expr {$sensor_corridor_width / 2 + $halo}]
+    set width $sensor_corridor_width
+    switch $sensor_corridor_position {
+        centre {set centre [expr {($left + $right) / 2}]}
+        west {set centre [expr {$left + $width / 2}]}
+        east {set centre [expr {$right - $width / 2}]}
+        default {stop_flow "sensor corridor position $sensor_corridor_position is not centre, west or east"}
+    }
+    set half [expr {$width / 2 + $halo}]
     lmap value [list [expr {$centre - $half}] 0.0 [expr {$centre + $half}] $bottom] {
         expr {round($value * 1000) / 1000.0}
     }

@@ -139,3 +139,31 @@ proc report_port_skew {name} {
     }
     close $out
 }
+
+# Paths that grow with the bank count, each by its worst setup slack
+# The bank read counts from each SRAM in turn to the dequeue's select registers, so that the
+# farthest bank shows by name.
+proc report_growing_paths {stage} {
+    set groups {
+        "bank rank" {u_alloc.gen_rows*.u_rows.bitmap_free_rows*} {u_alloc.rank_q*}
+        "returned banks" {u_unpack.d1_handle*} {u_alloc.gen_rows*.u_rows.next_row*}
+    }
+    foreach {label from to} $groups {
+        set path [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max]
+        if {$path eq ""} {
+            stop_flow "no $label path from $from to $to"
+        }
+        report_figure timing [format "%s %s worst slack %.1f ps" $stage $label [get_property $path slack]]
+    }
+    set worst {}
+    foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+        set path [find_timing_paths -from $sram -to [get_cells u_unpack.d3_*] -path_delay max]
+        if {$path ne "" && ($worst eq "" || [get_property $path slack] < [lindex $worst 0])} {
+            set worst [list [get_property $path slack] [get_full_name $sram]]
+        }
+    }
+    if {$worst eq ""} {
+        stop_flow "no bank read path to u_unpack.d3_*"
+    }
+    report_figure timing [format "%s bank read worst slack %.1f ps, from %s" $stage {*}$worst]
+}

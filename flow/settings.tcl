@@ -14,8 +14,20 @@ set keepout_route_layers {M1 M2 M3 M4}
 set keepout_clearance 11.0
 set sensor_corridor_width 5.4
 set sensor_corridor_halo 1.0
+set sensor_corridor_position centre
 set macro_orientations {R0 MY MX R180}
 set macro_pin_layer M4
+
+# Bank columns, west to east
+# Each gives where its west edge is measured from (core_west, keepout_east or corridor_east),
+# the distance, and the orientations of its south and north banks. Columns pair up around a pin
+# channel: a mirrored column (pins east) west of an upright one (pins west).
+set bank_columns {
+    {core_west 0 {MY R180}}
+    {core_west {$macro_width + $macro_channel} {R0 MX}}
+    {keepout_east {$keepout_clearance} {MY R180}}
+    {keepout_east {$keepout_clearance + $macro_width + $macro_channel} {R0 MX}}
+}
 
 # Pins
 set pin_length 0.4

@@ -215,8 +215,13 @@ def main():
     check_reserved(keepout, "keep-out")
 
     # Sensor corridor from the keep-out's foot to the south edge, as wide as the settings say
-    corridor_centre = (keepout[0] + keepout[2]) / 2
     corridor_half = float(settings["sensor_corridor_width"]) / 2
+    corridor_centre = {"centre": (keepout[0] + keepout[2]) / 2, "west": keepout[0] + corridor_half,
+                       "east": keepout[2] - corridor_half}.get(settings.get("sensor_corridor_position"))
+    check(corridor_centre is not None,
+          f"sensor corridor placed at the keep-out's {settings.get('sensor_corridor_position')} end or centre")
+    if corridor_centre is None:
+        corridor_centre = (keepout[0] + keepout[2]) / 2
     corridor = [corridor_centre - corridor_half, placed.die[1], corridor_centre + corridor_half, keepout[1]]
     check_reserved(corridor, "sensor corridor")
     crossing = [row for row in placed.rows if row[0] < corridor[2] and row[2] > corridor[0] and row[1] < corridor[3]]

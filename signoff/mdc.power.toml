@@ -1,5 +1,5 @@
-# Supply feed points under the bump pads of release 1.0's outline, written by flow/bumps.py from
-# release 1.0's routed grid
+# Supply feed points under the bump pads of mdc's outline, written by flow/bumps.py from
+# mdc's grid by make feed-points
 [power]
 # Bump pads of 16 um, each rail every 50 um, staggered about the die's centre
 # VDD: 25 bumps, 175 points
