@@ -20,3 +20,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # Registers that a functional ECO changes, by comparing two syntheses in the equivalence checker
 ECO_POINTS_TOOL := tools/eco_points.py
 ECO_POINTS = python3 $(ECO_POINTS_TOOL)
+# The paired comparison of release 1.1's two syntheses ends INCONCLUSIVE, with the peak registers
+# unmatched, when the checker runs on 4 threads, and NOT-EQUIVALENT with the changed registers
+# listed on 8, so the thread count is pinned whatever the flow's is.
+ECO_POINTS_THREADS := 8
