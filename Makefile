@@ -118,17 +118,24 @@ runs/congestion.png: $(BUILD)/global_route.def flow/congestion.py
 picture: runs/placed.png
 pictures: runs/placed.png runs/routed.png runs/layout.png runs/congestion.png
 
-# Equivalence of the placed netlist and the RTL
-EQUIVALENCE_DIR := $(BUILD)/equivalence
-$(EQUIVALENCE_DIR)/passed: $(BUILD)/detail_place.v $(NETLIST) tools/equiv_job.py
-	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
-	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $< \
-		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) \
+# Equivalence of the placed and the final netlist with the RTL
+# $(call equivalence_rule,NETLIST,FOLDER)
+define equivalence_rule
+$(2)/passed: $(1) $(NETLIST) tools/equiv_job.py
+	@rm -rf $(2) && mkdir -p $(2)
+	$$(call logged,$(notdir $(2))_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) \
+		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(2) \
 		--threads $(THREADS) --files $(RTL_FILES))
-	$(call logged,equivalence,cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
-	@tail -3 $(LOGS)/equivalence.log
-	@touch $@
+	$$(call logged,$(notdir $(2)),cd $$$$(realpath $(2)) && $(EQUIVALENCE) job.yaml)
+	@tail -3 $(LOGS)/$(notdir $(2)).log
+	@touch $$@
+endef
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+$(eval $(call equivalence_rule,$(BUILD)/detail_place.v,$(EQUIVALENCE_DIR)))
+$(eval $(call equivalence_rule,$(BUILD)/final.v,$(BUILD)/equivalence_final))
 equivalence: $(EQUIVALENCE_DIR)/passed
+equivalence-final: $(BUILD)/equivalence_final/passed
+.PHONY: equivalence-final
 
 # Early sign-off on the placed layout
 early: $(BUILD)/detail_place.def
@@ -142,18 +149,22 @@ endif
 # Ten-bank derivative's source
 include flow/derivative.mk
 
-# Whole sign-off from a clean checkout, of release 1.0 and of its ECO, release 1.1
+# Whole sign-off from a clean checkout: release 1.0, its ECO release 1.1 and the ten-bank derivative
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the two levels then run one after the other,
-# since both write that file.
+# The command runs on the three levels side by side. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv; the levels then run one after the other, since each writes that file.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN)
+SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN) $(DERIVATIVE)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
-	eco-own-checks eco-rc-correlation
-signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST)
+	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
+	mdc10-rc-correlation mdc10-stage-margins
+.PHONY: derivative-layout
+derivative-layout:
+	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) derivative-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
@@ -207,7 +218,8 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start
+	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start \
+	mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -7,6 +7,8 @@ ifeq ($(LEVEL),mdc10)
 BANKS := 10
 DESIGN_JSON := mdc10/design.json
 LEVEL_SETTINGS := flow/settings_mdc10.tcl
+CHECKS := build/checks/mdc10
+CORRELATION := build/correlation/mdc10
 else ifeq ($(LEVEL),mdc)
 BANKS := 8
 DESIGN_JSON := design.json

@@ -48,7 +48,7 @@ ECO_CONES := $(ECO_BUILD)/patch/cones.tcl
 $(ECO_POINTS_FILE): $(NETLIST) $(ECO_NETLIST) $(ECO_POINTS_TOOL)
 	@mkdir -p $(@D)
 	$(call logged,points,$(ECO_POINTS) --released $(NETLIST) --patched $(ECO_NETLIST) --tech $(TECH) \
-		--folder $(ECO_BUILD)/patch/compare --threads $(THREADS) --out $@)
+		--folder $(ECO_BUILD)/patch/compare --threads $(ECO_POINTS_THREADS) --out $@)
 $(ECO_CONES): $(ECO_POINTS_FILE) $(ECO_NETLIST) $(NETLIST) $(BUILD)/final.v flow/function_eco.py
 	$(call logged,cones,python3 flow/function_eco.py --netlist $(ECO_NETLIST) --points $< --tech $(TECH) \
 		--clocks core_clk ring_clk --released $(NETLIST) --layout $(BUILD)/final.v --out $@)
@@ -104,13 +104,19 @@ eco-own-checks:
 eco-rc-correlation:
 	@$(own_make) rc-correlation $(ECO_CORRELATION_VARIABLES)
 
-# Release 1.0's routed layout, which the ECO starts from, as released
+# Routed layouts of release 1.0, which the ECO starts from, and of release 1.1, as released
 RELEASE_DEF_SHA256 := e8dc603ad3aaa102bd5dfbe58ddc39ef85febcb8aaeaa2b5b05e16274c374a1d
+ECO_RELEASE_DEF_SHA256 := 9a1d3f0f481d42df4dba19ef41407dde07f6abd48158584db19572114b44d75c
 .PHONY: release-layout-check
 release-layout-check:
-	@digest=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$digest" = "$(RELEASE_DEF_SHA256)" ]; then echo "release-layout-check: $(BUILD)/final.def is release 1.0's (sha256 $${digest:0:12})"; \
-	else echo "release-layout-check: FAIL, $(BUILD)/final.def has sha256 $${digest:0:12}, release 1.0 has $(shell echo $(RELEASE_DEF_SHA256) | cut -c1-12)"; exit 1; fi
+	@failed=0; \
+	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_BUILD)/final.def $(ECO_RELEASE_DEF_SHA256)"; do \
+		set -- $$entry; \
+		digest=$$(sha256sum < $$2 | cut -d' ' -f1) || digest=missing; \
+		if [ "$$digest" = "$$3" ]; then echo "release-layout-check: $$2 is release $$1's (sha256 $${digest:0:12})"; \
+		else echo "release-layout-check: FAIL, $$2 has sha256 $${digest:0:12}, release $$1 has $${3:0:12}"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # Hand-off views of release 1.1, by the release's view rules and read-backs on the ECO's build
 ECO_HANDOFF_KEPT := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_GDS) $(TECH_FILES)

@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_DIR ?= $(CHECKS)
 CHECK_THREADS := 4
 own_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

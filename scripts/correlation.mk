@@ -2,7 +2,7 @@
 
 include tools/correlation.mk
 
-CORRELATION := build/correlation
+CORRELATION ?= build/correlation
 CORRELATION_THREADS := 4
 
 # The targets read the flow's outputs and never rebuild them, so they name no flow file as a
