@@ -74,7 +74,16 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
 diff -ruN -x __pycache__ a/model/test_mdc_model.py b/model/test_mdc_model.py
 --- a/model/test_mdc_model.py
 +++ b/model/test_mdc_model.py
-@@ -100,7 +100,7 @@
+@@ -18,7 +18,7 @@
+ BANKS = int(os.environ.get("MDC_BANKS", "8"))
+ ALL_BANKS = (1 << BANKS) - 1
+ CAPACITY = bcap(BANKS)
+-IDENTITY = 0x4D44_0100 | BANKS
++IDENTITY = 0x4D44_0200 | BANKS
+ ZERO = [0] * CONTAINERS
+ 
+ 
+@@ -109,7 +109,7 @@
      for banks, capacity in ((8, 753), (9, 1004), (10, 1255)):
          core = MdcCore(banks)
          assert core.access(False, THRESHOLD) == (DONE, capacity)
@@ -83,23 +92,6 @@ diff -ruN -x __pycache__ a/model/test_mdc_model.py b/model/test_mdc_model.py
  
  
  def test_handle_layout():
-@@ -449,14 +449,14 @@
-     words += [mdc.ring_cycle(1, 0), mdc.ring_cycle(1, 0)] + [mdc.ring_cycle() for _ in range(40)]
-     assert not any(valid for valid, word in words)
-     answer = mdc.ring_request(read_id)
--    assert answer == [command_word(ID, status=DONE), 0x4D44_0108]
-+    assert answer == [command_word(ID, status=DONE), 0x4D44_0208]
-     print("rest of a request dropped after a ring reset, next request served")
- 
- 
- def test_ring_register_access():
-     mdc = Mdc()
-     cases = [
--        (command_word(ID), 0, DONE, 0x4D44_0108),
-+        (command_word(ID), 0, DONE, 0x4D44_0208),
-         (command_word(THRESHOLD, True), 600, DONE, 600),
-         (command_word(THRESHOLD), 0, DONE, 600),
-         (command_word(STATUS), 0, DONE, 600),
 diff -ruN -x __pycache__ a/model/test_mdc_model_peak.py b/model/test_mdc_model_peak.py
 --- a/model/test_mdc_model_peak.py
 +++ b/model/test_mdc_model_peak.py
@@ -111,7 +103,7 @@ diff -ruN -x __pycache__ a/model/test_mdc_model_peak.py b/model/test_mdc_model_p
 +from mdc_model import (
 +    CONTROL, DONE, FAILED, ID, LATENCY, OCCUPANCY, PEAK_OCCUPANCY, Mdc, command_word,
 +)
-+from test_mdc_model import Harness, random_vector
++from test_mdc_model import BANKS, IDENTITY, Harness, random_vector
 +
 +
 +class PeakHarness(Harness):
@@ -266,11 +258,11 @@ diff -ruN -x __pycache__ a/model/test_mdc_model_peak.py b/model/test_mdc_model_p
 +
 +def test_peak_over_the_ring():
 +    rng = random.Random(16)
-+    mdc = Mdc()
++    mdc = Mdc(BANKS)
 +    core = mdc.core
 +    read = command_word(PEAK_OCCUPANCY)
 +    write = command_word(PEAK_OCCUPANCY, True)
-+    assert mdc.ring_request(command_word(ID)) == [command_word(ID, status=DONE), 0x4D44_0208]
++    assert mdc.ring_request(command_word(ID)) == [command_word(ID, status=DONE), IDENTITY]
 +    assert mdc.ring_request(command_word(0x0B), 5) == [command_word(0x0B, status=FAILED), 5]
 +    done_write = command_word(PEAK_OCCUPANCY, True, status=DONE)
 +    assert mdc.ring_request(write, 0xFFFF_FFFF) == [done_write, 0xFFFF_FFFF]

@@ -1,7 +1,10 @@
 # Reference model tests
 
+import os
 import random
 from pathlib import Path
+
+import pytest
 
 from mdc_model import (
     BAD_HANDLE, BANK_DISABLE, CONTAINERS, CONTROL, DONE, DOUBLE_FREE, FAILED, ID, LATENCY,
@@ -10,6 +13,12 @@ from mdc_model import (
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "model_pack.txt"
+
+# Bank count of the cores that the tests build, and what follows from it
+BANKS = int(os.environ.get("MDC_BANKS", "8"))
+ALL_BANKS = (1 << BANKS) - 1
+CAPACITY = bcap(BANKS)
+IDENTITY = 0x4D44_0100 | BANKS
 ZERO = [0] * CONTAINERS
 
 
@@ -32,7 +41,7 @@ class Harness:
     """Drives the core one cycle at a time and checks both latencies."""
 
     def __init__(self, core=None):
-        self.core = core or MdcCore()
+        self.core = core or MdcCore(BANKS)
         self.cycle = 0
         self.accepted = {}
         self.vectors = {}
@@ -196,12 +205,9 @@ def round_trip(banks):
     assert core.counters[BAD_HANDLE] == core.counters[DOUBLE_FREE] == 0
 
 
-def test_random_round_trip():
-    round_trip(8)
-
-
-def test_random_round_trip_ten_banks():
-    round_trip(10)
+@pytest.mark.parametrize("banks", sorted({8, 10, BANKS}))
+def test_random_round_trip(banks):
+    round_trip(banks)
 
 
 def multicast_fill(disable, threshold, capacity):
@@ -233,17 +239,17 @@ def multicast_fill(disable, threshold, capacity):
 
 
 def test_multicast_threshold_above_capacity():
-    multicast_fill(0, 1500, 753)
+    multicast_fill(0, 1500, CAPACITY)
 
 
 def test_multicast_two_banks_disabled():
-    multicast_fill(0b1100_0000, 753, 251)
+    multicast_fill(0b11 << (BANKS - 2), CAPACITY, bcap(BANKS - 2))
 
 
 def test_fewer_than_six_banks():
-    print("three banks disabled: ingress stalls and STATUS says why")
-    core = MdcCore()
-    core.access(True, BANK_DISABLE, 0b111)
+    print(f"{BANKS - 5} banks disabled: ingress stalls and STATUS says why")
+    core = MdcCore(BANKS)
+    core.access(True, BANK_DISABLE, (1 << (BANKS - 5)) - 1)
     assert core.access(False, STATUS) == (DONE, 1 << 16)
     harness = Harness(core)
     harness.run(20, vector=random_vector(random.Random(5), 1))
@@ -252,7 +258,46 @@ def test_fewer_than_six_banks():
     assert core.access(False, STALL_BANKS) == (DONE, 0)
     assert core.access(False, STALL_BANKS) == (DONE, 1)
     core.access(True, BANK_DISABLE, 0)
-    assert core.access(False, STATUS) == (DONE, 753)
+    assert core.access(False, STATUS) == (DONE, CAPACITY)
+
+
+def test_each_bank_disabled():
+    print(f"each of the {BANKS} banks disabled in turn: no new chunk, still read")
+    rng = random.Random(17)
+    harness = Harness()
+    core = harness.core
+    harness.write(BANK_DISABLE, 0xFFFF_FFFF)
+    assert core.access(False, BANK_DISABLE) == (DONE, ALL_BANKS)
+    assert core.access(False, STATUS) == (DONE, 1 << 16)
+    harness.write(BANK_DISABLE, 0)
+
+    # store one vector in every bank before its disable
+    held = {}
+    while len(held) < BANKS:
+        handle = harness.enqueue(random_vector(rng, 3))
+        for bank in Handle.decode(handle).named_banks():
+            held.setdefault(bank, handle)
+
+    for bank in range(BANKS):
+        harness.write(BANK_DISABLE, 1 << bank)
+        harness.run(LATENCY + 2)
+        start = harness.cycle
+        for _ in range(30):
+            harness.step(random_vector(rng, 3))
+        harness.run(LATENCY + 1)
+        fresh = [handle for cycle, handle in harness.handles.items() if cycle > start]
+        assert fresh and not any(bank in Handle.decode(handle).named_banks() for handle in fresh)
+
+        # the disabled bank is still read, and the new vectors leave again
+        returned = harness.cycle
+        harness.step(handle=held[bank], last=0)
+        for handle in fresh:
+            harness.step(handle=handle, last=1)
+        harness.run(LATENCY + 1)
+        harness.check_restored(returned)
+        print(f"bank {bank} disabled: {len(fresh)} vectors placed elsewhere, its vector read back")
+    harness.write(BANK_DISABLE, 0)
+    assert core.counters[BAD_HANDLE] == core.counters[DOUBLE_FREE] == 0
 
 
 # Review cases
@@ -327,7 +372,7 @@ def test_bank_disable_in_flight():
     harness.run(4)
     multicast = harness.enqueue(random_vector(rng, 3))
     assert sorted(Handle.decode(multicast).named_banks()) == [3, 4, 5]
-    for disable, new_set in ((0b0000_0111, {6, 7}), (0b0000_0011, {2, 3, 4, 5, 6, 7})):
+    for disable, new_set in ((0b111 | ALL_BANKS & ~0xFF, {6, 7}), (0b11, set(range(2, BANKS)))):
         harness.run(LATENCY + 2, handle=multicast)
         start = harness.cycle
         for _ in range(6):
@@ -360,7 +405,7 @@ def test_malformed_handles():
     (bank0, row0), (bank1, row1) = good.places[:2]
     forged = {
         "count 0": Handle(0, good.bitmap, 0, good.places),
-        "bank 9": Handle(0, good.bitmap, 2, [(9, row0), (bank1, row1)]),
+        f"bank {BANKS}": Handle(0, good.bitmap, 2, [(BANKS, row0), (bank1, row1)]),
         "one bank twice": Handle(0, good.bitmap, 2, [(bank0, row0), (bank0, row1)]),
         "count against bitmap": Handle(0, good.bitmap, 3, good.places[:2] + [(7, 0)]),
         "generation": Handle(1, good.bitmap, 2, good.places),
@@ -401,7 +446,7 @@ def test_core_reset_mid_traffic():
     assert not any(out.ing_ready or out.egr_valid for out in outputs)
     print(f"core reset from cycle {fall + 2} to {rise + 1}")
     assert core.occupancy() == 0 and core.generation == 0
-    assert core.threshold == 753 and core.counters[BAD_HANDLE] == 0
+    assert core.threshold == CAPACITY and core.counters[BAD_HANDLE] == 0
     assert not [cycle for cycle in harness.egress if cycle > fall + 1]
     assert not [cycle for cycle in harness.handles if fall + 2 <= cycle]
     first = harness.cycle
@@ -417,7 +462,7 @@ def test_core_reset_mid_traffic():
 # Configuration ring
 
 def test_ring_forwards_completed_commands():
-    mdc = Mdc()
+    mdc = Mdc(BANKS)
     reserved = 0x1F << 24 | 0xA5 << 8
     cases = [
         (command_word(CONTROL, True, hops=0, status=DONE) | reserved, 0x1234_5678),
@@ -436,7 +481,7 @@ def test_ring_forwards_completed_commands():
 
 
 def test_ring_drops_partial_requests():
-    mdc = Mdc()
+    mdc = Mdc(BANKS)
     read_id = command_word(ID)
     words = [mdc.ring_cycle(1, read_id)] + [mdc.ring_cycle() for _ in range(50)]
     assert not any(valid for valid, word in words)
@@ -449,14 +494,14 @@ def test_ring_drops_partial_requests():
     words += [mdc.ring_cycle(1, 0), mdc.ring_cycle(1, 0)] + [mdc.ring_cycle() for _ in range(40)]
     assert not any(valid for valid, word in words)
     answer = mdc.ring_request(read_id)
-    assert answer == [command_word(ID, status=DONE), 0x4D44_0108]
+    assert answer == [command_word(ID, status=DONE), IDENTITY]
     print("rest of a request dropped after a ring reset, next request served")
 
 
 def test_ring_register_access():
-    mdc = Mdc()
+    mdc = Mdc(BANKS)
     cases = [
-        (command_word(ID), 0, DONE, 0x4D44_0108),
+        (command_word(ID), 0, DONE, IDENTITY),
         (command_word(THRESHOLD, True), 600, DONE, 600),
         (command_word(THRESHOLD), 0, DONE, 600),
         (command_word(STATUS), 0, DONE, 600),
@@ -480,5 +525,5 @@ def test_ring_register_access():
     words = [mdc.ring_cycle(1, write), mdc.ring_cycle(1, 100, core_rst_n=0)]
     words += [mdc.ring_cycle(core_rst_n=0) for _ in range(20)] + [mdc.ring_cycle() for _ in range(4)]
     assert [word for valid, word in words if valid] == [command_word(THRESHOLD, True, status=FAILED), 100]
-    assert mdc.ring_request(command_word(THRESHOLD)) == [command_word(THRESHOLD, status=DONE), 753]
+    assert mdc.ring_request(command_word(THRESHOLD)) == [command_word(THRESHOLD, status=DONE), CAPACITY]
     print("access overtaken by a core reset answered failed and not carried out")
