@@ -15,13 +15,15 @@
     return text;
   endfunction
 
-  // Drive banks 4, 6 and 7 to the capacity bound. While three banks are read every cycle,
-  // each three-chunk vector puts two chunks in the other two unread banks and one in the
-  // least used bank of the group. The two outside the group are freed row by row at once,
-  // so the group keeps every row that admission allows and climbs to a third of it each.
+  // Drive banks 4, 6, 7 and any from 8 up to the capacity bound. While three banks are read
+  // every cycle, each three-chunk vector puts two chunks in banks 3 and 5 and one in the
+  // least used bank of the group. Banks 3 and 5 are freed row by row at once, so the group
+  // keeps every row that admission allows and shares it evenly.
   task automatic test_upper_rows();
     int group[$] = '{4, 6, 7};
     int group_banks = 0;
+    int rows_held;
+    int rows_before = 0;
     int highest[MAX_BANKS];
     int floor_row;
     int batch;
@@ -33,6 +35,8 @@
     qm.multicast_percent = 0;
     foreach (highest[b])
       highest[b] = -1;
+    for (int b = 8; b < model.banks; b++)
+      group.push_back(b);
     foreach (group[i])
       group_banks |= 1 << group[i];
 
@@ -67,6 +71,9 @@
       settle_store();
       if (model.accepted_total == accepted)
         break;
+      rows_held = 0;
+      foreach (group[i])
+        rows_held += model.used[group[i]];
 
       // keep the group's rows and free the others
       for (int i = qm.size() - 1; i >= 0; i--) begin
@@ -81,6 +88,13 @@
         end
       end
       round++;
+
+      // stop if the group took no row of the batch
+      if (rows_held <= rows_before) begin
+        fail($sformatf("[core %0d] the group took no row in round %0d", model.cycle, round));
+        break;
+      end
+      rows_before = rows_held;
       if (round % 6 == 0)
         $display("[core %0d] store holds %0d chunks, rows in use:%s", model.cycle,
                  model.occupied(), group_rows(group));
@@ -92,8 +106,8 @@
              highest_rows(highest));
 
     // The group shares the usable capacity less the pinned vector. Each of its banks must
-    // take a third of that, less one row for the uneven split, and rows count from 0.
-    floor_row = (model.effective_threshold() - 3) / 3 - 2;
+    // take its share of that, less one row for the uneven split, and rows count from 0.
+    floor_row = (model.effective_threshold() - 3) / group.size() - 2;
     foreach (group[i])
       if (highest[group[i]] < floor_row)
         fail($sformatf("bank %0d reached row %0d, expected at least %0d", group[i],

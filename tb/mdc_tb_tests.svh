@@ -229,8 +229,8 @@
   endtask
 
   // Free-row search in the upper rows. While three banks are read every cycle, one-chunk
-  // vectors fill the other five evenly up to the capacity bound. Two of the five are emptied,
-  // and the other three climb further with three-chunk vectors, whose other two chunks go to
+  // vectors fill the others evenly up to the capacity bound. The two lowest of them are
+  // emptied, and the rest climb further with three-chunk vectors, whose other two chunks go to
   // the emptied banks. Then a third of those vectors is freed to leave holes, and the climb
   // is repeated.
   task automatic fill_upper_rows();
@@ -258,8 +258,8 @@
     settle_store();
     $display("[core %0d] rows in use:%s", model.cycle, group_rows(heavy));
 
-    // empty all but the three highest-numbered
-    group = heavy[heavy.size() - 3 : heavy.size() - 1];
+    // empty the two lowest-numbered
+    group = heavy[2 : heavy.size() - 1];
     for (int i = qm.size() - 1; i >= 0; i--)
       if (!in_group(handle_bank(qm.pool[i].handle, 0), group) && qm.withdraw(i, handle))
         inject(handle, 1'b1);
@@ -314,6 +314,11 @@
     masks.push_back('0);
     masks.push_back(32'h30);
     masks.push_back(32'hC0);
+    if (model.banks > 8) begin
+      masks.push_back(32'h300);
+      masks.push_back(32'h1E0);
+      masks.push_back(32'h3E0);
+    end
     masks.push_back(leave_enabled(4));
     masks.push_back(32'h5);
     masks.push_back('0);
