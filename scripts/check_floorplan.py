@@ -219,7 +219,8 @@ def main():
     corridor_centre = {"centre": (keepout[0] + keepout[2]) / 2, "west": keepout[0] + corridor_half,
                        "east": keepout[2] - corridor_half}.get(settings.get("sensor_corridor_position"))
     check(corridor_centre is not None,
-          f"sensor corridor placed at the keep-out's {settings.get('sensor_corridor_position')} end or centre")
+          f"sensor corridor leaves the keep-out's foot at its {settings.get('sensor_corridor_position')} "
+          "(one of centre, west and east)")
     if corridor_centre is None:
         corridor_centre = (keepout[0] + keepout[2]) / 2
     corridor = [corridor_centre - corridor_half, placed.die[1], corridor_centre + corridor_half, keepout[1]]

@@ -53,7 +53,7 @@ check-scan-flush: $(THRESHOLD_MODELS)
 	@mkdir -p $(CHECK_DIR)/scan_flush
 	@python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
 		--package $(CHECK_DIR)/scan_flush/scan_flush_chains.sv $(NETLIST_MODELS)
-	@printf '%s\n' $(SCAN_NETLIST) $(NETLIST_MODELS) $(CHECK_DIR)/scan_flush/scan_flush_chains.sv \
+	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(SCAN_NETLIST) $(NETLIST_MODELS) $(CHECK_DIR)/scan_flush/scan_flush_chains.sv \
 		scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
 	$(call simulate,scan_flush,$(CHECK_DIR)/scan_flush,scan_flush_tb,$(SCAN_NETLIST))
 
@@ -63,19 +63,19 @@ RESET_X_NETLIST ?= $(NETLIST)
 check-reset-x-rtl:
 	$(call require,$(RTL_FILES))
 	@mkdir -p $(CHECK_DIR)/reset_x_rtl
-	@printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_rtl/files.f
+	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_rtl/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_rtl,reset_x_tb,the RTL)
 
 check-reset-x-netlist: $(THRESHOLD_MODELS)
 	$(call require,$(RESET_X_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x_netlist
-	@printf '%s\n' $(RESET_X_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_netlist/files.f
+	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(RESET_X_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_netlist/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_netlist,reset_x_tb,$(RESET_X_NETLIST))
 
 check-reset-x-final: $(THRESHOLD_MODELS)
 	$(call require,$(FINAL_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x_final
-	@printf '%s\n' $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
+	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_final,reset_x_tb,$(FINAL_NETLIST))
 
 # Threshold mix of the latest layout

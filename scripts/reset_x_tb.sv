@@ -1,6 +1,11 @@
 // Reset from power-up, four-state
 `timescale 1ns/1ps
 
+// Top of the level under test
+`ifndef DUT_TOP
+`define DUT_TOP mdc
+`endif
+
 module reset_x_tb;
 
   localparam real CORE_PERIOD = 0.943;
@@ -42,7 +47,7 @@ module reset_x_tb;
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
-  mdc dut (
+  `DUT_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),

@@ -1,6 +1,11 @@
 // Scan shift flush
 `timescale 1ns/1ps
 
+// Top of the level under test
+`ifndef DUT_TOP
+`define DUT_TOP mdc
+`endif
+
 module scan_flush_tb;
 
   import scan_flush_chains::*;
@@ -22,7 +27,7 @@ module scan_flush_tb;
   // Run both clocks in phase at the shift period
   always #(SHIFT_PERIOD / 2) clock = ~clock;
 
-  mdc dut (
+  `DUT_TOP dut (
     .core_clk       (clock),
     .core_rst_n     (1'b1),
     .ring_clk       (clock),
