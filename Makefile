@@ -105,18 +105,20 @@ $(GDS): $(STAMPS)/gds
 gds: $(GDS)
 
 # Layout pictures
-runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
+# Release 1.0's go straight into runs/, the derivative's take its name in front.
+PICTURES := $(addprefix runs/$(PICTURE_PREFIX),placed.png routed.png layout.png congestion.png)
+runs/$(PICTURE_PREFIX)placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	$(call logged,picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
-runs/routed.png: $(BUILD)/final.def flow/picture.tcl
+runs/$(PICTURE_PREFIX)routed.png: $(BUILD)/final.def flow/picture.tcl
 	$(call logged,routed_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
-runs/layout.png: $(BUILD)/final.def flow/layout_picture.py
+runs/$(PICTURE_PREFIX)layout.png: $(BUILD)/final.def flow/layout_picture.py
 	$(call logged,layout_picture,python3 flow/layout_picture.py --def $< \
 		--views $(TECH)/libraries.tcl --out $@)
-runs/congestion.png: $(BUILD)/global_route.def flow/congestion.py
+runs/$(PICTURE_PREFIX)congestion.png: $(BUILD)/global_route.def flow/congestion.py
 	$(call logged,congestion,python3 flow/congestion.py --def $< --views $(TECH)/libraries.tcl \
 		--congestion $(REPORTS)/global_route.congestion.rpt --out $@)
-picture: runs/placed.png
-pictures: runs/placed.png runs/routed.png runs/layout.png runs/congestion.png
+picture: runs/$(PICTURE_PREFIX)placed.png
+pictures: $(PICTURES)
 
 # Equivalence of the placed and the final netlist with the RTL
 # $(call equivalence_rule,NETLIST,FOLDER)

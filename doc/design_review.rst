@@ -197,8 +197,8 @@ because a chunk that lifts one bank above the others comes with chunks in other 
 until the whole vector is freed. A well-formed handle that names only some of a
 vector's rows frees exactly those rows, as the interface specification defines in its section
 Dequeue, and the vector's other chunks stay stored. With such one-row handles every row that
-admission allows can be kept in three banks, about 250 rows each. No proof bounds the highest
-row, and rows 251 to 255 were not reached.
+admission allows can be kept in three banks, about 250 rows each, and rows 251 to 255 were not
+reached. With the handles that the block issues, no bank takes row 249 or above (MS-2).
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,119 @@ row, and rows 251 to 255 were not reached.
      - medium
      - A test that reaches those rows. The RTL is unchanged, because the search is correct and
        the rows are reachable with handles that each free one row.
-     - ``+test=upper_rows``: banks 0 to 2 are read every cycle, three-chunk vectors are offered
-       every second cycle, and every chunk outside banks 4, 6 and 7 is freed at once by a
-       one-row handle, until admission stops
-     - bench: bank 4 reaches row 250 and banks 6 and 7 row 249. Mutant run: both mutants fail
-       this test with a chunk placed on a row in use, so 30 of 30 are caught in the full draw,
-       and only the two reset mutants of the control draw survive.
+     - ``+test=upper_rows``: banks 0 to 2 are read every cycle, three-chunk vectors are offered every
+       second cycle, and every chunk outside the group (banks 4, 6 and 7, and with ten banks also 8
+       and 9) is freed at once by a one-row handle, until admission stops
+     - bench: with 8 banks, bank 4 reaches row 250 and banks 6 and 7 row 249. With 10 banks, banks 4,
+       6 and 7 reach row 250 and banks 8 and 9 row 249. Mutant runs: both mutants fail this test with
+       a chunk placed on a row in use, so 30 of 30 are caught in the full draw of release 1.0. The draw
+       of ``mdc10`` has a search mutant of bank 4 that this test catches and three in the searches of
+       banks 8 and 9, and 30 of 30 are caught. Only two reset mutants of each control draw survive.
+   * - MS-2
+     - Whether the upper-row mutants can be reached with handles that the block issues, at 8 and at
+       10 banks, so that a test needs no one-row handles.
+     - low
+     - None. They cannot: no bank takes row 249 or above with issued handles, at any bank count and
+       setting (see Reach of the handles that the block issues, below). The one-row handles of MS-1
+       stay, because the interface specification defines what they free.
+     - the argument below; ``+test=full`` as the deepest climb with issued handles
+     - 184 rows with 8 banks, 204 with 10
+
+Reach of the handles that the block issues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 8, 9 or 10 banks, and whatever ``THRESHOLD`` and ``BANK_DISABLE`` hold, no bank takes row
+249 or above while the queue manager returns only the handles that the block issued, each until
+its last copy. The argument is worked by hand and is not a machine-checked proof. A handle
+returned after its last copy is a fault of the queue manager (interface
+specification, section Dequeue), and it can free rows that another vector has taken since. The
+argument rests on three properties of the RTL:
+
+* When a vector is placed, ``OCC`` is at most ``Bcap`` + 3, where ``Bcap`` = (*E* − 5) × 251 for
+  the *E* banks that were enabled when it was admitted, because admission compares
+  ``OCC + RESV`` with ``TEFF`` and accepts at most one more vector of three chunks after that
+  comparison. All *E* banks are still enabled for its placement.
+* A vector of *k* chunks goes to the *k* least occupied banks among those that are enabled, not
+  full and not read by ``D1``, by counts at most a cycle old. Every other such bank then holds at
+  least as many rows as each chosen bank, less 4 for one cycle's placements and frees in both.
+  A full bank holds at least 254 rows anyway. A read takes at most three banks.
+* A well-formed handle frees every row of its vector together, so a vector's chunks stay stored
+  until its last copy returns.
+
+Suppose that bank X takes row 249. Its free rows are searched a cycle ahead, so X held rows 0 to
+248 a cycle earlier and holds at least 248 rows. The vector that takes the row has at most three
+chunks and at most three banks are read, so at least *E* − 6 other enabled banks hold at least
+244 rows each. X and these banks form a set H. One more such bank would exceed ``Bcap`` + 3, so
+H has exactly *E* − 5 banks, and only a few rows lie outside H (column "outside H" below). A vector that has a chunk outside H has at most two in
+H, so almost every row of H belongs to a vector that lies wholly in H. Call these vectors F.
+
+Now take the member of F that was placed last, and a bank Y of H that it went to. When it was
+placed, every other member of F was already stored, so Y held all of its F rows but one and the
+store held every F row but three. That many rows exceed ``Bcap`` + 3 for *E* − 1 banks, so
+*E*\ :sub:`T` ≥ *E* banks were enabled when it was admitted. At most three of them were read and
+the chosen ones lie in H, so at least *E*\ :sub:`T` − *E* + 2 enabled banks outside H were
+neither read nor chosen. Each of them held at least as many rows as Y, less 4. These rows are
+not F rows, and adding them takes the store above ``Bcap`` + 3 for *E*\ :sub:`T` banks. Each bank
+more in *E*\ :sub:`T` adds one such bank to the store and 251 to the bound, so the table gives
+both *E*\ :sub:`T` = *E* and *E*\ :sub:`T` = 10, where the bound is 1,258:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enabled banks *E*
+     - ``Bcap`` + 3
+     - rows in H, at least
+     - outside H, at most
+     - F rows, at least
+     - F rows of each bank of H, at least
+     - store when the last of F was placed, *E*\ :sub:`T` = *E*
+     - the same, *E*\ :sub:`T` = 10
+   * - 6
+     - 254
+     - 248
+     - 6
+     - 236
+     - 236
+     - 233 + 2 × 231 = 695
+     - 233 + 6 × 231 = 1,619
+   * - 7
+     - 505
+     - 492
+     - 13
+     - 466
+     - 218
+     - 463 + 2 × 213 = 889
+     - 463 + 5 × 213 = 1,528
+   * - 8
+     - 756
+     - 736
+     - 20
+     - 696
+     - 204
+     - 693 + 2 × 199 = 1,091
+     - 693 + 4 × 199 = 1,489
+   * - 9
+     - 1,007
+     - 980
+     - 27
+     - 926
+     - 190
+     - 923 + 2 × 185 = 1,293
+     - 923 + 3 × 185 = 1,478
+   * - 10
+     - 1,258
+     - 1,224
+     - 34
+     - 1,156
+     - 176
+     - 1,153 + 2 × 171 = 1,495
+     - 1,153 + 2 × 171 = 1,495
+
+Every figure of the last two columns is above its bound, ``Bcap`` + 3 for *E* banks and 1,258,
+which the store cannot exceed when that vector is placed, so no bank takes row 249. Malformed handles change nothing here, because they only read. The deepest climb of the testbench with issued handles
+(``+test=full``, where all but the two lowest unread banks climb with three-chunk vectors while
+the two lowest take the other chunks) reaches 184 rows in banks 5 and 6 with 8 banks, and 204
+rows in banks 5 and 6 with 10 banks.
 
 Release 1.1: peak occupancy
 ---------------------------

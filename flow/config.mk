@@ -9,10 +9,12 @@ DESIGN_JSON := mdc10/design.json
 LEVEL_SETTINGS := flow/settings_mdc10.tcl
 CHECKS := build/checks/mdc10
 CORRELATION := build/correlation/mdc10
+PICTURE_PREFIX := mdc10-
 else ifeq ($(LEVEL),mdc)
 BANKS := 8
 DESIGN_JSON := design.json
 LEVEL_SETTINGS :=
+PICTURE_PREFIX :=
 else
 $(error unknown level $(LEVEL))
 endif

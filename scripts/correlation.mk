@@ -140,3 +140,10 @@ correlation-cases: $(if $(filter $(OPENRCX_SPEF),$(CORRELATION_SPEF)),openrcx-ex
 		$(call margins_table_command,tests/cases/margins_unparsable_figure,$(BUILD)/global_route.def))
 	$(call correlation_case,margins_method_off,FAIL.* under mdc_flow reads setup_wns_ps .* its log ,\
 		$(call margins_table_command,tests/cases/margins_method_off,$(BUILD)/global_route.def))
+
+# Slack of the paths that grow with the bank count, on sign-off's slow-corner parasitics
+SIGNOFF_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+.PHONY: growing-paths
+growing-paths:
+	@GROWING_SDC=$(FUNC_SDC) GROWING_SPEF=$(SIGNOFF_SPEF) $(PLACE_ROUTE) scripts/growing_paths.tcl 2>&1 \
+		| grep -E '^(growing_paths|timing|worst slack)' || { echo "growing_paths: FAIL"; exit 1; }
