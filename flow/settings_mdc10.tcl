@@ -12,3 +12,12 @@ set bank_columns {
     {keepout_east {$keepout_clearance + $macro_width + $macro_channel} {R0 MX}}
     {keepout_east {$keepout_clearance + 2 * ($macro_width + $macro_channel)} {R0 MX}}
 }
+
+# Power grid
+# The wider die leaves the west edge 46 um from the nearest VDD bump column, against 33 um in
+# release 1.0, and the ingress logic there drew 3.1% of drop. Wider mesh straps carry the current
+# sideways, and wider M5 straps with four rows of cuts in each stack to M8 halve the resistance down
+# to the rails.
+set mesh_width 2.0
+set m5_width 0.216
+set stack_rows 4
