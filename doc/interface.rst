@@ -9,7 +9,9 @@ original slot. This document gives everything that can be seen at the ports and 
 configuration registers. A testbench can be written from it alone.
 
 The parameter ``BANKS`` (8 to 10, default 8) sets the number of banks. Figures below that depend
-on it are given for 8 and, where useful, in general.
+on it are given for 8 and, where useful, in general. The ten-bank derivative ``mdc10`` has the
+same ports and registers with ``BANKS`` = 10, so its ``ID`` reads 0x4D44020A and the reset value
+of ``THRESHOLD`` is 1,255.
 
 Clocks and ports
 ----------------
@@ -425,7 +427,7 @@ Registers
    * - 0x01
      - ``THRESHOLD``
      - read/write
-     - ``Bcap`` with every bank enabled (753 with 8 banks)
+     - ``Bcap`` with every bank enabled (753 with 8 banks, 1,255 with 10)
      - bits 11:0 almost-full threshold in chunks; bits 31:12 read as 0
    * - 0x02
      - ``BANK_DISABLE``

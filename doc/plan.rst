@@ -970,3 +970,159 @@ runs measure them.
 
 The SRAM has only a typical-corner view. Every figure that rests on it, the read path and the
 SRAM power among them, stays an estimate until a characterized view exists.
+
+Ten-bank derivative (``mdc10``)
+-------------------------------
+
+``mdc10`` is the deeper-buffer variant for pipes that hold more multicast copies. It is a level of
+its own, built by the same flow from release 1.1's source with ``BANKS`` = 10 and the top module
+named ``mdc10``. The ports, clocks, modes, scan ports and targets are those of release 1.0, the
+usable capacity ``Bcap`` is 1,255 chunks (the reset value of ``THRESHOLD``) and ``ID`` reads
+0x4D44020A. ``make mdc10-source`` copies ``rtl/``, the testbench and the model, applies release
+1.1's patches and then ``mdc10/rtl.patch``, which sets the top's name and the parameter's default.
+``make LEVEL=mdc10 TARGET`` (or ``make mdc10-TARGET``) runs any flow target on the derivative,
+with its files under ``build/mdc10``. What differs by level is in ``flow/config.mk`` and in
+``flow/settings_mdc10.tcl``, which the stage scripts read after ``flow/settings.tcl``.
+
+Size
+~~~~
+
+The first synthesis of the derivative has 62,881 standard cells besides the ten SRAMs (62,891
+instances), 11,400 of them registers. This is 0.6% above the planning figure of about 62,500,
+which came from release 1.0's RTL at ten banks (62,533 instances in run 001, and the same again in
+run 013). Release 1.1's patch adds 24 registers at either bank count, but 358 instances at ten
+banks against 6 fewer at eight, so most of the difference lies in how synthesis maps the two
+sources rather than in the new logic. The floorplan stage measures the cells at 8,358 um²
+and the ten banks at 27,930 um². The routed layout holds 76,717 cells, 1.22 for each synthesized
+cell, against 1.20 in release 1.0.
+
+Outline
+~~~~~~~
+
+With the same rules as release 1.0, 52% utilization asks for
+
+.. math::
+
+   A = \frac{8{,}358 + 27{,}930}{0.52} = 69{,}785\ \mathrm{um^2}
+
+and a height of sqrt(69,785 / 1.2) = 241.2 um, which is 112 x 2.16 = 241.920 um. The width is
+then 288.468 um (5,342 sites). The core is 288.468 x 241.920 um (1.192 to 1) and the die, with the
+2.16 um margin, 292.788 x 246.240 um (72,096 um²). The keep-out is centred at 0.40 x 292.788 =
+117.115 um and 0.45 x 246.240 = 110.808 um, so it is the box x 102.115 to 132.115 um, y 95.808 to
+125.808 um. This outline was fixed once placed timing had met the bar under `Timing of the
+derivative`_ (run 013), and it is not changed afterwards.
+
+Bank columns
+~~~~~~~~~~~~
+
+The banks stand in five columns of two, bank b in the south row and bank b + 5 above it. The rows
+are flush with the south and north edges of the core, so the band between them is 73.9 um tall and
+holds the keep-out wholly. Three arrangements of the columns were placed and globally routed on
+the same netlist, with release 1.0's grid (run 013):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - figure
+     - A: pair, corridor, pair and a fifth column
+     - B: pair, corridor, fifth column and pair
+     - E: pair, corridor at the keep-out's west end, three columns
+   * - columns from the west (um)
+     - 2.2, 49.4, 143.1, 190.4, 237.6
+     - 2.2, 49.4, 143.1, 180.4, 227.6
+     - 2.2, 49.4, 112.5, 159.8, 207.0
+   * - east strip
+     - 19.8 um
+     - 29.8 um
+     - 50.3 um
+   * - placed WNS
+     - +51.7 ps
+     - +52.1 ps
+     - +43.8 ps
+   * - global route WNS
+     - +48.0 ps
+     - +24.6 ps
+     - +29.0 ps
+   * - tracks over the adjusted capacity
+     - 878 at 860 edges
+     - 167 at 159 edges
+     - 408 at 392 edges
+   * - M4 tracks at the tightest west-to-east cut
+     - 1,539 (band under a column)
+     - 1,539 (band under a column)
+     - 914 (band under the keep-out and column 2)
+   * - widest gap for the north and south pins
+     - 60.5 um
+     - 60.5 um
+     - 29.9 um
+
+Arrangement A is built. It keeps the most setup margin at global route, where both others lose it
+on the bank rank (B) or on the free-row search of the west banks (E), and no GCell edge overflows
+its real capacity in any of the three. The crowding that A has in the band east of the keep-out
+routes without a marker. The fifth column's pins face the east pair's back across a channel of
+their own, the corridor leaves the middle of the keep-out's foot as in release 1.0, and the queue
+manager's and the south pins keep the 60.5 um gap between the west pair and the east pair. The cost is a narrow east strip, so the egress registers sit in the band.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's layers and rules and the assumed bump array, 16 um pads with each
+rail every 50 um, staggered about the die's centre. On the wider die this puts the nearest VDD
+bump column 46 um from the west edge, against 33 um in release 1.0, and the ingress logic at that
+edge is the densest in the block. With release 1.0's grid the static drop on VDD was 3.13% there
+(21.9 mV, run 013). ``flow/settings_mdc10.tcl`` therefore widens the M8 and M9 straps from 1.6 to
+2.0 um, the M5 straps from 0.12 to 0.216 um, and gives each stack from M5 to M8 four rows of cuts
+instead of two. The drop is 1.95% with all three (13.7 mV), 2.43% with the wider mesh alone and
+2.72% with the deeper stacks alone. The wider M5 straps and the larger landing pads on M6 and M7
+cost routing room: 1,382 tracks over the adjusted capacity at global route, against 878, still
+with none over the real capacity.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two paths grow with the bank count. The bank rank (``free_rows`` through the pairwise compares and
+the count of banks ahead, into ``rank_q``) adds up nine inputs instead of seven, and the returned
+handle's banks (``d1_handle`` through the read-set lookup into ``next_row``) select among ten live
+entries. Placement reads about 21 ps above sign-off (run 010), so placed slack at the slow corner,
+with scan flip-flops, clock gates, OCV and uncertainty, must be at least +22 ps before detailed
+routing starts and before the outline is fixed. Below that, the derivative's RTL would be
+restructured in a patch of its own, applied to the copy.
+
+The flow reports both paths at placement, global route and on the final layout, together with the
+slowest SRAM read into the dequeue's ``D3`` registers. The sign-off column times the final layout
+on the sign-off command's slow-corner parasitics (``make growing-paths``), all on the layout of
+run 014:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst setup slack
+     - placement
+     - global route
+     - final, flow's extraction
+     - sign-off
+   * - bank rank
+     - +68.8 ps
+     - +52.4 ps
+     - +48.6 ps
+     - +60.3 ps
+   * - returned banks
+     - +99.5 ps
+     - +126.8 ps
+     - +101.3 ps
+     - +113.8 ps
+   * - bank read to ``D3``
+     - +215.5 ps (bank 5)
+     - +213.2 ps (bank 5)
+     - +174.0 ps (bank 5)
+     - +187.7 ps (bank 5)
+   * - whole block
+     - +52.4 ps
+     - +27.3 ps
+     - +23.1 ps
+     - +39.8 ps
+
+Both paths meet the bar with 30 ps or more to spare at placement, so the derivative needs no RTL
+patch. The worst path of the routed block is the expansion network from ``D3`` to the egress
+register, in the narrow east strip.

@@ -16,6 +16,23 @@ mdc,setup_slack_ns,0.039804
 mdc,synth_cells,53108
 mdc,timed_endpoints,46755
 mdc,wire_length_um,969690
+mdc10,bench_cycles,3278
+mdc10,bench_dequeue_latency_cycles,5
+mdc10,bench_vectors_in_per_cycle,1
+mdc10,bench_vectors_out_per_cycle,1
+mdc10,cell_area_um2,10461
+mdc10,core_area_um2,69786.2
+mdc10,die_area_um2,72096.1
+mdc10,excepted_endpoints,920
+mdc10,exceptions,14
+mdc10,hold_slack_ns,0.007107
+mdc10,max_delays_ns,10.943
+mdc10,period_ns,0.943
+mdc10,power_mw,127.222
+mdc10,setup_slack_ns,0.039846
+mdc10,synth_cells,62881
+mdc10,timed_endpoints,52808
+mdc10,wire_length_um,1.24893e+06
 mdc_eco,bench_cycles,3278
 mdc_eco,bench_dequeue_latency_cycles,5
 mdc_eco,bench_vectors_in_per_cycle,1
