@@ -97,8 +97,8 @@ E's figures at placement and global route for the two paths are from a replay of
 with the reporting procedure that the flow gained during the comparison; A's and B's are the
 flow's own lines. The congestion of every trial lies in the band east of the keep-out, at the
 mouths of the east pair's channel, where the chunk bus and the read data meet the egress logic
-(runs/mdc10-congestion.png shows the same on the built layout of run 014). E's west-to-east cut under the keep-out leaves 43.9 um of M4
-between column 2's banks. A was chosen for its setup margin at global route, 19 ps more than E's
+(runs/mdc10-congestion.png shows the same on the built layout of run 014). E's west-to-east cut
+under the keep-out leaves 43.9 um of M4 between column 2's banks. A was chosen for its setup margin at global route, 19 ps more than E's
 and 23 ps more than B's, with no real overflow.
 
 Placed timing against the bar

@@ -140,3 +140,25 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 31,445 (1.1)
      - 011-peak-occupancy-eco.rst
+   * - 013
+     - 4c972e2
+     - ``mdc10``: synthesis, three trial floorplans to global route, outline fixed, whole sign-off
+       of the chosen one; bench hang at ten banks and IR drop failed
+     - +58.9
+     - 0
+     - +5.8 (FF)
+     - 0 (878 tracks over the adjusted capacity)
+     - 0
+     - 38,679
+     - 013-ten-bank-derivative.rst
+   * - 014
+     - d5627d8
+     - ``mdc10``: wider supply mesh and M5 straps, deeper stacks; whole sign-off with record,
+       SIGNOFF PASS; the long-net share of the RC correlation misses
+     - +39.8
+     - 0
+     - +7.1 (FF)
+     - 0 (1,382 tracks over the adjusted capacity)
+     - 0
+     - 38,671
+     - 013-ten-bank-derivative.rst
