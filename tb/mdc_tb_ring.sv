@@ -40,6 +40,8 @@ package mdc_tb_ring_pkg;
     bit          finished = 1'b0;
     bit          lost = 1'b0;
     bit          reset_seen = 1'b0;
+    bit          dropped_seen = 1'b0;
+    int          silent_cycles = 0;
     logic [1:0]  answer_status;
     logic [31:0] answer_command;
     logic [31:0] answer_data;
@@ -65,6 +67,8 @@ package mdc_tb_ring_pkg;
       finished = 1'b0;
       lost = 1'b0;
       reset_seen = 1'b0;
+      dropped_seen = 1'b0;
+      silent_cycles = 0;
     endfunction
 
     function void send_word(input logic [31:0] data);
@@ -103,6 +107,8 @@ package mdc_tb_ring_pkg;
       answer_data = data;
       finished = 1'b1;
       busy = 1'b0;
+      dropped_seen = 1'b0;
+      silent_cycles = 0;
     endfunction
 
     // One ring cycle, sampled in its second half
@@ -117,9 +123,12 @@ package mdc_tb_ring_pkg;
           node_busy = 1'b0;
           answer_expected = 1'b0;
           answer_started = 1'b0;
-          if (busy)
-            reset_seen = 1'b1;
         end
+
+        // A request sent while the reset is on is dropped too, also when the master was idle as
+        // the reset began.
+        if (busy)
+          reset_seen = 1'b1;
         in_reset = 1'b1;
         if (checking && out_valid !== 1'b0)
           fail($sformatf("[ring %0d] ring_out_valid is %b in ring reset", cycle, out_valid));
@@ -129,10 +138,32 @@ package mdc_tb_ring_pkg;
       in_reset = 1'b0;
       check_output(out_valid, out_data);
       track_input(1'b0);
-      if (busy && reset_seen && outgoing.size() == 0 && !answer_expected && forwards.size() == 0) begin
+      check_request_outcome();
+    endfunction
+
+    function bit nothing_outstanding();
+      return outgoing.size() == 0 && !answer_expected && forwards.size() == 0;
+    endfunction
+
+    // The master's time-out: a request whose words the node dropped is lost, and its caller
+    // repeats it. One that is neither answered nor dropped is a fault of the node.
+    function void check_request_outcome();
+      if (!busy || !nothing_outstanding()) begin
+        silent_cycles = 0;
+        return;
+      end
+      if (reset_seen || dropped_seen) begin
         lost = 1'b1;
         complete(2'd0, '0, '0);
-        $display("[ring %0d] request lost in a ring reset", cycle);
+        $display("[ring %0d] request %s", cycle, reset_seen ? "lost in a ring reset" : "dropped by the node");
+        return;
+      end
+      silent_cycles++;
+      if (silent_cycles > RING_ANSWER_CYCLES) begin
+        fail($sformatf("[ring %0d] request neither answered nor dropped in %0d cycles", cycle,
+                       RING_ANSWER_CYCLES));
+        lost = 1'b1;
+        complete(2'd0, '0, '0);
       end
     endfunction
 
@@ -218,7 +249,7 @@ package mdc_tb_ring_pkg;
       if (ignored || node_busy) begin
         if (index == 0)
           command_taken = 1'b0;
-        words_dropped++;
+        drop_word();
         return;
       end
       if (index == 0) begin
@@ -229,7 +260,7 @@ package mdc_tb_ring_pkg;
         return;
       end
       if (index > 1 || !command_taken) begin
-        words_dropped++;
+        drop_word();
         return;
       end
       if (taken_command[31:30] != RING_REQUEST || taken_command[23:16] != 8'd0) begin
@@ -243,6 +274,12 @@ package mdc_tb_ring_pkg;
       access_data = driven.data;
       data_cycle = cycle;
       answer_deadline = cycle + RING_ANSWER_CYCLES;
+    endfunction
+
+    function void drop_word();
+      words_dropped++;
+      if (busy)
+        dropped_seen = 1'b1;
     endfunction
 
     function logic [31:0] forwarded(input logic [31:0] command);

@@ -771,6 +771,26 @@
       reg_check(REG_THRESHOLD);
     end
 
+    // A request sent while a ring reset is on, with the master idle when it began. The node
+    // drops its words, so the master must see it lost and repeat it.
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] value = 32'(random.range(200, 700));
+      while (!ring.idle())
+        @(negedge ring_clk);
+      fork
+        ring_reset();
+        begin
+          @(negedge ring_rst_n);
+          ring_cycles(delay);
+          $display("[ring %0d] write of THRESHOLD %0d sent %0d cycles into a ring reset", ring.cycle,
+                   value, delay);
+          reg_write(REG_THRESHOLD, value);
+        end
+      join
+      wait_ring_running();
+      reg_check(REG_THRESHOLD);
+    end
+
     // a request in the first cycle after the ring reset
     words.push_back(ring_command(RING_REQUEST, 1'b1, 0, REG_THRESHOLD));
     words.push_back(32'd500);
