@@ -203,7 +203,8 @@ vector that is offered and not accepted is not kept.
 The valid containers are packed in slot order: the valid container with the lowest slot number
 becomes packed container 0, the next packed container 1, and so on. Chunk *k* holds packed
 containers ``8*k`` to ``8*k+7``. The content of packed positions beyond the last valid container
-is not specified, because it never reaches a port.
+is not specified. It reaches a port only through a handle that the block did not give out (see
+Dequeue).
 
 A vector accepted in cycle *a* gives ``qm_enq_valid`` high in cycle *a* + 5 with its handle,
 exactly. Handles therefore come out in the order in which vectors were accepted, one for each
@@ -238,7 +239,8 @@ exactly when, in cycle *t*, one of these holds:
 
 ``OCC`` is the number of rows in use in cycle *t*. A vector's rows count from the cycle in which
 its handle is on ``qm_enq_*``, and stop counting three cycles after the cycle in which its last
-copy was on ``qm_deq_*``. ``RESV`` is the sum of the chunk counts of the vectors accepted in cycles
+copy was on ``qm_deq_*`` (a handle that the block did not give out can also free them, see
+Dequeue). ``RESV`` is the sum of the chunk counts of the vectors accepted in cycles
 *t* − 4 to *t* − 1, which are admitted and not yet placed. ``TEFF`` is the effective threshold
 ``min(THRESHOLD, Bcap)``, where ``Bcap = (E - 5) * 251`` for *E* enabled banks (E ≥ 6) and 0 for
 fewer. The enabled banks are those whose bit in ``BANK_DISABLE`` is clear, taken from the cycle in
@@ -277,9 +279,43 @@ the port (*c* + 1). A malformed handle still gives ``egr_valid`` in cycle *c* + 
 and ``egr_bitmap`` zero. It frees nothing and increments ``BAD_HANDLE`` by one.
 
 A well-formed handle with ``qm_deq_last`` high whose free finds one or more of its rows already
-free increments ``DOUBLE_FREE`` by one. Its rows that are in use are freed. A handle that is
-returned after its last copy is a fault of the queue manager. The data that it reads is then not
-specified, because the rows may have been taken again.
+free increments ``DOUBLE_FREE`` by one. Its rows that are in use are freed.
+
+Handles that the block did not give out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block does not check that a well-formed handle is one that it gave out. It serves every
+well-formed handle by its fields alone, so the rules below also cover a copy returned after its
+last copy, a handle that names rows of other vectors and one that names free rows. A handle
+returned after its last copy is still a fault of the queue manager, because its rows may have
+been taken again.
+
+Each chunk *k* below the count is read from row ``row``\ *k* of bank ``bank``\ *k* on the edge at
+the end of cycle *c* + 2. ``egr_bitmap`` is the handle's bitmap. Number the set bits of that
+bitmap from 0 in slot order: the slot of set bit *n* gets position ``n mod 8`` of the row read for
+chunk ``n div 8``, and every slot whose bit is clear is zero. For the block's own handles this is
+the restored vector described above.
+
+A row holds the chunk that was last written to it, and position *p* of a row that holds chunk *m*
+of a vector is that vector's packed container ``8*m+p``. The chunks of a vector are written on
+the edge at the end of the cycle in which its handle is on ``qm_enq_*``, so the read sees every
+vector whose handle was given in cycle *c* + 1 or earlier. A free, a store clear and a core reset
+leave the content of a row as it is. The content read is not specified for a packed position
+beyond the last valid container of the vector in the row, for a row that has not been written
+since power-up, and for a row that was free when the core entered reset, because a vector in
+flight may have been written there.
+
+With ``qm_deq_last`` high, every row that the handle names and that is in use on the edge of the
+free is freed, whichever vector holds it, and a row already free counts in ``DOUBLE_FREE`` as
+above. The vector that held the row keeps its other rows, and it still reads the freed row until
+that row is written again.
+
+The queue manager must never return a handle with ``qm_deq_last`` high in the cycle before the
+handle of a vector that takes one of its rows is on ``qm_enq_*`` (that handle in cycle *c* + 1).
+The block counts that row as already free in ``DOUBLE_FREE`` and returns it to the free rows,
+but the row still counts in ``OCC`` and in its bank's rows in use. Both stay one too high until
+the next store clear or core reset, and meanwhile the bank can give one row to two vectors. The
+returned handle reads the other vector's chunk.
 
 Store clear
 -----------
@@ -519,6 +555,12 @@ Where requests meet
      - the allocation cannot take that row, which is free from the next cycle on
    * - a handle returned in the cycle after its enqueue
      - served normally, because its chunks are written before they are read
+   * - a returned handle that names rows of other vectors, or free rows
+     - the rows are read as they are, and with ``qm_deq_last`` those in use are freed
+   * - a last copy returned in the cycle before the handle of a vector that takes one of its
+       rows
+     - the row counts as a double free and returns to the free rows while ``OCC`` still counts
+       it; the queue manager must never do this
    * - a store clear with vectors in flight
      - ingress stops, the admitted vectors are placed and get handles, then every row is freed at
        once; handles in flight are served, their frees dropped

@@ -63,7 +63,7 @@
       "+test=full +seed=3",
       "+test=disable +seed=4",
       "+test=clear +seed=5",
-      "+test=errors +seed=6",
+      "+test=errors,forged +seed=6",
       "+test=regs,peak +seed=7 +ring_ns=3.97",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",

@@ -192,6 +192,8 @@ class MdcCore:
 
     def _reset_state(self):
         self.in_use = [0] * self.banks
+        self.extra_counts = [0] * self.banks
+        self.shown_before = None
         self.next_free = [0] * self.banks
         self.previous_counts = [0] * self.banks
         self.generation = 0
@@ -216,8 +218,11 @@ class MdcCore:
     def enabled_mask(self):
         return ~self.bank_disable & ((1 << self.banks) - 1)
 
+    def rows_counted(self, bank):
+        return self.in_use[bank].bit_count() + self.extra_counts[bank]
+
     def occupancy(self):
-        return sum(mask.bit_count() for mask in self.in_use)
+        return sum(self.rows_counted(bank) for bank in range(self.banks))
 
     def teff(self):
         return min(self.threshold, bcap(self.enabled_mask().bit_count()))
@@ -312,17 +317,24 @@ class MdcCore:
             events[BAD_HANDLE] += d1.malformed
             read_banks = d1.read_banks
 
-        # Read and free on the edge ending D2
+        # Read and free on the edge ending D2. A row of the handle given in the cycle after
+        # this one's return is found free: it leaves the bitmap but stays counted.
         frees = [0] * self.banks
+        stranded = [0] * self.banks
         d2 = self.dequeue_stages[1]
         sram_reads = d2.read_banks if d2 else set()
         if d2 and not d2.malformed:
             places = d2.handle.chunk_places()
             d2.chunks = [self.memory[bank][row] or [0] * CHUNK_CONTAINERS for bank, row in places]
             if d2.last and d2.handle.generation == generation:
+                given_next = set(self.shown_before.chunk_places()) if self.shown_before else set()
                 already_free = False
                 for bank, row in places:
-                    if self.in_use[bank] >> row & 1:
+                    if (bank, row) in given_next:
+                        frees[bank] |= 1 << row
+                        stranded[bank] += 1
+                        already_free = True
+                    elif self.in_use[bank] >> row & 1:
                         frees[bank] |= 1 << row
                     else:
                         already_free = True
@@ -365,7 +377,7 @@ class MdcCore:
         teff = self.teff()
         condition_t = occupancy + reserved > teff
         roomy_banks = sum(1 for bank in range(self.banks)
-                          if enabled >> bank & 1 and ROWS - self.in_use[bank].bit_count() >= MIN_FREE_ROWS)
+                          if enabled >> bank & 1 and ROWS - self.rows_counted(bank) >= MIN_FREE_ROWS)
         condition_b = roomy_banks < MIN_ENABLED
         self.admission = Admission(occupancy, reserved, teff, condition_t, condition_b, self.clearing)
         ready_next = not (self.clearing or condition_t or condition_b)
@@ -380,14 +392,16 @@ class MdcCore:
         self.pending_writes = writes_next
 
         # Update the free-row bitmaps
-        self.previous_counts = [mask.bit_count() for mask in self.in_use]
+        self.previous_counts = [self.rows_counted(bank) for bank in range(self.banks)]
         for bank in range(self.banks):
             blocked = self.in_use[bank] | taken[bank]
             self.next_free[bank] = None if blocked == ALL_ROWS else (~blocked & (blocked + 1)).bit_length() - 1
             self.in_use[bank] = (self.in_use[bank] | taken[bank]) & ~frees[bank]
+            self.extra_counts[bank] += stranded[bank]
         clearing_before = self.clearing
         if clear_now:
             self.in_use = [0] * self.banks
+            self.extra_counts = [0] * self.banks
             self.generation = (generation + 1) % 4
             self.clearing = False
 
@@ -402,6 +416,7 @@ class MdcCore:
         # Advance the pipelines
         self.enabled_history = self.enabled_history[1:] + [enabled]
         self.ready = ready_next
+        self.shown_before = self.enqueue_out
         self.enqueue_out = handle_next
         self.egress_out = egress_next
         incoming = Vector(ing_bitmap, pack(ing_data or [0] * CONTAINERS, ing_bitmap)) if accept else None

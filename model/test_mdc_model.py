@@ -383,6 +383,65 @@ def test_malformed_handles():
     assert core.access(False, BAD_HANDLE) == (DONE, 0)
 
 
+def test_handles_not_given_out():
+    rng = random.Random(17)
+    harness = Harness()
+    core = harness.core
+    first_vector = random_vector(rng, 2)
+    second_vector = random_vector(rng, 1)
+    first = Handle.decode(harness.enqueue(first_vector))
+    second = Handle.decode(harness.enqueue(second_vector))
+    first_chunks = pack(*first_vector)
+    second_chunks = pack(*second_vector)
+    assert first.places[1][0] != second.places[0][0]
+
+    # rows of two vectors in one handle, read without a free
+    mixed = Handle(0, sum(1 << slot for slot in rng.sample(range(CONTAINERS), 12)), 2,
+                   [first.places[1], second.places[0]])
+    returned = harness.cycle
+    harness.step(handle=mixed.encode())
+    harness.run(LATENCY + 1)
+    expected = unpack([first_chunks[1], second_chunks[0]], mixed.bitmap)
+    assert harness.egress[returned + LATENCY] == (mixed.bitmap, expected)
+    print("a handle of another vector's rows reads what those rows hold")
+
+    # a last copy frees another vector's row, which keeps its chunk until written again
+    alone = Handle(0, second.bitmap, 1, second.places[:1])
+    harness.step(handle=Handle(0, 0x7, 1, second.places[:1]).encode(), last=1)
+    harness.run(LATENCY + 1)
+    assert core.occupancy() == 2 and core.counters[DOUBLE_FREE] == 0
+    returned = harness.cycle
+    harness.step(handle=alone.encode(), last=1)
+    harness.run(LATENCY + 1)
+    assert harness.egress[returned + LATENCY] == (second.bitmap, restored(second_vector))
+    assert core.occupancy() == 2 and core.counters[DOUBLE_FREE] == 1
+    print("another vector's row freed; its own last copy reads it and finds it free")
+
+    # A last copy returned in the cycle before the handle that takes its row is given finds
+    # the row free. The row leaves the bitmap and stays counted until a store clear.
+    harness.step(handle=first.encode(), last=1)
+    harness.write(CONTROL, 1)
+    while core.clearing:
+        harness.step()
+    harness.run(2)
+    early = Handle(1, 0x3, 1, [(0, 0)])
+    vector = random_vector(rng, 1)
+    assert harness.step(vector).ing_ready
+    harness.run(LATENCY - 2)
+    harness.step(handle=early.encode(), last=1)
+    harness.step()
+    given = Handle.decode(harness.handles[harness.cycle - 1])
+    assert given.places[0] == (0, 0)
+    harness.run(LATENCY)
+    assert core.counters[DOUBLE_FREE] == 2 and core.occupancy() == 1
+    assert not core.in_use[0] & 1 and core.rows_counted(0) == 1
+    harness.write(CONTROL, 1)
+    while core.clearing:
+        harness.step()
+    assert core.occupancy() == 0
+    print("row freed a cycle before its handle: double free, still counted until a clear")
+
+
 def test_core_reset_mid_traffic():
     rng = random.Random(10)
     harness = Harness()

@@ -40,6 +40,7 @@ package mdc_tb_model_pkg;
     handle_t      handle;
     bitmap_t      bitmap;
     vector_t      data;
+    vector_t      known;
   } egress_expect_t;
 
   typedef struct {
@@ -105,6 +106,12 @@ package mdc_tb_model_pkg;
     int live[handle_t];
     vector_record_t records[int];
     int next_id = 0;
+
+    // SRAM rows as last written, which a handle that the block did not give out reads
+    bit      row_known[MAX_BANKS][ROWS];
+    int      row_chunk[MAX_BANKS][ROWS];
+    bitmap_t row_bitmap[MAX_BANKS][ROWS];
+    vector_t row_data[MAX_BANKS][ROWS];
 
     // expectations
     enqueue_expect_t enqueues[$];
@@ -251,6 +258,7 @@ package mdc_tb_model_pkg;
     function void enter_reset();
       reset_entered = 1'b1;
       reset_epoch++;
+      forget_free_rows();
       enqueues.delete();
       egresses.delete();
       frees.delete();
@@ -272,6 +280,14 @@ package mdc_tb_model_pkg;
         watch_interrupted = 1'b1;
       watch_reset = 1'b1;
       ready_before = 1'b0;
+    endfunction
+
+    // Vectors in flight when the core reset asserts may have been written to free rows
+    function void forget_free_rows();
+      for (int b = 0; b < MAX_BANKS; b++)
+        for (int r = 0; r < ROWS; r++)
+          if (owner[b][r] == -1)
+            row_known[b][r] = 1'b0;
     endfunction
 
     // Store clear as seen in the model
@@ -324,8 +340,9 @@ package mdc_tb_model_pkg;
       if (clear_open && clear_applied && cycle > clear_closes)
         clear_open = 1'b0;
 
-      check_enqueue(s);
       apply_frees();
+      check_enqueue(s);
+      read_rows();
       check_egress(s);
       check_ready(s);
       record_accept(s);
@@ -455,9 +472,15 @@ package mdc_tb_model_pkg;
         return;
       end
       for (int k = 0; k < count; k++) begin
-        owner[handle_bank(handle, k)][handle_row(handle, k)] = id;
-        used[handle_bank(handle, k)]++;
+        int bank = handle_bank(handle, k);
+        int row = handle_row(handle, k);
+        owner[bank][row] = id;
+        used[bank]++;
         occupancy++;
+        row_known[bank][row] = 1'b1;
+        row_chunk[bank][row] = k;
+        row_bitmap[bank][row] = record.bitmap;
+        row_data[bank][row] = record.data;
       end
       records[id].handle_cycle = cycle;
       live[handle] = id;
@@ -484,6 +507,15 @@ package mdc_tb_model_pkg;
           if (holder != item.id && records.exists(holder))
             records[holder].corrupt = 1'b1;
           owner[bank][row] = -1;
+
+          // A row whose handle was given in the cycle after the return is found free. It goes
+          // back to the free rows but stays in OCC and in its bank's rows in use.
+          if (holder != item.id && records.exists(holder) && records[holder].handle_cycle == item.due - 2) begin
+            double_free = 1'b1;
+            $display("[core %0d] bank %0d row %0d freed by handle %h before its own handle was given; it stays counted",
+                     cycle, bank, row, item.handle);
+            continue;
+          end
           used[bank]--;
           occupancy--;
         end
@@ -531,14 +563,15 @@ package mdc_tb_model_pkg;
             fail($sformatf("[core %0d] egress for handle %h of cycle %0d: bitmap %h, expected %h, %0d slots differ",
                            cycle, item.handle, item.dequeue_cycle, s.egr_bitmap, item.bitmap,
                            slots_differing(s.egr_data, item.data & mask)));
-        EGR_SHAPE:
-          if (!shape_seen)
-            fail($sformatf("[core %0d] egress for handle %h of cycle %0d: bitmap %h, expected %h with invalid slots zero",
-                           cycle, item.handle, item.dequeue_cycle, s.egr_bitmap, item.bitmap));
         EGR_ZERO:
           if (!zero_seen)
             fail($sformatf("[core %0d] egress for malformed handle %h of cycle %0d is not zero (bitmap %h)",
                            cycle, item.handle, item.dequeue_cycle, s.egr_bitmap));
+        EGR_STORED:
+          if (!shape_seen || (s.egr_data & item.known) !== (item.data & item.known))
+            fail($sformatf("[core %0d] egress for handle %h of cycle %0d: bitmap %h, expected %h, %0d slots differ from the rows it names",
+                           cycle, item.handle, item.dequeue_cycle, s.egr_bitmap, item.bitmap,
+                           slots_differing(s.egr_data & item.known, item.data & item.known)));
         EGR_VECTOR_OR_ZERO: begin
           if (!(zero_seen || (item.shape_only ? shape_seen : vector_seen)))
             fail($sformatf("[core %0d] egress for handle %h of cycle %0d during a clear is neither the vector nor zero",
@@ -548,6 +581,39 @@ package mdc_tb_model_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // Rows read on the edge that ends cycle c + 2 of a handle returned in cycle c. A vector
+    // whose handle is given in that cycle is written on the same edge, but never to a bank
+    // that the handle reads.
+    function void read_rows();
+      foreach (egresses[i])
+        if (egresses[i].kind == EGR_STORED && egresses[i].dequeue_cycle + 2 == cycle)
+          expect_stored(egresses[i].handle, egresses[i].data, egresses[i].known);
+    endfunction
+
+    // Packed container n of the handle comes from position n mod 8 of the row of chunk n / 8.
+    // Positions past the stored vector's last valid container, and rows not written since the
+    // start or free at a core reset, are not known.
+    function void expect_stored(input handle_t handle, output vector_t data, output vector_t known);
+      int n = 0;
+      data = '0;
+      known = '0;
+      for (int i = 0; i < 24; i++) begin
+        int bank;
+        int row;
+        int position;
+        if (!handle[i])
+          continue;
+        bank = handle_bank(handle, n / 8);
+        row = handle_row(handle, n / 8);
+        position = 8 * row_chunk[bank][row] + n % 8;
+        if (row_known[bank][row] && position < ones(row_bitmap[bank][row])) begin
+          data[32*i +: 32] = packed_container(row_data[bank][row], row_bitmap[bank][row], position);
+          known[32*i +: 32] = '1;
+        end
+        n++;
+      end
     endfunction
 
     function int slots_differing(input vector_t seen, input vector_t expected);
@@ -666,6 +732,7 @@ package mdc_tb_model_pkg;
       item.handle = handle;
       item.bitmap = handle_bitmap(handle);
       item.data = '0;
+      item.known = '0;
       item.shape_only = 1'b0;
       if (malformed) begin
         item.kind = EGR_ZERO;
@@ -682,7 +749,7 @@ package mdc_tb_model_pkg;
           fail($sformatf("[core %0d] bench returned handle %h before the cycle after its enqueue",
                          cycle, handle));
         item.data = records[id].data;
-        item.kind = records[id].corrupt ? EGR_SHAPE : EGR_VECTOR;
+        item.kind = records[id].corrupt ? EGR_STORED : EGR_VECTOR;
         item.shape_only = records[id].corrupt;
         if (s.qm_deq_last === 1'b1) begin
           free_t returned;
@@ -695,7 +762,7 @@ package mdc_tb_model_pkg;
       end else begin
         if (!returns_dead_handles && !unsure)
           fail($sformatf("[core %0d] bench returned handle %h after its last copy", cycle, handle));
-        item.kind = EGR_SHAPE;
+        item.kind = EGR_STORED;
         item.shape_only = 1'b1;
         if (s.qm_deq_last === 1'b1) begin
           free_t returned;

@@ -42,9 +42,9 @@ package mdc_tb_pkg;
   typedef enum int {
     EGR_NONE,
     EGR_VECTOR,
-    EGR_SHAPE,
     EGR_ZERO,
-    EGR_VECTOR_OR_ZERO
+    EGR_VECTOR_OR_ZERO,
+    EGR_STORED
   } egress_kind_t;
 
   // Failure count of the run
@@ -65,6 +65,19 @@ package mdc_tb_pkg;
   function automatic int chunks_for(input bitmap_t bitmap);
     int n = ones(bitmap);
     return (n == 0) ? 1 : (n + 7) / 8;
+  endfunction
+
+  // Valid container of the given rank in slot order, as packed into the chunks
+  function automatic logic [31:0] packed_container(input vector_t data, input bitmap_t bitmap,
+                                                   input int position);
+    int n = 0;
+    for (int i = 0; i < 24; i++)
+      if (bitmap[i]) begin
+        if (n == position)
+          return data[32*i +: 32];
+        n++;
+      end
+    return '0;
   endfunction
 
   function automatic vector_t slot_mask(input bitmap_t bitmap);

@@ -1,6 +1,7 @@
 // Compressor test sequences
 
 `include "mdc_tb_rows.svh"
+`include "mdc_tb_forged.svh"
 
   // Random traffic, returns and register reads
   task automatic test_random();
@@ -907,6 +908,7 @@
       "disable":     test_disable();
       "clear":       test_clear();
       "errors":      test_errors();
+      "forged":      test_forged();
       "regs":        test_regs();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
