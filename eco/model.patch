@@ -14,7 +14,7 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
  
  CORE_PERIOD_PS = 943
  RING_PERIOD_PS = 4000
-@@ -199,6 +200,8 @@
+@@ -201,6 +202,8 @@
          self.threshold = bcap(self.banks)
          self.bank_disable = 0
          self.counters = dict.fromkeys(COUNTERS, 0)
@@ -23,7 +23,7 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
          self.stall_flags = (False, False)
          self.enabled_history = [self.enabled_mask()] * IN_FLIGHT
          self.enqueue_stages = [None] * 4
-@@ -235,7 +238,7 @@
+@@ -240,7 +243,7 @@
  
      def _read_register(self, address):
          if address == ID:
@@ -32,7 +32,7 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
          if address == THRESHOLD:
              return self.threshold
          if address == BANK_DISABLE:
-@@ -247,12 +250,14 @@
+@@ -252,12 +255,14 @@
              return self.teff() | few_banks << 16 | self.clearing << 17 | self.generation << 20
          if address == OCCUPANCY:
              return self.occupancy()
@@ -48,7 +48,7 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
              self.access_result = (FAILED, data)
              return None
          self.access_result = (DONE, data if write else self._read_register(address))
-@@ -266,7 +271,7 @@
+@@ -271,7 +276,7 @@
          elif address == CONTROL:
              if data & 1 and not clearing_before:
                  self.clearing = True
@@ -57,7 +57,7 @@ diff -ruN -x __pycache__ a/model/mdc_model.py b/model/mdc_model.py
              self.counters[address] = 0
  
      # One core_clk cycle
-@@ -399,6 +404,13 @@
+@@ -413,6 +418,13 @@
          if register_write:
              self._write_register(*register_write, clearing_before)
  
@@ -83,7 +83,7 @@ diff -ruN -x __pycache__ a/model/test_mdc_model.py b/model/test_mdc_model.py
  
  
  def test_handle_layout():
-@@ -449,14 +449,14 @@
+@@ -508,14 +508,14 @@
      words += [mdc.ring_cycle(1, 0), mdc.ring_cycle(1, 0)] + [mdc.ring_cycle() for _ in range(40)]
      assert not any(valid for valid, word in words)
      answer = mdc.ring_request(read_id)

@@ -21,7 +21,7 @@ diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
 diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
 --- a/tb/mdc_tb_model.sv
 +++ b/tb/mdc_tb_model.sv
-@@ -131,6 +131,14 @@
+@@ -138,6 +138,14 @@
      int          watch_occupancy_max;
      logic [31:0] watch_status[$];
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
      // results for the bench
      bit      handle_given = 1'b0;
      handle_t given_handle;
-@@ -308,6 +316,7 @@
+@@ -324,6 +332,7 @@
          ready_reason = "core in reset";
          if (watch_open)
            watch_reset = 1'b1;
@@ -44,7 +44,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
          return;
        end
        in_reset = 1'b0;
-@@ -332,10 +341,37 @@
+@@ -349,10 +358,37 @@
        track_stall(s);
        record_dequeue(s);
        occupancy_history[cycle & 7] = occupancy;
@@ -82,7 +82,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
      function void check_quiet(input core_sample_t s);
        if (!checking)
          return;
-@@ -808,6 +844,7 @@
+@@ -875,6 +911,7 @@
          watch_low[c] = count_low[c];
        watch_occupancy_min = occupancy;
        watch_occupancy_max = occupancy;
@@ -90,7 +90,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
        for (int i = 0; i < 8; i++) begin
          if (occupancy_history[i] < watch_occupancy_min)
            watch_occupancy_min = occupancy_history[i];
-@@ -818,12 +855,12 @@
+@@ -885,12 +922,12 @@
      endfunction
  
      function bit known_address(input logic [7:0] address);
@@ -105,7 +105,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
      endfunction
  
      // Answer status against the rules, true when the value is to be judged
-@@ -881,6 +918,11 @@
+@@ -948,6 +985,11 @@
                int'(value[11:0]) > watch_occupancy_max)
              fail($sformatf("[core %0d] OCCUPANCY reads %0d, expected %0d to %0d", cycle, value,
                             watch_occupancy_min, watch_occupancy_max));
@@ -117,7 +117,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
          default: begin
            int c = int'(address) - int'(REG_STALL_THRESHOLD);
            if (longint'(value) < watch_low[c] || longint'(value) > count_high[c])
-@@ -918,6 +960,11 @@
+@@ -985,6 +1027,11 @@
            count_tracking[c] = 1'b1;
            count_since[c] = 0;
          end
@@ -129,7 +129,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
          default: ;
        endcase
      endfunction
-@@ -938,8 +985,11 @@
+@@ -1005,8 +1052,11 @@
        string what = $sformatf("write of %s", register_name(address));
        bit done;
        watch_open = 1'b0;
@@ -142,7 +142,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
        done = judge_status(what, status, writable(address));
        // A done answer across a reset that began in the window comes from an access made
        // before that reset, which the reset undid. One that began before the window is done.
-@@ -980,6 +1030,13 @@
+@@ -1047,6 +1097,13 @@
            end
            count_tracking[c] = 1'b0;
          end
@@ -697,7 +697,7 @@ diff -ruN a/tb/mdc_tb_pkg.sv b/tb/mdc_tb_pkg.sv
  
    // ring command status
    localparam logic [1:0] RING_REQUEST  = 2'd0;
-@@ -166,6 +167,7 @@
+@@ -179,6 +180,7 @@
        REG_STALL_BANKS:     return "STALL_BANKS";
        REG_BAD_HANDLE:      return "BAD_HANDLE";
        REG_DOUBLE_FREE:     return "DOUBLE_FREE";
@@ -708,7 +708,7 @@ diff -ruN a/tb/mdc_tb_pkg.sv b/tb/mdc_tb_pkg.sv
 diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
 --- a/tb/mdc_tb_tests.svh
 +++ b/tb/mdc_tb_tests.svh
-@@ -577,7 +577,7 @@
+@@ -578,7 +578,7 @@
      reg_write(REG_STATUS, '1);
      reg_write(REG_OCCUPANCY, 32'h5);
      for (int i = 0; i < 5; i++) begin
@@ -717,7 +717,7 @@ diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
        reg_check(address);
        reg_write(address, 32'(random.next32()));
      end
-@@ -892,6 +892,8 @@
+@@ -914,6 +914,8 @@
        "ring_reset":  test_ring_reset();
        "both_resets": test_both_resets();
        "alignment":   test_alignment();
