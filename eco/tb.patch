@@ -159,7 +159,7 @@ diff -ruN a/tb/mdc_tb_model.sv b/tb/mdc_tb_model.sv
 diff -ruN a/tb/mdc_tb_peak.svh b/tb/mdc_tb_peak.svh
 --- a/tb/mdc_tb_peak.svh
 +++ b/tb/mdc_tb_peak.svh
-@@ -0,0 +1,517 @@
+@@ -0,0 +1,552 @@
 +// Peak occupancy tests
 +
 +  // OCC of each core cycle, by the model's cycle number
@@ -384,6 +384,40 @@ diff -ruN a/tb/mdc_tb_peak.svh b/tb/mdc_tb_peak.svh
 +    peak_expect(level, "a write with OCC alternating");
 +  endtask
 +
++  // Write with OCC still over its whole access, which starts in the cycle after a fall. Every
++  // cycle in which the write can take effect gives the same value, so the bounds close on it
++  // and a restart from a value of before the access fails.
++  task automatic write_while_still(input int count);
++    handle_t handle;
++    int level;
++    int first;
++    int last;
++    if (qm.size() < count) begin
++      fail("too few handles held for a fall before a write");
++      return;
++    end
++    @(negedge core_clk);
++    start_trace();
++    for (int i = 0; i < count; i++) begin
++      void'(qm.withdraw(qm.size() - 1, handle));
++      inject(handle, 1'b1);
++    end
++    while (!model.settled() || injections.size() > 0)
++      @(negedge core_clk);
++    first = model.cycle;
++    level = model.occupied();
++    peak_restart();
++    last = model.cycle;
++    tracing = 1'b0;
++    for (int c = first; c <= last; c++)
++      if (occupancy_at.exists(c) && occupancy_at[c] != level)
++        fail($sformatf("[core %0d] stimulus: OCC %0d in cycle %0d of a write with OCC still at %0d",
++                       model.cycle, occupancy_at[c], c, level));
++    $display("[core %0d] OCC %0d from cycle %0d to %0d, after a fall from %0d", model.cycle, level, first,
++             last, traced_highest(first - count - 1, first - 1));
++    peak_expect(level, "a write with OCC still");
++  endtask
++
 +  // Fill, frees, writes and a store clear
 +  task automatic test_peak();
 +    int high;
@@ -435,6 +469,7 @@ diff -ruN a/tb/mdc_tb_peak.svh b/tb/mdc_tb_peak.svh
 +    write_while_alternating(30);
 +    one_cycle_rise(top);
 +    write_while_rising();
++    write_while_still(8);
 +
 +    // a store clear leaves the register as it was
 +    peak_restart();
