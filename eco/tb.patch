@@ -743,7 +743,7 @@ diff -ruN a/tb/mdc_tb_pkg.sv b/tb/mdc_tb_pkg.sv
 diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
 --- a/tb/mdc_tb_tests.svh
 +++ b/tb/mdc_tb_tests.svh
-@@ -578,7 +578,7 @@
+@@ -579,7 +579,7 @@
      reg_write(REG_STATUS, '1);
      reg_write(REG_OCCUPANCY, 32'h5);
      for (int i = 0; i < 5; i++) begin
@@ -752,7 +752,7 @@ diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
        reg_check(address);
        reg_write(address, 32'(random.next32()));
      end
-@@ -914,6 +914,8 @@
+@@ -931,6 +931,8 @@
        "ring_reset":  test_ring_reset();
        "both_resets": test_both_resets();
        "alignment":   test_alignment();

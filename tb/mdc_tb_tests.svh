@@ -2,6 +2,7 @@
 
 `include "mdc_tb_rows.svh"
 `include "mdc_tb_forged.svh"
+`include "mdc_tb_frees.svh"
 
   // Random traffic, returns and register reads
   task automatic test_random();
@@ -630,6 +631,19 @@
     reg_check(REG_THRESHOLD);
     reg_check(REG_STATUS);
 
+    // A forwarded request followed in the same burst by a write for this node. The node must
+    // drop the write, because its command word does not follow an idle cycle.
+    while (!ring.idle())
+      @(negedge ring_clk);
+    command = ring_command(RING_REQUEST, 1'b0, 3, REG_THRESHOLD);
+    ring.request(command, 32'd12);
+    ring.outgoing.insert(2, '{valid: 1'b1, data: ring_command(RING_REQUEST, 1'b1, 0, REG_THRESHOLD)});
+    ring.outgoing.insert(3, '{valid: 1'b1, data: 32'd123});
+    while (!ring.finished)
+      @(negedge ring_clk);
+    ring_cycles(RING_ANSWER_CYCLES);
+    reg_check(REG_THRESHOLD);
+
     // a request that arrives while the node waits on the core is dropped
     while (!ring.idle())
       @(negedge ring_clk);
@@ -909,6 +923,9 @@
       "clear":       test_clear();
       "errors":      test_errors();
       "forged":      test_forged();
+      "frees":       test_frees();
+      "climb_even":  test_climb(0);
+      "climb_odd":   test_climb(1);
       "regs":        test_regs();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
