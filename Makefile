@@ -105,30 +105,39 @@ $(GDS): $(STAMPS)/gds
 gds: $(GDS)
 
 # Layout pictures
-runs/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
+# Release 1.0's go straight into runs/, the derivative's take its name in front.
+PICTURES := $(addprefix runs/$(PICTURE_PREFIX),placed.png routed.png layout.png congestion.png)
+runs/$(PICTURE_PREFIX)placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	$(call logged,picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
-runs/routed.png: $(BUILD)/final.def flow/picture.tcl
+runs/$(PICTURE_PREFIX)routed.png: $(BUILD)/final.def flow/picture.tcl
 	$(call logged,routed_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(PICTURE) flow/picture.tcl)
-runs/layout.png: $(BUILD)/final.def flow/layout_picture.py
+runs/$(PICTURE_PREFIX)layout.png: $(BUILD)/final.def flow/layout_picture.py
 	$(call logged,layout_picture,python3 flow/layout_picture.py --def $< \
 		--views $(TECH)/libraries.tcl --out $@)
-runs/congestion.png: $(BUILD)/global_route.def flow/congestion.py
+runs/$(PICTURE_PREFIX)congestion.png: $(BUILD)/global_route.def flow/congestion.py
 	$(call logged,congestion,python3 flow/congestion.py --def $< --views $(TECH)/libraries.tcl \
 		--congestion $(REPORTS)/global_route.congestion.rpt --out $@)
-picture: runs/placed.png
-pictures: runs/placed.png runs/routed.png runs/layout.png runs/congestion.png
+picture: runs/$(PICTURE_PREFIX)placed.png
+pictures: $(PICTURES)
 
-# Equivalence of the placed netlist and the RTL
-EQUIVALENCE_DIR := $(BUILD)/equivalence
-$(EQUIVALENCE_DIR)/passed: $(BUILD)/detail_place.v $(NETLIST) tools/equiv_job.py
-	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
-	$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $< \
-		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(EQUIVALENCE_DIR) \
+# Equivalence of the placed and the final netlist with the RTL
+# $(call equivalence_rule,NETLIST,FOLDER)
+define equivalence_rule
+$(2)/passed: $(1) $(NETLIST) tools/equiv_job.py
+	@rm -rf $(2) && mkdir -p $(2)
+	$$(call logged,$(notdir $(2))_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) \
+		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(2) \
 		--threads $(THREADS) --files $(RTL_FILES))
-	$(call logged,equivalence,cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
-	@tail -3 $(LOGS)/equivalence.log
-	@touch $@
+	$$(call logged,$(notdir $(2)),cd $$$$(realpath $(2)) && $(EQUIVALENCE) job.yaml)
+	@tail -3 $(LOGS)/$(notdir $(2)).log
+	@touch $$@
+endef
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+$(eval $(call equivalence_rule,$(BUILD)/detail_place.v,$(EQUIVALENCE_DIR)))
+$(eval $(call equivalence_rule,$(BUILD)/final.v,$(BUILD)/equivalence_final))
 equivalence: $(EQUIVALENCE_DIR)/passed
+equivalence-final: $(BUILD)/equivalence_final/passed
+.PHONY: equivalence-final
 
 # Early sign-off on the placed layout
 early: $(BUILD)/detail_place.def
@@ -142,18 +151,22 @@ endif
 # Ten-bank derivative's source
 include flow/derivative.mk
 
-# Whole sign-off from a clean checkout, of release 1.0 and of its ECO, release 1.1
+# Whole sign-off from a clean checkout: release 1.0, its ECO release 1.1 and the ten-bank derivative
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the two levels then run one after the other,
-# since both write that file.
+# The command runs on the three levels side by side. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv; the levels then run one after the other, since each writes that file.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN)
+SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN) $(DERIVATIVE)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
-	eco-own-checks eco-rc-correlation
-signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST)
+	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
+	mdc10-rc-correlation mdc10-stage-margins
+.PHONY: derivative-layout
+derivative-layout:
+	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) derivative-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
@@ -186,7 +199,7 @@ signoff-bench:
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
-		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl \
+		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl $(LEVEL_SETTINGS) \
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl
 
 # The same check on settings that miss the targets, which must fail
@@ -198,7 +211,7 @@ check-floorplan-case: $(BUILD)/detail_place.def
 # A sensor corridor narrower than the one built, which must fail on its blockages
 check-floorplan-corridor-case: $(BUILD)/detail_place.def
 	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $< \
-		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl tests/cases/floorplan_corridor_narrow.tcl \
+		--chains $(REPORTS)/scan_chains.txt --settings flow/settings.tcl $(LEVEL_SETTINGS) tests/cases/floorplan_corridor_narrow.tcl \
 		--layers $(TECH)/layers.tcl --libraries $(TECH)/libraries.tcl > $(REPORTS)/corridor_case.txt || true
 	@grep '^FAIL' $(REPORTS)/corridor_case.txt
 	@grep -q '^FAIL  routing blockage on M3 over the sensor corridor' $(REPORTS)/corridor_case.txt \
@@ -207,7 +220,8 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start
+	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start \
+	mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -224,3 +238,12 @@ clean:
 # Hand-off views
 include flow/handoff.mk
 
+
+# Supply feed points under the bump pads, for the level's sign-off set-up
+# The file is committed; run this after a change of outline or grid and commit the result.
+.PHONY: feed-points
+feed-points: $(BUILD)/grid.def
+	@{ echo "# Supply feed points under the bump pads of $(DESIGN)'s outline, written by flow/bumps.py from"; \
+		echo "# $(DESIGN)'s grid by make feed-points"; echo "[power]"; python3 flow/bumps.py --def $<; } > signoff/$(DESIGN).power.toml.new
+	@mv signoff/$(DESIGN).power.toml.new signoff/$(DESIGN).power.toml
+	@echo "feed-points: wrote signoff/$(DESIGN).power.toml"
