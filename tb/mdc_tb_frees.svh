@@ -76,6 +76,36 @@
     end
   endtask
 
+  // Free two rows of the climbing bank and let two vectors back to back take two rows again.
+  // Rows that the bank does not hold are left alone.
+  function automatic bit holds_row(input int rows[$], input int row);
+    int found[$] = rows.find_first_index(item) with (item == row);
+    return found.size() > 0;
+  endfunction
+
+  task automatic refill_two_rows(input int bank, input int first, input int second, inout int rows[$],
+                                 inout int highest, output bit stored);
+    int given;
+    stored = 1'b1;
+    if (first == second || !holds_row(rows, first) || !holds_row(rows, second))
+      return;
+    rows = rows.find(item) with (item != first && item != second);
+    free_single_row(bank, first);
+    free_single_row(bank, second);
+    given = model.handles_total;
+    ingress.queued = 2;
+    for (int wait_cycles = 0; wait_cycles < 40 && model.handles_total < given + 2; wait_cycles++)
+      @(negedge core_clk);
+    if (model.handles_total < given + 2) begin
+      fail($sformatf("[core %0d] stimulus: two vectors not stored after rows %0d and %0d of bank %0d were freed",
+                     model.cycle, first, second, bank));
+      stored = 1'b0;
+      return;
+    end
+    keep_bank_rows(bank, rows, highest);
+    settle_store();
+  endtask
+
   // One bank climbs alone: each three-chunk vector puts one chunk in it and two in the spare
   // banks, which are freed at once. Vectors come in runs, so the bank takes rows in runs and
   // the search for the second free row and the pending row's mask meet every part of it.
@@ -91,7 +121,7 @@
     int holes[$];
     int highest = -1;
     int accepted;
-    int given;
+    bit stored;
     logic [31:0] disabled = others_disabled(bank, reads, spare);
 
     reg_write(REG_BANK_DISABLE, disabled);
@@ -137,8 +167,10 @@
     reg_check(REG_STALL_BANKS);
     reg_check(REG_STALL_THRESHOLD);
 
-    // Free the rows from 246 up, which leaves room to admit two vectors, then each lower row in
-    // random order with the top row, and refill both.
+    // Free the rows from 246 up, which leaves room to admit two vectors. Then free each lower
+    // row in random order with the top row, and let two vectors back to back take both rows
+    // again. Then do the same with each even row and the row above it, from row 0 up, so the
+    // rows above the pair are in use when the second of the two is searched.
     rows.sort();
     while (rows.size() > 0 && rows[rows.size() - 1] >= 246) begin
       free_single_row(bank, rows[rows.size() - 1]);
@@ -148,29 +180,15 @@
     holes = rows;
     holes.shuffle();
     foreach (holes[h]) begin
-      int hole = holes[h];
-      int top;
-      int found[$];
       rows.sort();
-      top = rows[rows.size() - 1];
-      found = rows.find_first_index(row) with (row == hole);
-      if (found.size() == 0 || hole == top)
-        continue;
-      rows.delete(found[0]);
-      void'(rows.pop_back());
-      free_single_row(bank, hole);
-      free_single_row(bank, top);
-      given = model.handles_total;
-      ingress.queued = 2;
-      for (int wait_cycles = 0; wait_cycles < 40 && model.handles_total < given + 2; wait_cycles++)
-        @(negedge core_clk);
-      if (model.handles_total < given + 2) begin
-        fail($sformatf("[core %0d] stimulus: two vectors not stored for the hole in row %0d of bank %0d",
-                       model.cycle, hole, bank));
+      refill_two_rows(bank, holes[h], rows[rows.size() - 1], rows, highest, stored);
+      if (!stored)
         break;
-      end
-      keep_bank_rows(bank, rows, highest);
-      settle_store();
+    end
+    for (int row = 0; row + 1 < holes.size(); row += 2) begin
+      refill_two_rows(bank, row, row + 1, rows, highest, stored);
+      if (!stored)
+        break;
     end
     dequeue_mode = DEQUEUE_OFF;
     pinned_handle = '0;
