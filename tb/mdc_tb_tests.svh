@@ -1,6 +1,8 @@
 // Compressor test sequences
 
 `include "mdc_tb_rows.svh"
+`include "mdc_tb_forged.svh"
+`include "mdc_tb_frees.svh"
 
   // Random traffic, returns and register reads
   task automatic test_random();
@@ -634,6 +636,19 @@
     reg_check(REG_THRESHOLD);
     reg_check(REG_STATUS);
 
+    // A forwarded request followed in the same burst by a write for this node. The node must
+    // drop the write, because its command word does not follow an idle cycle.
+    while (!ring.idle())
+      @(negedge ring_clk);
+    command = ring_command(RING_REQUEST, 1'b0, 3, REG_THRESHOLD);
+    ring.request(command, 32'd12);
+    ring.outgoing.insert(2, '{valid: 1'b1, data: ring_command(RING_REQUEST, 1'b1, 0, REG_THRESHOLD)});
+    ring.outgoing.insert(3, '{valid: 1'b1, data: 32'd123});
+    while (!ring.finished)
+      @(negedge ring_clk);
+    ring_cycles(RING_ANSWER_CYCLES);
+    reg_check(REG_THRESHOLD);
+
     // a request that arrives while the node waits on the core is dropped
     while (!ring.idle())
       @(negedge ring_clk);
@@ -776,6 +791,26 @@
       reg_check(REG_THRESHOLD);
     end
 
+    // A request sent while a ring reset is on, with the master idle when it began. The node
+    // drops its words, so the master must see it lost and repeat it.
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] value = 32'(random.range(200, 700));
+      while (!ring.idle())
+        @(negedge ring_clk);
+      fork
+        ring_reset();
+        begin
+          @(negedge ring_rst_n);
+          ring_cycles(delay);
+          $display("[ring %0d] write of THRESHOLD %0d sent %0d cycles into a ring reset", ring.cycle,
+                   value, delay);
+          reg_write(REG_THRESHOLD, value);
+        end
+      join
+      wait_ring_running();
+      reg_check(REG_THRESHOLD);
+    end
+
     // a request in the first cycle after the ring reset
     words.push_back(ring_command(RING_REQUEST, 1'b1, 0, REG_THRESHOLD));
     words.push_back(32'd500);
@@ -892,6 +927,10 @@
       "disable":     test_disable();
       "clear":       test_clear();
       "errors":      test_errors();
+      "forged":      test_forged();
+      "frees":       test_frees();
+      "climb_even":  test_climb(0);
+      "climb_odd":   test_climb(1);
       "regs":        test_regs();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
