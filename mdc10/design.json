@@ -60,15 +60,15 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +ring_ns=4.03 +ring_phase_ns=0.611",
       "+test=workload",
-      "+test=full +seed=3",
+      "+test=full,climb_odd +seed=3",
       "+test=disable +seed=4",
       "+test=clear +seed=5",
-      "+test=errors +seed=6",
+      "+test=errors,forged,frees +seed=6",
       "+test=regs,peak +seed=7 +ring_ns=3.97",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=both_resets,peak_resets +seed=10",
-      "+test=alignment,upper_rows +seed=11"
+      "+test=alignment,upper_rows,climb_even +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
