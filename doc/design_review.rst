@@ -385,3 +385,63 @@ what was done with them:
      - low
      - cited by title and section
      - reading
+
+Ten-bank derivative
+-------------------
+
+The derivative's section of the plan was reviewed before design work by a reviewer who had no
+part in it and worked from the requirements, the whole plan and the released design's documents
+and run records, hunting for failures against the budgets and at the sizing parameter's limit.
+The findings and what was done with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-10
+     - The paths that grow with the bank count had no margin at ten banks. The bank rank
+       (``free_rows`` to ``rank_q``) had +29.8 ps at placement in run 005 and ``d1_handle`` to
+       ``next_row`` +30.6 ps at global route in run 006, and at ten banks the count adds nine
+       inputs, the read-set lookup has ten entries and the fifth column adds 40 to 75 um. With
+       placement reading 21.4 ps above sign-off (run 010), a placed -20 ps would sign off near
+       -41 ps.
+     - high
+     - Placed slack at the slow corner must be at least +22 ps before detailed routing and before
+       the outline is fixed, or the derivative's own RTL patch restructures the paths. The flow
+       reports both paths at placement, global route and on the final layout.
+     - runs 013 and 014: both paths on three trial floorplans, on the built layout at each stage,
+       and on sign-off's parasitics (``make growing-paths``)
+     - placed +68.8 and +99.5 ps on the built layout (+51.7 and +124.1 ps on
+       the chosen trial), sign-off +60.3 and +113.8 ps, so no RTL patch
+   * - DR-11
+     - The plan listed the RC correlation among the targets that hold for ``mdc10``, but the
+       long-net share missed on release 1.0 (81.3% of 11,355 against 90%) and release 1.1 (81.2%)
+       after three attempts, with the estimate that ``mdc10`` uses, so ``make signoff`` fails on it.
+     - high
+     - The long-net share is expected to miss on ``mdc10`` for release 1.0's cause. It stands in
+       signoff/pending with its measured figure, and ``mdc10`` is not signed off while it stands.
+     - run 013 and run 014: the RC correlation on the ``mdc10`` layout
+     - 80.9% of 13,657 nets (run 013) and 81.0% of 13,684 (run 014) against
+       90%, in signoff/pending; ``mdc10`` is not signed off
+
+The testbench and the reference model run at ten banks on the derivative's patched copy, with
+the bank count read from ``ID`` (0x4D44020A). ``make mdc10-model-test`` runs the reference
+model's 26 tests at ten banks, among them one that disables each bank in turn and reads it back. The
+twelve bench runs of ``mdc10`` cover every test, with admission at ``Bcap`` = 1,255, disable
+masks across all ten banks and banks 8 and 9 at row 249. The sign-off bench, coverage and mutant
+checks pass on ``mdc10`` (run 014): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30
+and 18 of 20 in control logic. The two survivors are lost resets that no legal reset can show,
+as in release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the
+allocation, zero from the second cycle of a core reset. The other is the core-side stage of the
+ring bridge's request synchronizer, whose input the ring half drops within three ring cycles of
+seeing the core reset, long before the minimum core reset ends.
+
+The same review corrected smaller errors in the plan: the keep-out box is taken from the die as
+in release 1.0, the west pair at the west edge leaves less than a column before a straight sensor
+corridor, bank b + 5 stands above bank b, and each of the ten SRAMs is taken at 6 mW.
