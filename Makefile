@@ -155,11 +155,13 @@ include flow/derivative.mk
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
-# The command runs on the three levels side by side. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv; the levels then run one after the other, since each writes that file.
+# The command runs on two levels side by side, the derivative first, because three at once took
+# all 47 GB of memory. SIGNOFF_FLAGS=--record renews runs/signoff.csv; the levels then run one
+# after the other, since each writes that file.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DESIGN) $(ECO_DESIGN) $(DERIVATIVE)
+SIGNOFF_LEVELS := $(DERIVATIVE) $(DESIGN) $(ECO_DESIGN)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins
@@ -170,12 +172,9 @@ signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) derivative-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
-	for level in $(SIGNOFF_LEVELS); do \
-		command="signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
-		if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then $$command > build/signoff/$$level.log 2>&1 || true; \
-		else $$command > build/signoff/$$level.log 2>&1 & fi; \
-	done; \
-	wait; \
+	parallel=$(SIGNOFF_PARALLEL); [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && parallel=1; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $$parallel -I LEVEL sh -c \
+		'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/LEVEL.log 2>&1' || true; \
 	for level in $(SIGNOFF_LEVELS); do \
 		cat build/signoff/$$level.log; \
 		grep -q '^SIGNOFF PASS' build/signoff/$$level.log || failed="$$failed command:$$level"; \
