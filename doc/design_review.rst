@@ -386,6 +386,107 @@ what was done with them:
      - cited by title and section
      - reading
 
+Testbench findings after release 1.1
+------------------------------------
+
+After release 1.1 the testbench itself was held against the interface specification, the
+reference model's tests and a mutant draw at another seed. The findings below are faults or gaps
+of the testbench, and in one case of the specification, which did not say what the block does.
+The RTL of both releases is unchanged. The mutant figures come from ``signoff run
+signoff/mdc_eco.toml --only lock,design,bench,coverage,mutants`` with the seed given, and from the
+same run on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - TB-1
+     - The ring master of the testbench hung on a request sent during a ring reset that began
+       with the master idle. The node dropped the request's words, and the master waited for an
+       answer until the watchdog ended the run at 100 us (a write of ``THRESHOLD`` sent three
+       ring cycles into the reset).
+     - medium
+     - The master takes a request as lost when it was sent during a ring reset or when the node
+       dropped its words, and the register tasks repeat it, as the interface specification's
+       master time-out does. A request that is neither answered nor dropped now fails after 40
+       ring cycles instead of hanging.
+     - ``+test=ring_reset``: a write of ``THRESHOLD`` sent in each of the first twelve ring
+       cycles after a ring reset begins, with the master idle
+     - writes sent 0 to 9 cycles into the reset are lost and repeated, those at 10 and 11 are
+       served; passes on both releases
+   * - TB-2
+     - The interface specification did not say what the block does with a well-formed handle
+       that it never gave out. The RTL serves it by its fields alone: it reads the rows that the
+       handle names as they are, and a last copy frees those in use, whichever vector holds
+       them. A last copy returned in the cycle before the handle of a vector that takes one of
+       its rows is given finds that row free. It counts a double free and returns the row to the
+       free rows while ``OCC`` still counts it, so ``OCC`` stays one too high until a store
+       clear, and an allocation in that bank two cycles later gives one row to two vectors.
+     - medium
+     - None in the RTL, which is released. The interface specification (section Dequeue) now
+       gives the reads, the frees and what a row holds, and forbids that return. The bench model
+       keeps the chunk last written to each row and checks such reads slot by slot, and the
+       reference model follows the rule.
+     - ``+test=forged`` in the errors run: rows of several vectors in one handle, freed rows, rows
+       across a store clear, and a last copy returned a cycle before the other handle is given;
+       the reference model's test of the same
+     - passes on both releases. The run fails with the rule left out of the bench model
+       (``DOUBLE_FREE`` reads 1, expected 0) and with the packed position off by one (10 slots
+       differ). The two vectors on one row were seen only with the RTL's assertions off, because
+       ``a_lowest_is_next`` fails first.
+   * - TB-3
+     - A restart of ``PEAK_OCCUPANCY`` from ``OCC`` of the write's own cycle *w* instead of
+       *w* − 1 passes every bench run. Only the reference model's tests catch it.
+     - low
+     - None is possible at the ports. That restart is what a correct block gives when the write
+       takes effect one cycle later, and the specification leaves that cycle free within the
+       access window. A restart from *w* − 2 looks like a write one cycle earlier. The bench
+       now writes once with ``OCC`` still over the whole access, just after a fall, so that its
+       bounds close on one value.
+     - ``+test=peak`` on release 1.1; the reference model's peak tests for the cycle-exact rule
+     - hand mutants: restarts from *w* and *w* − 2 pass the new case, as the window allows. A
+       restart from ``OCC`` 32 cycles old fails the case of a write while ``OCC`` falls, and the
+       new case when that one is left out (``PEAK_OCCUPANCY`` reads 434, expected 416). The
+       reference model's tests fail the *w* mutant in 2 of 6.
+   * - TB-4
+     - The mutant draw at seed 3 caught 23 of 30 on release 1.1, below the bar of 26. All seven
+       survivors lay in the banks' free rows: the free-row search and the pending row's mask in
+       rows 156 to 247 of banks 0, 3, 4 and 5, a row of bank 2 stuck in use, and the room
+       compare of bank 5. Only banks 4, 6 and 7 reached the upper rows, never with allocations
+       in back-to-back cycles, and no test freed every row of a bank.
+     - medium
+     - Tests of the free path. ``+test=frees`` frees every row of every bank while it is free,
+       returns last copies against earlier copies, twice back to back and a cycle apart, with and
+       without vectors placed meanwhile, and in every cycle around a store clear. In
+       ``+test=climb_even`` and ``+test=climb_odd`` each bank climbs alone with six banks enabled
+       to four free rows, in runs of allocations with rows freed meanwhile, and both stall
+       counters are counted there. Each row is then freed with the top row and refilled, each
+       even row with the next one, and every row is freed. ``+test=regs`` also drops a write that
+       follows a forwarded request in one burst.
+     - the full, errors and alignment runs, which now hold these tests
+     - seed 3: 30 of 30 and 19 of 20 (was 23 of 30 and 19 of 20). Seed 5: 29 of 30 and 19 of 20.
+       Default draws: 30 of 30 and 18 of 20 on each release. The survivors are listed below.
+
+The survivors of these draws, with the reason that no test catches them:
+
+* Seed 5: the flag that two rows of rows 224 to 239 of bank 2 are free, stuck at 0. The second
+  free row is then taken from rows 240 to 255, and it is still a free row unless those sixteen
+  rows are all in use while two rows below them are free. That takes 254 rows in the bank, and
+  the deepest climb, one bank alone with six banks enabled, reaches 253.
+* Seed 5, control draw: ``d2_valid`` stuck at 1 in the free enable. A bank reads only in the
+  cycle after ``D1`` held a handle, when ``d2_valid`` is high, so no free depends on it.
+* Seed 3, control draw: ``scan_mode`` stuck at 0 in the core reset synchronizer's bypass, which
+  shows only in test mode.
+* Default draws, control draw: two lost resets, of ``pending_q`` in bank 4 and of the first stage
+  of the bridge's request synchronizer, which only a reset shorter than the specified minimum
+  would show.
+
 Ten-bank derivative
 -------------------
 
