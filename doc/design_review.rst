@@ -258,10 +258,11 @@ argument rests on three properties of the RTL:
 
 Suppose that bank X takes row 249. Its free rows are searched a cycle ahead, so X held rows 0 to
 248 a cycle earlier and holds at least 248 rows. The vector that takes the row has at most three
-chunks and at most three banks are read, so at least *E* − 6 other enabled banks hold at least
-244 rows each. X and these banks form a set H. One more such bank would exceed ``Bcap`` + 3, so
-H has exactly *E* − 5 banks, and only a few rows lie outside H (column "outside H" below). A vector that has a chunk outside H has at most two in
-H, so almost every row of H belongs to a vector that lies wholly in H. Call these vectors F.
+chunks and at most three banks are read, so at least *E* − 6 other enabled banks hold at least 244
+rows each. X and these banks form a set H. One more such bank would exceed ``Bcap`` + 3, so H has
+exactly *E* − 5 banks, and only a few rows lie outside H (column "outside H" below). A vector that
+has a chunk outside H has at most two in H, so almost every row of H belongs to a vector that lies
+wholly in H. Call these vectors F.
 
 Now take the member of F that was placed last, and a bank Y of H that it went to. When it was
 placed, every other member of F was already stored, so Y held all of its F rows but one and the
@@ -326,10 +327,19 @@ both *E*\ :sub:`T` = *E* and *E*\ :sub:`T` = 10, where the bound is 1,258:
      - 1,153 + 2 × 171 = 1,495
 
 Every figure of the last two columns is above its bound, ``Bcap`` + 3 for *E* banks and 1,258,
-which the store cannot exceed when that vector is placed, so no bank takes row 249. Malformed handles change nothing here, because they only read. The deepest climb of the testbench with issued handles
-(``+test=full``, where all but the two lowest unread banks climb with three-chunk vectors while
-the two lowest take the other chunks) reaches 184 rows in banks 5 and 6 with 8 banks, and 204
-rows in banks 5 and 6 with 10 banks.
+which the store cannot exceed when that vector is placed, so no bank takes row 249. Malformed
+handles change nothing here, because they only read. The deepest climb of the testbench with
+issued handles (``+test=full``, where all but the two lowest unread banks climb with three-chunk
+vectors while the two lowest take the other chunks) reaches 184 rows in banks 5 and 6 with 8
+banks, and 204 rows in banks 5 and 6 with 10 banks.
+
+The first property understates the bound. The vector accepted in the cycle of the comparison is not
+yet counted in it, so two vectors of three chunks can follow one comparison and ``OCC`` can reach
+``Bcap`` + 6 when a vector is placed (a bank of the ``+test=climb_odd`` run reaches 253 rows with
+``Bcap`` = 251, with handles that each free part of a vector). With ``Bcap`` + 6, at most three
+more rows lie outside H, the F rows fall by at most six, and the store in the last two columns
+falls by some tens of rows, while every margin in the table is more than 200 rows, so the
+conclusion stands. The table was not worked again.
 
 Release 1.1: peak occupancy
 ---------------------------
@@ -531,17 +541,17 @@ The findings and what was done with them:
      - 80.9% of 13,657 nets (run 013) and 81.0% of 13,684 (run 014) against
        90%, in signoff/pending; ``mdc10`` is not signed off
 
-The testbench and the reference model run at ten banks on the derivative's patched copy, with
-the bank count read from ``ID`` (0x4D44020A). ``make mdc10-model-test`` runs the reference
-model's 26 tests at ten banks, among them one that disables each bank in turn and reads it back. The
-twelve bench runs of ``mdc10`` cover every test, with admission at ``Bcap`` = 1,255, disable
-masks across all ten banks and banks 8 and 9 at row 249. The sign-off bench, coverage and mutant
-checks pass on ``mdc10`` (run 014): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30
-and 18 of 20 in control logic. The two survivors are lost resets that no legal reset can show,
-as in release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the
-allocation, zero from the second cycle of a core reset. The other is the core-side stage of the
-ring bridge's request synchronizer, whose input the ring half drops within three ring cycles of
-seeing the core reset, long before the minimum core reset ends.
+The testbench and the reference model run at ten banks on the derivative's patched copy, with the
+bank count read from ``ID`` (0x4D44020A). ``make mdc10-model-test`` runs the reference model's 26
+tests at ten banks, among them one that disables each bank in turn and reads it back. The twelve
+bench runs of ``mdc10`` cover every test, with admission at ``Bcap`` = 1,255, disable masks across
+all ten banks and banks 8 and 9 at row 249. The sign-off bench, coverage and mutant checks pass on
+``mdc10`` (run 014): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30 and 18
+of 20 in control logic. The two survivors are lost resets that no legal reset can show, as in
+release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the allocation, zero
+from the second cycle of a core reset. The other is the core-side stage of the ring bridge's
+request synchronizer, whose input the ring half drops within three ring cycles of seeing the core
+reset, long before the minimum core reset ends.
 
 The same review corrected smaller errors in the plan: the keep-out box is taken from the die as
 in release 1.0, the west pair at the west edge leaves less than a column before a straight sensor
