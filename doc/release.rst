@@ -162,3 +162,7 @@ Limitations
 * The RC correlation compares setup paths in functional mode at the slow corner only.
 * The sensor corridor provides for 16 signals on M3 and M4 (doc/integration.rst). More need a
   wider corridor and a new layout.
+* Found after release: a last copy of a handle that the block never gave out, returned in the
+  cycle before another vector's handle that takes one of its rows is given, leaves ``OCC`` one
+  too high until a store clear and can give one row to two vectors. Releases 1.0 and 1.1 keep
+  this, and the interface specification now forbids that return (doc/design_review.rst, TB-2).
