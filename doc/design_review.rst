@@ -546,7 +546,7 @@ bank count read from ``ID`` (0x4D44020A). ``make mdc10-model-test`` runs the ref
 tests at ten banks, among them one that disables each bank in turn and reads it back. The twelve
 bench runs of ``mdc10`` cover every test, with admission at ``Bcap`` = 1,255, disable masks across
 all ten banks and banks 8 and 9 at row 249. The sign-off bench, coverage and mutant checks pass on
-``mdc10`` (run 014): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30 and 18
+``mdc10`` (runs 014 and 015): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30 and 18
 of 20 in control logic. The two survivors are lost resets that no legal reset can show, as in
 release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the allocation, zero
 from the second cycle of a core reset. The other is the core-side stage of the ring bridge's

@@ -244,3 +244,41 @@ signed off.
 
 What was not checked in these runs: the hand-off views of mdc10 (LEF, Liberty, SPEF, SDC) were
 not written, and the DRC of the sign-off command sampled 150 of the die's 750 windows.
+
+Run 015: make signoff on three levels from a clean checkout
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=4`` in a clean checkout of commit 4cb3301 rebuilt release 1.0, release
+1.1's ECO and ``mdc10`` from their sources. The three levels then ran the sign-off command side by
+side and took all 47 GB of memory within four minutes, so the run was stopped. From commit
+e1f0da9 the command runs on two levels at a time, the derivative first. The same checkout was
+brought to e1f0da9, which changed only the sign-off recipe, and ``make signoff`` was run again.
+The flows were current, so it went straight to the command.
+
+The three final DEFs are release 1.0's (sha256 e8dc603ad3aa), release 1.1's (9a1d3f0f481d) and
+run 014's ``mdc10`` (398f1cf816d0):
+
+::
+
+   SIGNOFF PASS mdc10: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release-layout-check: build/mdc/final.def is release 1.0's (sha256 e8dc603ad3aa)
+   release-layout-check: build/mdc_eco/final.def is release 1.1's (sha256 9a1d3f0f481d)
+   own-checks: 8 passed, 0 failed                      (each of mdc, mdc_eco, mdc10)
+   all floorplan and scan targets held                 (mdc_eco, mdc10)
+   stage_margins: PASS                                 (mdc: +21.4, -8.7, +4.6 ps; mdc10: +12.5, -7.7, -12.6 ps)
+   nets over 20.0 um within 15%   81.3% of 11355   FAIL (mdc)
+   nets over 20.0 um within 15%   81.2% of 11361   FAIL (mdc_eco)
+   nets over 20.0 um within 15%   81.0% of 13684   FAIL (mdc10)
+   signoff: not signed off, failed: rc-correlation eco-rc-correlation mdc10-rc-correlation
+
+The command's part took 86 minutes with two levels at a time on 4 jobs each. The equivalence
+parts (release 1.1's final netlist, ``mdc10``'s placed and final netlists) had been run to
+EQUIVALENT in the same checkout while the command ran, so ``make signoff`` found them current.
+
+``mdc10``'s figures are those of run 014, its record included: setup +39.8 ps, hold +7.1 ps,
+IR drop 1.95%, coverage 100% of lines and 98.7% of branches, mutants 30 of 30 and 18 of 20. The
+only miss of ``make signoff`` is the long-net share of the RC correlation on each layout, which
+stands in signoff/pending. CI from a fresh clone with an empty HOME passed its 18 steps in 16
+minutes at commit c95d420, beside this run.

@@ -162,3 +162,14 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 38,671
      - 013-ten-bank-derivative.rst
+   * - 015
+     - e1f0da9
+     - make signoff from a clean checkout of three levels: releases 1.0 and 1.1 with their DEFs,
+       ``mdc10`` as run 014; SIGNOFF PASS on all three, every part but the long-net share passes
+     - +39.8 (mdc10), +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +7.1 (mdc10), +6.0 (1.0, 1.1)
+     - 0
+     - 0
+     - 38,671 (mdc10)
+     - 013-ten-bank-derivative.rst
