@@ -82,3 +82,10 @@ min = 1.0
 [[goal]]
 figure = "bench_dequeue_latency_cycles"
 max = 5
+
+# Outline fixed once placed timing met the derivative's bar: die of 292.788 x 246.240 um
+# (core 288.468 x 241.920 um at 52%, 1.2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 72095
+max = 72097
