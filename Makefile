@@ -158,6 +158,10 @@ include flow/derivative.mk
 # The command runs on two levels side by side, the derivative first, because three at once took
 # all 47 GB of memory. SIGNOFF_FLAGS=--record renews runs/signoff.csv; the levels then run one
 # after the other, since each writes that file.
+# The recipe calls make through part_make, a name that holds no reference to MAKE, so that
+# make -n prints the recipe instead of running it (make runs any recipe line that names MAKE,
+# even under -n, and this one runs the command for over an hour).
+part_make := $(MAKE) --no-print-directory
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
@@ -181,7 +185,7 @@ signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) derivative-layout
 	done; \
 	for part in $(SIGNOFF_PARTS); do \
 		echo "=== signoff: $$part"; \
-		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+		$(part_make) $$part || failed="$$failed $$part"; \
 	done; \
 	echo "=== signoff: summary"; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -225,7 +229,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(part_make) $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "=== ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
