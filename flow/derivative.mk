@@ -4,6 +4,8 @@ DERIVATIVE := mdc10
 DERIVATIVE_SRC := build/$(DERIVATIVE)/src
 DERIVATIVE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard mdc10/*.patch))
 DERIVATIVE_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*.ini) tests/cases/model_pack.txt
+# Release 1.2's final DEF, which later work must rebuild unchanged (release-layout-check)
+DERIVATIVE_RELEASE_DEF_SHA256 := 398f1cf816d09c81129febcd206f51a03a7a1a383b5525300757a97c6d2f35a8
 DERIVATIVE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("mdc10/design.json"))["files"]))')
 
 .PHONY: mdc10-source mdc10-model-test mdc10-signoff-bench mdc10-random-start
@@ -34,6 +36,14 @@ mdc10-signoff-bench: $(DERIVATIVE_SRC)/applied
 # Four-state runs of the derivative's bench from random start states
 mdc10-random-start: $(DERIVATIVE_SRC)/applied
 	python3 tb/random_start.py --design mdc10/design.json --seeds 2 --out build/tb/random_start_$(DERIVATIVE)
+
+# Hand-off views of release 1.2 with their read-backs, beside release 1.0's and 1.1's
+.PHONY: derivative-handoff
+derivative-handoff:
+	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) views views-check
+ifeq ($(LEVEL),mdc)
+handoff: derivative-handoff
+endif
 
 # Any other target on the derivative's level, such as mdc10-place
 mdc10-%:

@@ -110,7 +110,8 @@ ECO_RELEASE_DEF_SHA256 := 9a1d3f0f481d42df4dba19ef41407dde07f6abd48158584db19572
 .PHONY: release-layout-check
 release-layout-check:
 	@failed=0; \
-	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_BUILD)/final.def $(ECO_RELEASE_DEF_SHA256)"; do \
+	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_BUILD)/final.def $(ECO_RELEASE_DEF_SHA256)" \
+		"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)"; do \
 		set -- $$entry; \
 		digest=$$(sha256sum < $$2 | cut -d' ' -f1) || digest=missing; \
 		if [ "$$digest" = "$$3" ]; then echo "release-layout-check: $$2 is release $$1's (sha256 $${digest:0:12})"; \
@@ -121,6 +122,7 @@ release-layout-check:
 # Hand-off views of release 1.1, by the release's view rules and read-backs on the ECO's build
 ECO_HANDOFF_KEPT := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_GDS) $(TECH_FILES)
 .PHONY: eco-handoff
+handoff: eco-handoff
 eco-handoff: $(ECO_GDS) $(ECO_FINAL)
 	@env $(addprefix -u ,$(filter VIEW_%,$(.VARIABLES))) $(MAKE) --no-print-directory views views-check BUILD=$(ECO_BUILD) \
 		TECH=$(TECH) $(addprefix -o ,$(ECO_HANDOFF_KEPT)) 2>&1 | { grep -v 'recipe for target' || true; }

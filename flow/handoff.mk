@@ -51,7 +51,8 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(VIEWS_SPEF) $$(HANDOFF_SDC_$$*)
 	@$(call views_run,$(HANDOFF),constraints,VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_SDC_$*) $(PLACE_ROUTE),constraints_$*)
 
 views: $(HANDOFF_VIEWS)
-handoff: views views-check eco-handoff
+# Release 1.0's level adds release 1.1's and 1.2's views (flow/function_eco.mk, flow/derivative.mk).
+handoff: views views-check
 
 # Read-back of the views
 # Each check reads the files named below, so a case can swap in one bad view.
@@ -135,16 +136,21 @@ define views_case
 	@echo "$(1): failed as expected"
 endef
 
+# The cases' files name release 1.0's top, and each level reads copies that name its own.
 # The GDS case names a file that does not exist.
+VIEWS_CASE_FILES := $(addprefix $(VIEWS_SCRATCH)/cases/inputs/,views_fast_model_slow.lib views_spef_partial.spef \
+	views_sdc_unmatched.sdc views_netlist_short.v)
+$(VIEWS_SCRATCH)/cases/inputs/%: tests/cases/%
+	@mkdir -p $(@D) && sed 's/\<mdc\>/$(DESIGN)/g' $< > $@
 views-check-cases: THREADS := 3
-views-check-cases: $(HANDOFF_VIEWS)
+views-check-cases: $(HANDOFF_VIEWS) $(VIEWS_CASE_FILES)
 	$(call views_case,views_missing_gds,FAIL$(comma) missing tests/cases/views_missing.gds,views-check-gds \
 		VIEW_GDS=tests/cases/views_missing.gds)
 	$(call views_case,views_fast_model_slow,FAIL$(comma) FF clock-to-output of egr_valid.* is not below TT,views-check-models \
-		VIEW_MODEL_FF=tests/cases/views_fast_model_slow.lib)
+		VIEW_MODEL_FF=$(VIEWS_SCRATCH)/cases/inputs/views_fast_model_slow.lib)
 	$(call views_case,views_spef_partial,TT SPEF leaves [0-9]+ nets unannotated,views-check-parasitics-TT \
-		VIEW_SPEF_TT=tests/cases/views_spef_partial.spef)
+		VIEW_SPEF_TT=$(VIEWS_SCRATCH)/cases/inputs/views_spef_partial.spef)
 	$(call views_case,views_sdc_unmatched,constraints match nothing,views-check-constraints-shift \
-		VIEW_SDC_shift=tests/cases/views_sdc_unmatched.sdc)
+		VIEW_SDC_shift=$(VIEWS_SCRATCH)/cases/inputs/views_sdc_unmatched.sdc)
 	$(call views_case,views_netlist_short,database holds [0-9]+ instances$(comma) the netlist 3,views-check-database \
-		VIEW_NETLIST=tests/cases/views_netlist_short.v)
+		VIEW_NETLIST=$(VIEWS_SCRATCH)/cases/inputs/views_netlist_short.v)
