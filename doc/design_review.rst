@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan of the metadata vector compressor was reviewed before any design work, by reviewers who
-had no part in it and worked from the requirements and the plan alone. They took concrete cases
-through the plan step by step, recomputed its budgets and reported only faults that they could
-show with a failing case. The plan was then fixed. The findings and their fixes are below, each
+The plan of the metadata vector compressor was reviewed before any design work, from the
+requirements and the plan alone. The review took concrete cases through the plan step by step,
+recomputed its budgets and reported only faults that it could show with a failing case. The plan was then fixed. The findings and their fixes are below, each
 with the test or run that covers it. The tests are runs of the top-level testbench, selected with
 the plusarg shown.
 
@@ -500,10 +499,10 @@ The survivors of these draws, with the reason that no test catches them:
 Ten-bank derivative
 -------------------
 
-The derivative's section of the plan was reviewed before design work by a reviewer who had no
-part in it and worked from the requirements, the whole plan and the released design's documents
-and run records, hunting for failures against the budgets and at the sizing parameter's limit.
-The findings and what was done with them:
+One review round was done on the derivative's section of the plan before design work, from the
+requirements, the whole plan and the released design's documents and run records. It looked for
+failures against the budgets and at the sizing parameter's limit. The findings and what was done
+with them:
 
 .. list-table::
    :header-rows: 1
