@@ -46,7 +46,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--shift", nargs=2, type=float, default=(0.0, 0.0), metavar=("X", "Y"),
+                        help="move the whole array by X and Y um, to judge how the drop depends on it")
     options = parser.parse_args()
+    shift_x, shift_y = options.shift
     (width, height), straps = read_straps(options.def_file, options.layer)
 
     # Stagger the rails' bumps around the die's centre
@@ -54,9 +57,11 @@ def main():
     # its squares. A bump whose pad centre lies on the die lands on the block.
     half = PAD_SIZE / 2
     print(f"# Bump pads of {PAD_SIZE:g} um, each rail every {BUMP_PITCH:g} um, staggered about the die's centre")
+    if shift_x or shift_y:
+        print(f"# The array moved by {shift_x:g} um in x and {shift_y:g} um in y")
     for offset, rail in enumerate(RAILS):
-        centre_x = width / 2 + offset * BUMP_PITCH / 2
-        centre_y = height / 2 + offset * BUMP_PITCH / 2
+        centre_x = width / 2 + offset * BUMP_PITCH / 2 + shift_x
+        centre_y = height / 2 + offset * BUMP_PITCH / 2 + shift_y
         columns = [centre_x + BUMP_PITCH * k for k in range(-10, 11) if 0 <= centre_x + BUMP_PITCH * k <= width]
         rows = [centre_y + BUMP_PITCH * k for k in range(-10, 11) if 0 <= centre_y + BUMP_PITCH * k <= height]
         points, bumps = [], 0
