@@ -56,19 +56,19 @@ handoff: views views-check
 
 # Read-back of the views
 # Each check reads the files named below, so a case can swap in one bad view.
-VIEW_GDS ?= $(HANDOFF)/$(DESIGN).gds
-VIEW_LEF ?= $(HANDOFF)/$(DESIGN).lef
-VIEW_NETLIST ?= $(HANDOFF)/$(DESIGN).v
-VIEW_DEF ?= $(HANDOFF)/$(DESIGN).def
-VIEW_DB ?= $(HANDOFF)/$(DESIGN).odb
-VIEW_MODEL_SS ?= $(HANDOFF)/$(DESIGN)_SS.lib
-VIEW_MODEL_TT ?= $(HANDOFF)/$(DESIGN)_TT.lib
-VIEW_MODEL_FF ?= $(HANDOFF)/$(DESIGN)_FF.lib
-VIEW_SPEF_SS ?= $(HANDOFF)/$(DESIGN)_SS.spef
-VIEW_SPEF_TT ?= $(HANDOFF)/$(DESIGN)_TT.spef
-VIEW_SPEF_FF ?= $(HANDOFF)/$(DESIGN)_FF.spef
-VIEW_SDC_func ?= $(HANDOFF)/$(DESIGN)_func.sdc
-VIEW_SDC_shift ?= $(HANDOFF)/$(DESIGN)_shift.sdc
+VIEW_GDS = $(HANDOFF)/$(DESIGN).gds
+VIEW_LEF = $(HANDOFF)/$(DESIGN).lef
+VIEW_NETLIST = $(HANDOFF)/$(DESIGN).v
+VIEW_DEF = $(HANDOFF)/$(DESIGN).def
+VIEW_DB = $(HANDOFF)/$(DESIGN).odb
+VIEW_MODEL_SS = $(HANDOFF)/$(DESIGN)_SS.lib
+VIEW_MODEL_TT = $(HANDOFF)/$(DESIGN)_TT.lib
+VIEW_MODEL_FF = $(HANDOFF)/$(DESIGN)_FF.lib
+VIEW_SPEF_SS = $(HANDOFF)/$(DESIGN)_SS.spef
+VIEW_SPEF_TT = $(HANDOFF)/$(DESIGN)_TT.spef
+VIEW_SPEF_FF = $(HANDOFF)/$(DESIGN)_FF.spef
+VIEW_SDC_func = $(HANDOFF)/$(DESIGN)_func.sdc
+VIEW_SDC_shift = $(HANDOFF)/$(DESIGN)_shift.sdc
 export VIEW_GDS VIEW_LEF VIEW_NETLIST VIEW_DEF VIEW_DB VIEW_MODEL_SS VIEW_MODEL_TT VIEW_MODEL_FF \
 	VIEW_SPEF_SS VIEW_SPEF_TT VIEW_SPEF_FF VIEW_SDC_func VIEW_SDC_shift
 VIEWS_CHECK_DIR ?= $(VIEWS_SCRATCH)/check
