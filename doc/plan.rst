@@ -1126,3 +1126,45 @@ run 014:
 Both paths meet the bar with 30 ps or more to spare at placement, so the derivative needs no RTL
 patch. The worst path of the routed block is the expansion network from ``D3`` to the egress
 register, in the narrow east strip.
+
+A faster grade of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mdc10`` is built for 1.06 GHz, and nothing below is done. A faster grade would meet the first
+limit in the east of the band, where the worst path, the routing overflow and the narrowest strip
+of the floorplan all lie. From the figures of runs 013 and 014, it would change these first, in
+this order:
+
+1. **The expansion network's place and clock.** The worst path at sign-off (+39.8 ps, run 014)
+   runs from ``u_unpack.d3_bitmap[16]`` through the expansion network to
+   ``u_unpack.egr_data[738]``. It is 14 cells deep but short: its ends lie 27 um apart (x 236, y
+   117 and x 242, y 138 um), so its cost is in cells, not in wire. On the flow's routed timing
+   (+23.1 ps) its launch clock arrives 52 ps after its capture clock (347.7 against 295.8 ps), of
+   which the common part of the tree gives back 24.3 ps, and only 3.35% of the block's instances
+   are SLVT. The 793 ``D3`` registers sit at x 217 to
+   251 um and the 768 egress registers at x 236 to 288 um, all inside the band, since the east
+   strip beside the egress pins is too narrow to hold them. A faster grade would first give the
+   ``D3`` registers an earlier clock. The egress registers are port registers, which must stay
+   within 30 ps of their mean arrival (19.8 ps on run 014), so they can't take a much later
+   clock. It would then fence the expansion network next to the egress pins once the strip has
+   room. The
+   dequeue latency is at its limit of 5 cycles, so the network can't take another pipeline
+   stage.
+2. **The east strip's width.** Arrangement A leaves 19.8 um between the fifth column and the
+   core's east edge, against 29.8 um for B and 50.3 um for E. B and E lost setup at global route
+   on the bank rank (+24.6 ps) and on the free-row search of the west banks (+29.0 ps), against
+   A's +48.0 ps. A faster grade would keep A's order of columns and widen the die by 10 to 30 um,
+   so that the strip holds the egress registers. The outline is now a goal of the derivative's
+   limits, so that is a new outline, not a change to this one.
+3. **The channel mouths.** At global route (run 014) 1,382 tracks lie over the adjusted capacity
+   and none over the real capacity. 778 of them are in the 14 um channel between the east pair's
+   columns (banks 2 and 3 below, 7 and 8 above, x 176 to 190 um) and at its two mouths where it
+   meets the band, 428 elsewhere in the band east of the keep-out, 127 west of it and 49 around
+   it. The chunk bus and the read data of the east banks meet the egress logic there. Run 014's
+   grid added 504 of those tracks (878 in run 013) and cost 19 ps of setup, most of it to the
+   crowding at its larger via pads. A faster grade would widen that channel, or keep cells out of
+   its mouths with partial placement blockages, and would give back release 1.0's M5 strap width
+   wherever the drop allows.
+
+The growing paths are not first: at sign-off the bank rank has +60.3 ps and the returned banks
++113.8 ps, and the slowest bank read +187.7 ps (run 014).
