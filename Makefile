@@ -250,3 +250,18 @@ feed-points: $(BUILD)/grid.def
 		echo "# $(DESIGN)'s grid by make feed-points"; echo "[power]"; python3 flow/bumps.py --def $<; } > signoff/$(DESIGN).power.toml.new
 	@mv signoff/$(DESIGN).power.toml.new signoff/$(DESIGN).power.toml
 	@echo "feed-points: wrote signoff/$(DESIGN).power.toml"
+
+# IR drop of the routed layout with the whole bump array moved by BUMP_SHIFT (x and y in um)
+# The feed points and the sign-off set-up are written to build/; the command's ir check then runs
+# on the level's layout with them.
+BUMP_SHIFT ?= 0 25
+BUMP_SHIFT_NAME := $(subst -,m,$(subst .,p,$(subst $(eval) ,_,$(strip $(BUMP_SHIFT)))))
+BUMP_SHIFT_DIR := build/bump_shift/$(DESIGN)_$(BUMP_SHIFT_NAME)
+.PHONY: ir-bump-shift
+ir-bump-shift: $(BUILD)/grid.def $(BUILD)/final.def $(GDS) $(NETLIST)
+	@mkdir -p $(BUMP_SHIFT_DIR)
+	@{ echo "[power]"; python3 flow/bumps.py --def $(BUILD)/grid.def --shift $(BUMP_SHIFT); } > $(BUMP_SHIFT_DIR)/power.toml
+	@sed 's|signoff/$(DESIGN).power.toml|$(BUMP_SHIFT_DIR)/power.toml|' signoff/$(DESIGN).toml > $(BUMP_SHIFT_DIR)/$(DESIGN).toml
+	@grep -q '$(BUMP_SHIFT_DIR)/power.toml' $(BUMP_SHIFT_DIR)/$(DESIGN).toml \
+		|| { echo "ir-bump-shift: signoff/$(DESIGN).toml does not include signoff/$(DESIGN).power.toml"; exit 1; }
+	signoff run $(BUMP_SHIFT_DIR)/$(DESIGN).toml -j $(THREADS) --only ir --out $(BUMP_SHIFT_DIR)/signoff
