@@ -552,6 +552,23 @@ from the second cycle of a core reset. The other is the core-side stage of the r
 request synchronizer, whose input the ring half drops within three ring cycles of seeing the core
 reset, long before the minimum core reset ends.
 
-The same review corrected smaller errors in the plan: the keep-out box is taken from the die as
+Draws at two other seeds on ``mdc10`` (``signoff run signoff/mdc10.toml --only
+lock,design,bench,coverage,mutants --seed N``, after run 016) gave:
+
+* Seed 3: 30 of 30, and 19 of 20 in control logic. The survivor is ``scan_mode`` stuck at 0 in
+  the core reset synchronizer's bypass, which shows only in test mode, as at seed 3 on release
+  1.1.
+* Seed 5: 28 of 30, and 20 of 20 in control logic. Both survivors lie in the free-row search.
+  One is the flag that two of rows 224 to 239 of bank 2 are free, without its term for one free
+  row in each half, the same survivor as at seed 5 on release 1.1. The other is the same term of
+  the flag for rows 152 to 159 of bank 9. Each makes the search take a higher free row as the
+  second row instead of the right one, which is still a free row, and no port shows which free
+  row a chunk takes. The search takes a row in use only when every other row of the bank is in
+  use too, that is with 254 rows in use in one bank. The deepest climb of the bench reaches 253,
+  since admission keeps room in each bank for the vectors admitted and not yet placed. Whether
+  any legal input reaches 254 rows is not settled, so these survivors have no test that kills
+  them, and they stand as open items of release 1.2.
+
+The review round also corrected smaller errors in the plan: the keep-out box is taken from the die as
 in release 1.0, the west pair at the west edge leaves less than a column before a straight sensor
 corridor, bank b + 5 stands above bank b, and each of the ten SRAMs is taken at 6 mW.
