@@ -6,9 +6,10 @@ banks, one copy in the traffic manager of each pipe. It connects to the ingress 
 west side, the egress parser on its east side and the queue manager on its north side. The
 configuration ring, the clocks, the resets and the scan ports enter on its south side. This note
 lists what the chip must provide for the block to work as specified and to meet its sign-off
-figures. The behaviour at the ports is specified in *Interface of the metadata vector
-compressor*, and the floorplan, pin layers and budgets are derived in the block's specification
-(*Metadata vector compressor*).
+figures. The ten-bank derivative ``mdc10`` (release 1.2) has a section of its own at the end.
+The behaviour at the ports is specified in *Interface of the metadata vector compressor*, and
+the floorplan, pin layers and budgets are derived in the block's specification (*Metadata vector
+compressor*).
 
 Placement and pins
 ------------------
@@ -239,10 +240,12 @@ neighbour's own logic to or from its register.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.0 into ``build/mdc/handoff`` and those of release
-1.1 into ``build/mdc_eco/handoff``, and then reads every one of them back (``make views`` writes
-release 1.0's only, ``make views-check`` only reads them, ``make eco-handoff`` does both for release
-1.1). Each release's views come from the routed database that sign-off times. Release 1.1 keeps
+``make handoff`` writes the views of release 1.0 into ``build/mdc/handoff``, those of release
+1.1 into ``build/mdc_eco/handoff`` and those of release 1.2 (``mdc10``) into
+``build/mdc10/handoff``, and then reads every one of them back (``make views`` writes release
+1.0's only, ``make views-check`` only reads them, ``make eco-handoff`` and ``make mdc10-handoff``
+do both for release 1.1 and for release 1.2). ``mdc10``'s views are described in its own section
+below. Each release's views come from the routed database that sign-off times. Release 1.1 keeps
 the cell name, ports, pins and outline of release 1.0, so the files below describe both.
 
 .. list-table::
@@ -278,7 +281,7 @@ the cell name, ports, pins and outline of release 1.0, so the files below descri
        named in tools/README.rst
 
 Timing models
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 Use the model of each corner for the chip's analysis at that corner. Each model is written in a
 session with only its own corner loaded, because with several corners loaded the fast model gets
@@ -297,7 +300,7 @@ On the layout of release 1.0 (run 010), the late clock-to-output at the smallest
 load is 238 to 698 ps at SS, 165 to 490 ps at TT and 124 to 380 ps at FF.
 
 Flat timing
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 To time the block flat inside the chip, read ``mdc.v`` with the kit's cells and the SRAM's
 Liberty, the SPEF of the corner, and the SDC of the mode (``mdc_func.sdc`` in functional
@@ -311,7 +314,7 @@ ASAP7 platform has one set of rules, so the three files are the same and are giv
 for tools that expect that.
 
 Read-back check
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 ``make views-check`` reads each view as the chip would and fails on a view that is missing,
 unreadable or inconsistent with the others. ``make views-check-cases`` feeds it bad views from
@@ -342,7 +345,7 @@ tests/cases and must see each one fail.
        component count and die equal to the database's
 
 Estimates and limits
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 These figures rest on an estimate:
 
@@ -360,3 +363,226 @@ These were not checked:
 * The timing models were not compared with flat timing of the block at the chip level.
 * The read-back compares the views with each other and with the routed layout. It does not
   rerun sign-off's timing, DRC or LVS on them.
+
+Ten-bank derivative (``mdc10``)
+-------------------------------
+
+``mdc10`` is release 1.2: release 1.1's function with ten SRAM banks, for pipes that hold more
+multicast copies. Its usable capacity ``Bcap`` is 1,255 chunks (the reset value of
+``THRESHOLD``) and ``ID`` reads 0x4D44020A. The cell is named ``mdc10``. Its ports and their
+widths, clocks, resets, configuration ring, test controls, port budgets, drivers and loads are
+those of release 1.0, and everything above applies to it except the outline, the positions below
+and the figures of this section. The two cells are not interchangeable on a floorplan, since the
+outline and the pin positions differ.
+
+All figures of this section are from the layout of run 014 (final DEF sha256 398f1cf816d0),
+which runs 015 and 016 rebuilt the same.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The die is 292.788 x 246.240 um (72,096 um²) and the core 288.468 x 241.920 um, with the same
+2.16 um margin as release 1.0. The ten banks stand in five columns, bank b in the south row and
+bank b + 5 above it. Positions count from the block's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - banks
+     - x (um)
+   * - 1
+     - 0 and 5
+     - 2.160 to 35.410
+   * - 2
+     - 1 and 6
+     - 49.410 to 82.660
+   * - 3
+     - 2 and 7
+     - 143.100 to 176.350
+   * - 4
+     - 3 and 8
+     - 190.350 to 223.600
+   * - 5
+     - 4 and 9
+     - 237.600 to 270.850
+
+The south row spans y 2.160 to 86.160 um and the north row y 160.056 to 244.056 um, so the band of
+logic between them is 73.9 um tall.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+   :widths: 10 18 30 42
+
+   * - side
+     - layers
+     - span (um)
+     - ports in order
+   * - west
+     - M4 and M6, 794 pins
+     - y 86.220 to 160.016
+     - ``ing_bitmap`` (y 86.220 to 88.284), ``ing_data`` (88.464 to 159.824), ``ing_ready``
+       (159.996), ``ing_valid`` (160.016)
+   * - east
+     - M4 and M6, 793 pins
+     - y 86.220 to 160.016
+     - ``egr_bitmap`` (y 86.220 to 88.284), ``egr_data`` (88.464 to 160.016), ``egr_valid``
+       (159.996)
+   * - north
+     - M5, 131 pins
+     - x 82.860 to 142.908
+     - ``qm_deq_handle`` (x 82.860 to 111.948), ``qm_deq_last`` (112.428), ``qm_deq_valid``
+       (112.908), ``qm_enq_handle`` (113.340 to 142.428), ``qm_enq_valid`` (142.908)
+   * - south
+     - M5, 104 pins
+     - x 82.908 to 142.860, none from 113.004 to 120.924
+     - ``core_clk`` (x 82.908), ``core_rst_n`` (83.388), ``ring_clk`` (83.916), ``ring_in_data``
+       (84.444 to 100.236), ``ring_in_valid`` (100.764), ``ring_out_data`` (101.292 to 124.476,
+       on both sides of the corridor's mouth), ``ring_out_valid`` (125.004), ``ring_rst_n``
+       (125.532), ``scan_en`` (126.012), ``scan_in`` (126.540 to 134.172), ``scan_mode``
+       (134.700), ``scan_out`` (135.228 to 142.860)
+
+The west and east pins face each other across the band, as in release 1.0. The north and south
+pins sit in the 60.4 um gap between column 2 and column 3. Signals use M1 to M7 and the power
+mesh M8 and M9, so the chip routes nothing across the block. The abstract (``mdc10.lef``) carries
+the outline and every pin.
+
+Keep-out and sensor corridor
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The keep-out for the pipe's process monitor and thermal sensor is the box x 102.115 to 132.115 um,
+y 95.808 to 125.808 um, placed by release 1.0's rule (centred at 0.40 of the die's width and
+0.45 of its height), so it lies wholly in the band. It holds no cell of the block and none of its
+M1 to M4 wiring, and the block's signals cross it on M5 and above.
+
+The corridor leaves the middle of the keep-out's south edge, as in release 1.0, and runs straight
+down to the block's south edge: x 114.415 to 119.815 um (5.4 um wide), y 0 to 95.808 um. Because
+the keep-out moves with the wider die, the corridor lies 11.5 um further east than release 1.0's
+(x 102.946 to 108.346 um). Column 2 ends 31.8 um west of the corridor and column 3 starts
+23.3 um east of it. The corridor is kept exactly like release 1.0's: no cell, no M1 to M4 wiring
+of the block, cells at least 1 um clear, and no pin at its mouth. The block crosses it on M5 to
+M7. The rules for the sensor's wires under Sensor wiring above hold unchanged: up to 16 signals on
+M3 with three free tracks on either side.
+
+Supplies and IR drop
+^^^^^^^^^^^^^^^^^^^^
+
+The supply pins are the M9 straps of the mesh, one strap of each rail every 10.8 um as in release
+1.0, but 2.0 um wide on M8 and M9 instead of 1.6 um (doc/plan.rst, section Power grid of the
+derivative). The chip must feed the block through bumps directly over it, by the same plan as
+release 1.0: 16 um pads, the bumps of each rail 50 um apart, the two rails staggered by half a
+pitch in both directions, every pad landing on the straps of its own rail.
+
+The IR figure assumes the array centred on the die. The VDD bumps then stand in columns at x 46.4,
+96.4, 146.4, 196.4 and 246.4 um and rows at y 23.1, 73.1, 123.1, 173.1 and 223.1 um (25 bumps),
+and the VSS bumps in columns at x 21.4 to 271.4 um and rows at y 48.1 to 198.1 um, 50 um apart (24
+bumps). The west and east edges are then 46.4 um from the nearest VDD column, against 33 um in
+release 1.0, and the densest logic of the block, the ingress registers, lies at the west edge.
+With that array the static drop at TT on the workload is 1.95% (13.7 mV) on VDD, at the west
+edge (x 5.1, y 118.0 um), and 0.97% on VSS, against the limit of 2.5% for each rail.
+
+The drop depends on where the array falls. The sign-off command's IR analysis on the same layout
+and workload, with the whole array moved (``flow/bumps.py --shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - strap fed nearest the west edge (VDD)
+     - VDD drop
+     - VSS drop
+   * - centred on the die (the signed-off figure)
+     - x 49.4 um
+     - 1.95%, 13.7 mV
+     - 0.97%
+   * - moved 3.6 um east
+     - x 49.4 um
+     - 1.97%, 13.8 mV
+     - 1.04%
+   * - moved 25 um north
+     - x 49.4 um
+     - 2.09%, 14.6 mV
+     - 0.95%
+   * - moved 3.6 um east and 20 um north
+     - x 49.4 um
+     - 2.07%, 14.5 mV
+     - 0.97%
+   * - moved 3.6 um west and 25 um north
+     - x 38.6 and 49.4 um
+     - 1.52%, 10.6 mV
+     - 0.85%
+
+In every case the worst point is the clock buffer at the west edge (x 5.1, y 118.0 um). A pad
+feeds only the straps wholly under it, so moving the array east or west changes which straps the
+west column's pads cover. Whenever that column lies 45.6 to 50 um from the west edge, as in the
+centred array, its pads feed only the VDD strap at x 49.4 um, the farthest west feed that any
+position of the array gives; a column nearer the edge also feeds the strap at x 38.6 um, or one
+nearer still. Moving the array north or south changes how far the hot spot lies along the strap
+from a pad: the worst measured is 2.09%, 0.41 points under the limit, with the rows 25 um north.
+Positions between those in the table were not run (``make LEVEL=mdc10 ir-bump-shift
+BUMP_SHIFT="X Y"`` runs one). The analysis takes each SRAM at 6 mW and feeds the grid at the
+pads; the drop of the package and the bumps belongs to the chip, as for release 1.0. A
+chip-level grid or bumps off the block add their own drop to the block's.
+
+Power
+^^^^^
+
+At TT on the workload (both clocks at their signed-off periods), the block takes 127.2 mW: 60 mW
+for the ten SRAMs at the 6 mW each that the limits assume, and 67.2 mW from the cells' and the
+SRAM view's Liberty (45.0 mW internal, 20.8 mW switching and 1.3 mW leakage). Release 1.0 takes
+105.8 mW on its own workload run. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+Scan
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan in
+     - scan out
+     - length
+   * - 0 to 14
+     - ``core_clk``
+     - ``scan_in[14:0]``
+     - ``scan_out[14:0]``
+     - 750 on chains 0, 1, 3, 5, 9, 11 and 13, 751 on chains 2, 4, 6, 7, 8, 10, 12 and 14 (11,258
+       flip-flops)
+   * - 15
+     - ``ring_clk``
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 138
+
+Shift as for release 1.0: ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz. Each
+stage inverts, and the four flip-flops of the reset synchronizers are on no chain.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` (or ``make mdc10-handoff`` for this level alone) writes ``mdc10``'s views to
+build/mdc10/handoff by release 1.0's rules and reads each one back: ``mdc10.gds``, ``mdc10.lef``,
+``mdc10_SS.lib``, ``mdc10_TT.lib`` and ``mdc10_FF.lib`` (each written in a session with only its
+own corner loaded, from constraints without driving cells), ``mdc10.v``, ``mdc10_SS.spef``,
+``mdc10_TT.spef`` and ``mdc10_FF.spef``, ``mdc10_func.sdc`` and ``mdc10_shift.sdc``, and
+``mdc10.def`` and ``mdc10.odb``. The read-back checks are those of release 1.0, and ``make
+mdc10-views-check-cases`` sees each bad view fail on this level too. On this layout the late
+clock-to-output at the smallest clock slew and load is 226.0 to 693.7 ps at SS, 155.9 to 498.5 ps
+at TT and 116.6 to 388.9 ps at FF.
+
+Estimates
+^^^^^^^^^
+
+These figures of ``mdc10`` rest on the SRAM's typical-only timing view, derated by 10% at every
+corner, or on its lack of a power model:
+
+* the SRAM read into the dequeue's ``D3`` registers (+187.7 ps at sign-off, bank 5) and the
+  setup and hold of every SRAM input, and with them the Liberty views' arcs through the banks,
+* the power at TT (60 mW of the 127.2 mW is the assumed 6 mW a bank),
+* the IR drop, whose load over each bank is the assumed 6 mW.
+
+As for release 1.0, the SRAM cells in ``mdc10.gds`` are empty, the abstract carries no antenna
+values, the timing models were not compared with flat timing at the chip level, and the
+sign-off command's DRC ran on a sample of windows (150 of the die's 750).
