@@ -996,8 +996,8 @@ sources rather than in the new logic. The floorplan stage measures the cells at 
 and the ten banks at 27,930 um². The routed layout holds 76,717 cells, 1.22 for each synthesized
 cell, against 1.20 in release 1.0.
 
-Outline
-~~~~~~~
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the same rules as release 1.0, 52% utilization asks for
 
