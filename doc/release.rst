@@ -1,3 +1,194 @@
+Release 1.2
+===========
+
+Release 1.2 is ``mdc10``, the ten-bank derivative: release 1.1's function, ``PEAK_OCCUPANCY``
+included, with ten SRAM banks instead of eight, 1,255 usable chunks (``Bcap``, the reset value of
+``THRESHOLD``) and ``ID`` 0x4D44020A. It is a cell of its own, ``mdc10``, with release 1.0's
+ports, clocks, modes and budgets, a die of 292.788 x 246.240 um (72,096 um²) and its own pin
+positions, keep-out and corridor (doc/integration.rst, section Ten-bank derivative). Its source
+is release 1.1's (rtl/ with eco/rtl.patch) with mdc10/rtl.patch, which renames the top and sets
+``BANKS`` to 10; no RTL of its own changes the function. The layout is run 014's (final DEF
+sha256 398f1cf816d0).
+
+Its figures come from run 016, a ``make signoff`` from a clean checkout of commit f0fc068 with an
+empty build folder. It rebuilt release 1.0 (final DEF sha256 e8dc603ad3aa), release 1.1
+(9a1d3f0f481d) and ``mdc10`` (398f1cf816d0) from their sources, ran the sign-off command on all
+three and every project check on each layout. The release bars come from ``signoff run
+signoff/mdc10.toml --release`` on the same layouts in the same checkout, and the hand-off views
+from ``make handoff`` there, at commit c79426d, whose changes since f0fc068 touch no file that
+the layout builds read. Later commits change documents and run records only.
+
+``mdc10`` is not signed off, because the long-net share of the RC correlation misses on its
+layout, as on releases 1.0 and 1.1. Everything else that ``make signoff`` runs passes on it.
+
+.. list-table:: Figures of release 1.2 (run 016)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off command
+     - SIGNOFF PASS, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable)
+   * - setup WNS, ``func`` at SS with 5% OCV and 28 ps uncertainty
+     - +39.8 ps, on ``u_unpack.d3_bitmap[16]`` to ``u_unpack.egr_data[738]``
+   * - hold WNS, both modes, also at FF
+     - +7.1 ps
+   * - static IR drop, SRAMs at 6 mW
+     - 1.95% on VDD, 0.97% on VSS; 1.52% to 2.09% on VDD with the bump array moved in four ways
+       (``make LEVEL=mdc10 ir-bump-shift`` on the same layout, doc/integration.rst)
+   * - power at TT on the workload
+     - 127.2 mW, estimate
+   * - cells
+     - 62,881 synthesized plus ten SRAMs, 76,717 placed
+   * - outline
+     - die 72,096 um², within the limits' goal of 72,095 to 72,097 um²
+   * - throughput and dequeue latency
+     - 1 vector per cycle in and out, 5 cycles
+   * - coverage and mutants
+     - lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30 and 18 of 20
+   * - project checks
+     - own checks 8 of 8, floorplan and scan check, equivalence of the placed and the final
+       netlist with the RTL, stage margins (+12.5, -7.7 and -12.6 ps from sign-off)
+   * - RC correlation
+     - median 1.015, 100 worst paths within +2.17%, long-net share 81.0% of 13,684 (missed)
+
+Open items of release 1.2
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - best figure
+     - cause
+   * - nets over 20 um with estimated wire capacitance within 15% of OpenRCX (limit 90%)
+     - 81.0% of 13,684 nets (runs 014 to 016)
+     - the flow's global-route estimate, which ``mdc10`` takes from release 1.0, cannot see the
+       wires that detailed routing puts beside each net; lone wires read high and crowded ones
+       low. It stands in signoff/pending, as the derivative's review foresaw (DR-11).
+   * - a last copy of a handle that the block never gave out, returned in the cycle before
+       another vector's handle that takes one of its rows is given, leaves ``OCC`` one too high
+       and can give one row to two vectors
+     - no bench run makes that return, which the interface specification now forbids; the RTL
+       keeps the hole
+     - the RTL frees a last copy's rows by the handle's fields alone. Release 1.2 carries release
+       1.1's function unchanged, so it keeps the hole (design review, TB-2).
+   * - the cycle of a ``PEAK_OCCUPANCY`` restart
+     - checked between bounds at the ports; cycle-exact only in the reference model's tests
+     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
+       which the specification allows, so no bench run can fail on it (design review, TB-3)
+   * - mutants that survive the draws
+     - sign-off draw: 30 of 30, and 18 of 20 in control logic; seed 3: 30 of 30 and 19 of 20;
+       seed 5: 28 of 30 and 20 of 20
+     - the sign-off draw's two survivors are lost resets that only a reset shorter than the
+       specified minimum would show (``pending_q`` of bank 4's free rows, and the first stage of
+       the ring bridge's request synchronizer). Seed 3's is the core reset synchronizer's bypass,
+       which shows only in test mode. Seed 5's two lie in the free-row search of banks 2 and 9
+       and take a row in use only with 254 rows in use in one bank, which no bench run reaches
+       (the deepest climb reaches 253); whether a legal input can is not settled, so no test
+       kills them (design review, section Ten-bank derivative).
+
+Release bars of release 1.2
+---------------------------
+
+``signoff run signoff/mdc10.toml --release -j 4 --out build/signoff/release12`` on the layouts of
+run 016, in the same clean checkout:
+
+::
+
+   signoff 1.6d: mdc10 (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  crossings    8 of 8 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  macros       7 of 7 items passed, 133 s
+   PASS  lvs          7 of 7 items passed, 237 s
+   PASS  rtl          7 of 7 items passed, 708 s
+           note: not a full proof: 5 of 37762 compare points rest on 20000 random cycles (...)
+   PASS  electrical   13 of 13 items passed, 836 s
+   PASS  parasitics   3 of 3 items passed, 839 s
+   PASS  slack        36 of 36 items passed, 841 s
+           note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 841 s
+   PASS  bench        16 of 16 items passed, 851 s
+   PASS  coverage     3 of 3 items passed, 987 s
+   PASS  power        4 of 4 items passed, 1074 s
+   PASS  ir           2 of 2 items passed, 1323 s
+   PASS  routing      6 of 6 items passed, 1646 s
+   PASS  gatesim      24 of 24 items passed, 1906 s
+   PASS  exceptions   3 of 3 items passed, 2375 s
+   PASS  constrained  19 of 19 items passed, 2375 s
+   PASS  clocks       16 of 16 items passed, 2376 s
+   PASS  sdc          21 of 21 items passed, 2377 s
+   PASS  drc          3 of 3 items passed, 3054 s
+           note: the deck ran on 150 of the die's 750 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3132 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mdc10: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars cover the sign-off command's own checks, and every one of them passes. The RC
+correlation's miss is why ``mdc10`` is not signed off.
+
+Hand-off views of release 1.2
+-----------------------------
+
+``make handoff`` wrote these views of release 1.2 to build/mdc10/handoff, by the same rules as
+releases 1.0 and 1.1, and read each one back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``mdc10.gds``
+     - 454f0f59dfdd (written with its date, so each build gives another hash)
+   * - abstract
+     - ``mdc10.lef``
+     - 4f81d59f4d97
+   * - timing models, one session a corner
+     - ``mdc10_SS.lib``, ``mdc10_TT.lib``, ``mdc10_FF.lib``
+     - 4439cd496246, 142b9bb55dfd, bd9457bd7888
+   * - netlist
+     - ``mdc10.v``
+     - 6ce4b454f9fc
+   * - parasitics, one extraction
+     - ``mdc10_SS.spef``, ``mdc10_TT.spef``, ``mdc10_FF.spef``
+     - 0fa3d30bb617 (written with its date)
+   * - constraints by mode
+     - ``mdc10_func.sdc``, ``mdc10_shift.sdc``
+     - a9e1c724c6bd, c5a89866acb1
+   * - routed DEF and database
+     - ``mdc10.def``, ``mdc10.odb``
+     - 398f1cf816d0, 29193d08162e
+
+::
+
+   views: top cell mdc10, bounding box 292.788 x 246.240 um, as the die
+   views: netlist linked, 1822 ports, all in the abstract
+   views: SS model read, 1822 pins, 0.63 V, late clock-to-output 226.0 to 693.7 ps on 908 outputs
+   views: TT model read, 1822 pins, 0.70 V, late clock-to-output 155.9 to 498.5 ps on 908 outputs
+   views: FF model read, 1822 pins, 0.77 V, late clock-to-output 116.6 to 388.9 ps on 908 outputs
+   views: clock-to-output ordered FF < TT < SS on 1816 comparisons
+   views: SS SPEF annotates every net with a load, 80446 nets, 3 unloaded outputs without wire
+   views: database holds 76727 instances as the netlist, and 147573 tap and filler cells
+   views-check: 9 passed, 0 failed
+
+The same views, written again from the layout of run 014 in another build folder, have the same
+hashes except the GDS and the SPEF, which carry the time they were written. ``make
+mdc10-views-check-cases`` sees each of the five bad views fail on ``mdc10`` with its expected
+line. The same ``make handoff`` wrote and read back releases 1.0's and 1.1's views, 9 of 9 each.
+
+The cell is ``mdc10``. A top that took release 1.0 or 1.1 must place it anew, since the outline,
+the pins' positions, the keep-out and the corridor differ.
+
+
 Release 1.1
 ===========
 

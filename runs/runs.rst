@@ -173,3 +173,15 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 38,671 (mdc10)
      - 013-ten-bank-derivative.rst
+   * - 016
+     - f0fc068
+     - release 1.2: make signoff from a clean checkout with an empty build folder, three levels
+       with their released DEFs; SIGNOFF PASS on all three and with --release on ``mdc10``;
+       hand-off views of all three releases; every part but the long-net share passes
+     - +39.8 (mdc10), +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +7.1 (mdc10), +6.0 (1.0, 1.1)
+     - 0
+     - 0
+     - 38,671 (mdc10)
+     - 016-release-1.2.rst
