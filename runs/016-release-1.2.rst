@@ -121,4 +121,5 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of commit c79426d with an empty HOME, beside the release bars' run
-and the hand-off: ``18 passed, 0 failed`` in 13.9 minutes.
+and the hand-off: ``18 passed, 0 failed`` in 13.9 minutes. Again at commit 48c6af0, with the
+release's documents in, alone on the machine: ``18 passed, 0 failed`` in 13.4 minutes.
