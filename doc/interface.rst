@@ -13,6 +13,11 @@ on it are given for 8 and, where useful, in general. The ten-bank derivative ``m
 same ports and registers with ``BANKS`` = 10, so its ``ID`` reads 0x4D44020A and the reset value
 of ``THRESHOLD`` is 1,255.
 
+This document describes release 1.3 (``mdc_eco2``), whose ``ID`` reads 0x4D440308. Release 1.3 differs
+from release 1.1 only in the frees of handles that the block did not give out (see `Handles that
+the block did not give out`_). Releases 1.0 to 1.2, ``mdc10`` included, keep the earlier rule that
+is given there, and release 1.0 has no ``PEAK_OCCUPANCY``.
+
 Clocks and ports
 ----------------
 
@@ -281,7 +286,8 @@ the port (*c* + 1). A malformed handle still gives ``egr_valid`` in cycle *c* + 
 and ``egr_bitmap`` zero. It frees nothing and increments ``BAD_HANDLE`` by one.
 
 A well-formed handle with ``qm_deq_last`` high whose free finds one or more of its rows already
-free increments ``DOUBLE_FREE`` by one. Its rows that are in use are freed.
+free increments ``DOUBLE_FREE`` by one. Its rows that it finds in use are freed, and the rows that
+it finds free are left as they are (see below for when a row counts as in use).
 
 Handles that the block did not give out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,17 +313,27 @@ beyond the last valid container of the vector in the row, for a row that has not
 since power-up, and for a row that was free when the core entered reset, because a vector in
 flight may have been written there.
 
-With ``qm_deq_last`` high, every row that the handle names and that is in use on the edge of the
-free is freed, whichever vector holds it, and a row already free counts in ``DOUBLE_FREE`` as
-above. The vector that held the row keeps its other rows, and it still reads the freed row until
-that row is written again.
+With ``qm_deq_last`` high, the free changes only the rows that its lookup finds in use. For a
+handle on ``qm_deq_*`` in cycle *c*, a named row is found in use if a vector holds it whose handle
+was on ``qm_enq_*`` in cycle *c* or earlier, and no free on an edge up to the end of cycle *c* + 1
+has released it since. Each row found in use is freed on the edge at the end of cycle *c* + 2,
+whichever vector holds it. The vector that held the row keeps its other rows, and it still reads
+the freed row until that row is written again.
 
-The queue manager must never return a handle with ``qm_deq_last`` high in the cycle before the
-handle of a vector that takes one of its rows is on ``qm_enq_*`` (that handle in cycle *c* + 1).
-The block counts that row as already free in ``DOUBLE_FREE`` and returns it to the free rows,
-but the row still counts in ``OCC`` and in its bank's rows in use. Both stay one too high until
-the next store clear or core reset, and meanwhile the bank can give one row to two vectors. The
-returned handle reads the other vector's chunk.
+Each named row that is found free counts in ``DOUBLE_FREE`` as above, once for the handle, and is
+left exactly as it is. This includes a row of a vector whose handle is on ``qm_enq_*`` in cycle
+*c* + 1: that row stays with that vector, still counts in ``OCC`` and in its bank's rows in use, and
+is freed only by a later last copy that finds it in use. So, whatever handles come back, ``OCC``
+equals the rows in use, and a bank never gives one row to two vectors. Two last copies that name
+one row, on ``qm_deq_*`` in consecutive cycles, are taken in order: the second finds the row as the
+first's free left it.
+
+Releases 1.0 to 1.2 differ here, and only here: their free also clears a named row that its
+lookup found free, so a last copy returned in the cycle before the handle of a vector that takes
+one of its rows (that handle in cycle *c* + 1) returns that row to the free rows while it still
+counts in ``OCC`` and in its bank's rows in use. Both then stay one too high until the next store
+clear or core reset, and the bank can give one row to two vectors. With those releases the queue
+manager must never return such a handle.
 
 Store clear
 -----------
@@ -458,7 +474,8 @@ Registers
      - ``ID``
      - read
      - see content
-     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x02`` (``0x01`` in release 1.0), bits 7:0
+     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x03`` (``0x02`` in releases 1.1 and 1.2, ``0x01``
+       in release 1.0), bits 7:0
        ``BANKS``
    * - 0x01
      - ``THRESHOLD``
@@ -561,8 +578,9 @@ Where requests meet
      - the rows are read as they are, and with ``qm_deq_last`` those in use are freed
    * - a last copy returned in the cycle before the handle of a vector that takes one of its
        rows
-     - the row counts as a double free and returns to the free rows while ``OCC`` still counts
-       it; the queue manager must never do this
+     - the row is found free: it counts once in ``DOUBLE_FREE`` for the handle and stays with the
+       new vector, in use and counted in ``OCC`` (releases 1.0 to 1.2: see `Handles that the block
+       did not give out`_)
    * - a store clear with vectors in flight
      - ingress stops, the admitted vectors are placed and get handles, then every row is freed at
        once; handles in flight are served, their frees dropped
