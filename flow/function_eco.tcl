@@ -6,6 +6,7 @@ set released $::env(RELEASED_DIR)
 load_design $released/final.odb $timing_corners
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(ECO_PATCH)
+set prefix $::env(ECO_PREFIX)
 file mkdir $build/reports
 
 set block [ord::get_db_block]
@@ -15,6 +16,53 @@ foreach pair $scan_pairs {
     lassign $pair plain scan
     set scan_master($plain) $scan
 }
+
+# Clear the dont-touch marks that an earlier ECO left in the start
+# Each ECO marks the cells and nets that it must leave alone, and the marks stay in its database.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# Stop on a new name that the start already holds
+# A net created by a name that exists would join that net unseen until equivalence.
+set new_names {}
+foreach cell $eco_cells {
+    lappend new_names [lindex $cell 0]
+}
+set leaf_names [lmap leaf $eco_leaves {lindex $leaf 0}]
+set new_nets {}
+foreach item [concat $eco_pins $eco_reconnect] {
+    set net [lindex $item 2]
+    if {$net ni $leaf_names && $net ni $new_nets} {
+        lappend new_nets $net
+    }
+}
+set collisions 0
+foreach name $new_names {
+    if {[$block findInst $name] ne "NULL"} {
+        puts "eco: FAIL, new cell $name already exists in the start"
+        incr collisions
+    }
+}
+foreach name $new_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        puts "eco: FAIL, new net $name already exists in the start"
+        incr collisions
+    }
+}
+foreach name [concat $new_names $new_nets] {
+    if {![string match $prefix* $name]} {
+        puts "eco: FAIL, new name $name lacks the prefix $prefix"
+        incr collisions
+    }
+}
+if {$collisions} {
+    stop_flow "$collisions new names collide with the start or lack the prefix"
+}
+puts "eco: [llength $new_names] new cells and [llength $new_nets] new nets, none in the start"
 
 # Time the released layout on its own extraction
 read_spef $released/final.spef
@@ -340,8 +388,8 @@ foreach gate $new_insts {
         continue
     }
     set gated [[$gate findITerm GCLK] getNet]
-    set buffered [odb::dbNet_create $block "eco_[$gated getName]_buffered"]
-    set buffer [odb::dbInst_create $block $gate_buffer "eco_clkbuf_[$gated getName]"]
+    set buffered [odb::dbNet_create $block "${prefix}[$gated getName]_buffered"]
+    set buffer [odb::dbInst_create $block $gate_buffer "${prefix}clkbuf_[$gated getName]"]
     set xs {}
     set ys {}
     foreach iterm [$gated getITerms] {
@@ -570,7 +618,7 @@ foreach net $touched_nets {
     dict set open_nets $net 1
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![string match eco_* [$net getName]]
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![string match $prefix* [$net getName]]
             && ![string match *_scan [$net getName]] && ![dict exists $open_nets $net]} {
         $net setDoNotTouch 1
     }

@@ -51,7 +51,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(VIEWS_SPEF) $$(HANDOFF_SDC_$$*)
 	@$(call views_run,$(HANDOFF),constraints,VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_SDC_$*) $(PLACE_ROUTE),constraints_$*)
 
 views: $(HANDOFF_VIEWS)
-# Release 1.0's level adds release 1.1's and 1.2's views (flow/function_eco.mk, flow/derivative.mk).
+# Release 1.0's level adds the views of releases 1.1, 1.2 and 1.3 (flow/function_eco.mk, flow/derivative.mk).
 handoff: views views-check
 
 # Read-back of the views
