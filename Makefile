@@ -143,7 +143,7 @@ equivalence-final: $(BUILD)/equivalence_final/passed
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# Release 1.1 ECO on release 1.0's layout
+# Release 1.1's ECO on release 1.0's layout and release 1.3's on release 1.1's
 ifeq ($(LEVEL),mdc)
 include flow/function_eco.mk
 endif
@@ -151,7 +151,8 @@ endif
 # Ten-bank derivative's source
 include flow/derivative.mk
 
-# Whole sign-off from a clean checkout: release 1.0, its ECO release 1.1 and the ten-bank derivative
+# Whole sign-off from a clean checkout: release 1.0, its ECOs releases 1.1 and 1.3, and the ten-bank
+# derivative
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
@@ -165,14 +166,15 @@ part_make := $(MAKE) --no-print-directory
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DERIVATIVE) $(DESIGN) $(ECO_DESIGN)
+SIGNOFF_LEVELS := $(DERIVATIVE) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
-	mdc10-rc-correlation mdc10-stage-margins
+	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
+	eco2-rc-correlation
 .PHONY: derivative-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
-signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) derivative-layout
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO2_GDS) $(ECO2_NETLIST) derivative-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
@@ -223,7 +225,8 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start \
+	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start eco2-model-test eco2-signoff-bench \
+	eco2-random-start \
 	mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
 ci:
 	@passed=0; failed=0; \
