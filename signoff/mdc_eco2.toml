@@ -15,7 +15,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
     "_078161_", "_078163_", "eco__078583_", "eco__083471_", "eco__084386_", "eco__087749_", "rebuffer2799", "rebuffer4604", "rebuffer4609", "rebuffer4647", "rebuffer5378", "rebuffer5383"
 ]
-reason = "release 1.3 is a functional ECO on the routed database of release 1.1; the gates under except computed the old ID version bit of the register read-back and are removed with it"
+reason = "release 1.3 is a functional ECO on the routed database of release 1.1; the gates under except are eight inverters that copied a bank's free to the release decode and the lookup, whose loads all moved to the release decision, and four gates of the old ID version bit's read-back, which a new cone replaces"
 
 # The change against the edit's prediction: the edit's counts times 1.204, release 1.1's bound
 # for the buffers that repair adds and the neighbours that the router rips up (derivation in the
