@@ -3,9 +3,9 @@ Design review
 
 The plan of the metadata vector compressor was reviewed before any design work, from the
 requirements and the plan alone. The review took concrete cases through the plan step by step,
-recomputed its budgets and reported only faults that it could show with a failing case. The plan was then fixed. The findings and their fixes are below, each
-with the test or run that covers it. The tests are runs of the top-level testbench, selected with
-the plusarg shown.
+recomputed its budgets and reported only faults that it could show with a failing case. The plan
+was then fixed. The findings and their fixes are below, each with the test or run that covers it.
+The tests are runs of the top-level testbench, selected with the plusarg shown.
 
 First review
 ------------
@@ -216,14 +216,15 @@ reached. With the handles that the block issues, no bank takes row 249 or above 
      - medium
      - A test that reaches those rows. The RTL is unchanged, because the search is correct and
        the rows are reachable with handles that each free one row.
-     - ``+test=upper_rows``: banks 0 to 2 are read every cycle, three-chunk vectors are offered every
-       second cycle, and every chunk outside the group (banks 4, 6 and 7, and with ten banks also 8
-       and 9) is freed at once by a one-row handle, until admission stops
-     - bench: with 8 banks, bank 4 reaches row 250 and banks 6 and 7 row 249. With 10 banks, banks 4,
-       6 and 7 reach row 250 and banks 8 and 9 row 249. Mutant runs: both mutants fail this test with
-       a chunk placed on a row in use, so 30 of 30 are caught in the full draw of release 1.0. The draw
-       of ``mdc10`` has a search mutant of bank 4 that this test catches and three in the searches of
-       banks 8 and 9, and 30 of 30 are caught. Only two reset mutants of each control draw survive.
+     - ``+test=upper_rows``: banks 0 to 2 are read every cycle, three-chunk vectors are offered
+       every second cycle, and every chunk outside the group (banks 4, 6 and 7, and with ten banks
+       also 8 and 9) is freed at once by a one-row handle, until admission stops
+     - bench: with 8 banks, bank 4 reaches row 250 and banks 6 and 7 row 249. With 10 banks, banks
+       4, 6 and 7 reach row 250 and banks 8 and 9 row 249. Mutant runs: both mutants fail this test
+       with a chunk placed on a row in use, so 30 of 30 are caught in the full draw of release 1.0.
+       The draw of ``mdc10`` has a search mutant of bank 4 that this test catches and three in the
+       searches of banks 8 and 9, and 30 of 30 are caught. Only two reset mutants of each control
+       draw survive.
    * - MS-2
      - Whether the upper-row mutants can be reached with handles that the block issues, at 8 and at
        10 banks, so that a test needs no one-row handles.
@@ -545,10 +546,10 @@ bank count read from ``ID`` (0x4D44020A). ``make mdc10-model-test`` runs the ref
 tests at ten banks, among them one that disables each bank in turn and reads it back. The twelve
 bench runs of ``mdc10`` cover every test, with admission at ``Bcap`` = 1,255, disable masks across
 all ten banks and banks 8 and 9 at row 249. The sign-off bench, coverage and mutant checks pass on
-``mdc10`` (runs 014 and 015): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of 30 and 18
-of 20 in control logic. The two survivors are lost resets that no legal reset can show, as in
-release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the allocation, zero
-from the second cycle of a core reset. The other is the core-side stage of the ring bridge's
+``mdc10`` (runs 014 and 015): lines 100% (473 of 473), branches 98.7% (150 of 152), mutants 30 of
+30 and 18 of 20 in control logic. The two survivors are lost resets that no legal reset can show,
+as in release 1.0. One is ``pending_q`` of bank 4's free rows, which reloads from the allocation,
+zero from the second cycle of a core reset. The other is the core-side stage of the ring bridge's
 request synchronizer, whose input the ring half drops within three ring cycles of seeing the core
 reset, long before the minimum core reset ends.
 
@@ -569,6 +570,6 @@ lock,design,bench,coverage,mutants --seed N``, after run 016) gave:
   any legal input reaches 254 rows is not settled, so these survivors have no test that kills
   them, and they stand as open items of release 1.2.
 
-The review round also corrected smaller errors in the plan: the keep-out box is taken from the die as
-in release 1.0, the west pair at the west edge leaves less than a column before a straight sensor
-corridor, bank b + 5 stands above bank b, and each of the ten SRAMs is taken at 6 mW.
+The review round also corrected smaller errors in the plan: the keep-out box is taken from the die
+as in release 1.0, the west pair at the west edge leaves less than a column before a straight
+sensor corridor, bank b + 5 stands above bank b, and each of the ten SRAMs is taken at 6 mW.

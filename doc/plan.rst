@@ -336,6 +336,51 @@ check allows. The new clock gate takes ``scan_en`` as its test enable, so ``peak
 ``shift`` mode, and its clock pin hangs on the tree leaf whose arrival, plus the gate's own delay,
 matches the flip-flops around it. ``core_clk`` then has 10,045 flip-flops.
 
+Release 1.3: the free guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (level ``mdc_eco2``) is release 1.1 with one change in the frees, and ``ID`` version
+0x03. Ports, clocks, modes, budgets, outline, pins, banks and the dequeue latency are release 1.1's.
+
+The fault lies in the lookup of a last copy. In the cycle in which ``D1`` holds the handle, each
+named row's bit is read from the bank's bitmap into ``row_in_use_q``, and on the next edge the free
+counts the row in ``OCC`` and the bank's free-row count only if that bit was set. An allocation
+enters the bitmap one edge after it is chosen (``pending_q``), so in the cycle after a row is chosen
+the bitmap does not hold it yet. In releases 1.0 to 1.2 the bitmap's clear took the bare free, so a
+last copy whose lookup fell in that cycle counted a double free and still cleared the row, after the
+allocation had set it. The row was then free in the bitmap while ``OCC`` and the free-row count held
+it, and the bank could give it to a second vector. A corrupted or stale handle from the queue
+manager can do this, and the block can't tell it from a good one.
+
+In release 1.3 a free changes only the rows that its lookup found in use. A row found free, one
+whose allocation has not reached the bitmap included, counts once in ``DOUBLE_FREE`` for the handle
+and is left as it is. The change is in ``mdc_alloc_rows``:
+
+* the release decode takes ``freed`` (the free gated by ``row_in_use_q``) in place of ``free``, so
+  the bitmap's clear and the counted free come from one decision;
+* the lookup's bypass for a free of the same row on the lookup edge takes ``freed`` too, so a second
+  handle that names a row which the first handle's free leaves set finds it in use;
+* the lookup register, the bitmap's clock gate and its enable keep their timing and logic.
+
+With both, in every cycle each bank's free-row count equals 256 minus the rows that are set or
+pending (``used_q | allocate_mask``), ``OCC`` equals the sum of those rows over all banks, and an
+allocation never takes a row that is set or pending, for any mix of handles, store clears, bank
+disables and resets. The invariant counts pending rows, because ``OCC`` takes a vector on the edge
+at which it is placed and its rows enter the bitmap one edge later. The RTL asserts both counts
+(``a_free_rows_counted`` in each bank, ``a_occupancy_counted`` in ``mdc_alloc``) beside the
+existing assertion that a chunk only goes to a free row.
+
+The change is delivered as a functional ECO on release 1.1's routed database. In the layout each
+bank's ``free`` reaches its release decode and its bypass through a few gates and inverters, and
+``freed`` already exists as a net, in one polarity or the other, where the counter reads it. The
+edit moves those gates' inputs from ``free`` onto ``freed`` (46 pins in 8 banks) and adds an
+inverter in the six banks where only the other polarity exists. Eight inverters that copied
+``free`` lose every load and are removed. The ``ID`` version bit 8 needs a new read-back cone of
+five gates in place of four, south of the keep-out near (121, 36) um. In all, 11 cells are added and
+12 removed, and the new inverters lie beside their banks' free-row logic. Copying the changed
+registers' fan-in cones, as release 1.1's stage does, would have copied the next-state logic of all
+2,048 bitmap registers, so this edit is found differently (see the ECO's run record).
+
 Clocking
 --------
 
