@@ -6,7 +6,8 @@ banks, one copy in the traffic manager of each pipe. It connects to the ingress 
 west side, the egress parser on its east side and the queue manager on its north side. The
 configuration ring, the clocks, the resets and the scan ports enter on its south side. This note
 lists what the chip must provide for the block to work as specified and to meet its sign-off
-figures. The ten-bank derivative ``mdc10`` (release 1.2) has a section of its own at the end.
+figures. The ten-bank derivative ``mdc10`` (release 1.2) and the free guard (release 1.3,
+``mdc_eco2``) have sections of their own at the end.
 The behaviour at the ports is specified in *Interface of the metadata vector compressor*, and
 the floorplan, pin layers and budgets are derived in the block's specification (*Metadata vector
 compressor*).
@@ -44,9 +45,9 @@ routes nothing across it. The outline has been
 fixed since RTL freeze at 264.114 x 222.480 um, and the LEF carries it.
 
 The block leaves a 30 x 30 um box free of cells and of M1 to M4 wiring for the pipe's process
-monitor and thermal sensor, which the chip places there. The box spans x 90.646 to 120.646 um and
-y 85.116 to 115.116 um from the lower-left corner of the block. The block's own signals cross the box on
-M5 and above.
+monitor and thermal sensor, which the chip places there. The box spans x 90.646 to 120.646 um and y
+85.116 to 115.116 um from the lower-left corner of the block. The block's own signals cross the box
+on M5 and above.
 
 Sensor wiring
 ^^^^^^^^^^^^^
@@ -241,12 +242,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.0 into ``build/mdc/handoff``, those of release
-1.1 into ``build/mdc_eco/handoff`` and those of release 1.2 (``mdc10``) into
-``build/mdc10/handoff``, and then reads every one of them back (``make views`` writes release
-1.0's only, ``make views-check`` only reads them, ``make eco-handoff`` and ``make mdc10-handoff``
-do both for release 1.1 and for release 1.2). ``mdc10``'s views are described in its own section
-below. Each release's views come from the routed database that sign-off times. Release 1.1 keeps
-the cell name, ports, pins and outline of release 1.0, so the files below describe both.
+1.1 into ``build/mdc_eco/handoff``, those of release 1.2 (``mdc10``) into ``build/mdc10/handoff``
+and those of release 1.3 into ``build/mdc_eco2/handoff``, and then reads every one of them back
+(``make views`` writes release 1.0's only, ``make views-check`` only reads them, and ``make
+eco-handoff``, ``make mdc10-handoff`` and ``make eco2-handoff`` do both for one release).
+``mdc10``'s views are described in its own section below. Each release's views come from the
+routed database that sign-off times. Releases 1.1 and 1.3 keep the cell name, ports, pins and
+outline of release 1.0, so the files below describe all three.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +470,10 @@ Supplies and IR drop
 ^^^^^^^^^^^^^^^^^^^^
 
 The supply pins are the M9 straps of the mesh, one strap of each rail every 10.8 um as in release
-1.0, but 2.0 um wide on M8 and M9 instead of 1.6 um (doc/plan.rst, section Power grid of the
-derivative). The chip must feed the block through bumps directly over it, by the same plan as
-release 1.0: 16 um pads, the bumps of each rail 50 um apart, the two rails staggered by half a
-pitch in both directions, every pad landing on the straps of its own rail.
+1.0, but 2.0 um wide on M8 and M9 instead of 1.6 um (*Metadata vector compressor*, section Power
+grid of the derivative). The chip must feed the block through bumps directly over it, by the same
+plan as release 1.0: 16 um pads, the bumps of each rail 50 um apart, the two rails staggered by
+half a pitch in both directions, every pad landing on the straps of its own rail.
 
 The IR figure assumes the array centred on the die. The VDD bumps then stand in columns at x 46.4,
 96.4, 146.4, 196.4 and 246.4 um and rows at y 23.1, 73.1, 123.1, 173.1 and 223.1 um (25 bumps),
@@ -586,3 +588,28 @@ corner, or on its lack of a power model:
 As for release 1.0, the SRAM cells in ``mdc10.gds`` are empty, the abstract carries no antenna
 values, the timing models were not compared with flat timing at the chip level, and the
 sign-off command's DRC ran on a sample of windows (150 of the die's 750).
+
+Release 1.3 (``mdc_eco2``)
+--------------------------
+
+Release 1.3 is release 1.1 with the free guard: a last copy's free changes only the rows that its
+lookup found in use, so no handle that the queue manager returns can make the block's own count of
+rows in use wrong. It is a functional ECO on release 1.1's routed database. A top that takes
+release 1.3 in place of release 1.1 changes nothing in its floorplan, wiring or constraints:
+
+* the cell name, outline, pins, pin layers, keep-out, sensor corridor, supplies and scan chains
+  are release 1.1's, and so are the clocks, modes and port budgets,
+* ``ID`` reads 0x4D440308 (version 0x03), so software that checks the version must accept it,
+* the hand-off views have the same files and names under ``build/mdc_eco2/handoff``.
+
+The guard relaxes one rule for the queue manager. With releases 1.0 to 1.2, it must never return a
+handle with ``qm_deq_last`` high in the cycle before the handle of a vector that takes one of its
+rows is on ``qm_enq_*``, because the block then frees that row while it still counts it, and a bank
+can give one row to two vectors. With release 1.3 such a return only counts once in
+``DOUBLE_FREE``, and the row stays with the new vector. A handle returned after its last copy is
+still a fault of the queue manager, because it can free rows of another vector that are in use, as
+the interface specification's section Dequeue gives.
+
+The ECO adds 11 cells and removes 12, and it moves or resizes no other cell. Release 1.1's timing,
+power and IR figures therefore stand for release 1.3 within the changes that its sign-off run
+reports (release notes, section Release 1.3).

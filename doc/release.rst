@@ -5,7 +5,7 @@ Release 1.2 is ``mdc10``, the ten-bank derivative: release 1.1's function, ``PEA
 included, with ten SRAM banks instead of eight, 1,255 usable chunks (``Bcap``, the reset value of
 ``THRESHOLD``) and ``ID`` 0x4D44020A. It is a cell of its own, ``mdc10``, with release 1.0's
 ports, clocks, modes and budgets, a die of 292.788 x 246.240 um (72,096 um²) and its own pin
-positions, keep-out and corridor (doc/integration.rst, section Ten-bank derivative). Its source
+positions, keep-out and corridor (*Integration notes*, section Ten-bank derivative). Its source
 is release 1.1's (rtl/ with eco/rtl.patch) with mdc10/rtl.patch, which renames the top and sets
 ``BANKS`` to 10; no RTL of its own changes the function. The layout is run 014's (final DEF
 sha256 398f1cf816d0).
@@ -34,7 +34,7 @@ layout, as on releases 1.0 and 1.1. Everything else that ``make signoff`` runs p
      - +7.1 ps
    * - static IR drop, SRAMs at 6 mW
      - 1.95% on VDD, 0.97% on VSS; 1.52% to 2.09% on VDD with the bump array moved in four ways
-       (``make LEVEL=mdc10 ir-bump-shift`` on the same layout, doc/integration.rst)
+       (``make LEVEL=mdc10 ir-bump-shift`` on the same layout, *Integration notes*)
    * - power at TT on the workload
      - 127.2 mW, estimate
    * - cells
@@ -348,12 +348,12 @@ Limitations
   typical only and it has no power model.
 * IR drop holds for one placement of the assumed bump array.
 * The sign-off command's DRC covers 125 of 621 windows.
-* Five compare points of the final netlist against the RTL rest on random simulation, not a
-  proof (README, Status).
+* Five compare points of the final netlist against the RTL rest on random simulation, not a proof
+  (README, Status).
 * The RC correlation compares setup paths in functional mode at the slow corner only.
-* The sensor corridor provides for 16 signals on M3 and M4 (doc/integration.rst). More need a
-  wider corridor and a new layout.
-* Found after release: a last copy of a handle that the block never gave out, returned in the
-  cycle before another vector's handle that takes one of its rows is given, leaves ``OCC`` one
-  too high until a store clear and can give one row to two vectors. Releases 1.0 and 1.1 keep
-  this, and the interface specification now forbids that return (doc/design_review.rst, TB-2).
+* The sensor corridor provides for 16 signals on M3 and M4 (*Integration notes*, section Sensor
+  wiring). More need a wider corridor and a new layout.
+* Found after release: a last copy of a handle that the block never gave out, returned in the cycle
+  before another vector's handle that takes one of its rows is given, leaves ``OCC`` one too high
+  until a store clear and can give one row to two vectors. Releases 1.0 and 1.1 keep this, and the
+  interface specification now forbids that return (*Design review*, TB-2).
