@@ -14,6 +14,9 @@ SIMULATION = poppy sim
 EQUIVALENCE_JOB = python3 tools/equiv_job.py
 EQUIVALENCE = eqcheck --config
 
+# Generic gates of the RTL, for finding a functional ECO's edit
+REFERENCE_GATES = yosys -q -c
+
 # Layout pictures
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
