@@ -169,7 +169,7 @@ ECO2_PATCH_DATA := build/$(ECO2_DESIGN)/patch/rewire.tcl
 $(ECO2_REFERENCE): build/$(ECO2_DESIGN)/src/applied flow/reference_gates.tcl
 	@mkdir -p $(@D)
 	$(call logged,reference,REFERENCE_FILES="$(ECO2_RTL_FILES)" REFERENCE_PARAMETERS="BANKS=$(BANKS)" \
-		REFERENCE_OUT=$@ yosys -q -c flow/reference_gates.tcl)
+		REFERENCE_OUT=$@ $(REFERENCE_GATES) flow/reference_gates.tcl)
 $(ECO2_PATCH_DATA): $(ECO2_REFERENCE) eco2/rewire.json build/$(ECO_DESIGN)/final.v build/$(ECO2_DESIGN)/synth/$(DESIGN).v \
 		flow/function_eco_rewire.py flow/function_eco.py
 	$(call logged,rewire,python3 flow/function_eco_rewire.py --start build/$(ECO_DESIGN)/final.v --reference $< \
