@@ -63,7 +63,7 @@
       "+test=full,climb_odd +seed=3",
       "+test=disable +seed=4",
       "+test=clear +seed=5",
-      "+test=errors,forged,frees +seed=6",
+      "+test=errors,forged,frees,guard,guard_pairs,guard_resets +seed=6",
       "+test=regs,peak +seed=7 +ring_ns=3.97",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
