@@ -445,8 +445,10 @@ def main():
                     source = targets[not polarity][0]
                     owner, owner_pin = drivers[source]
                     leaves[source] = (owner, owner_pin)
-                    cell = f"{options.prefix}{scope}.{move['to']}{'_n' if polarity else ''}_inverter"
-                    target = f"{options.prefix}{scope}.{move['to']}{'_n' if polarity else ''}"
+                    # Bus brackets in a new name would read as a bit index in the extraction
+                    plain = re.sub(r"\[(\d+)\]", r"_\1", f"{scope}.{move['to']}{'_n' if polarity else ''}")
+                    cell = f"{options.prefix}{plain}_inverter"
+                    target = f"{options.prefix}{plain}"
                     new_cells.append((cell, options.inverter))
                     new_pins += [(cell, "A", source), (cell, "Y", target)]
                     value[target] = MASK ^ value[source]
