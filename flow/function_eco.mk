@@ -16,6 +16,7 @@ ECO2_START := build/$(ECO_DESIGN)
 ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco2/*.patch))
 ECO2_DESCRIPTION := eco2/design.json
 ECO2_PREFIX := eco2_
+ECO2_EDITED := u_alloc.gen_rows*.u_rows.used_q* u_alloc.gen_rows*.u_rows.row_in_use_q*
 
 # Rules of one ECO level: $(1) is its variable prefix, $(2) its target prefix
 define eco_level
@@ -63,12 +64,13 @@ $$($(1)_NETLIST): $$($(1)_STAMPS)/synth
 $(2)-synth: $$($(1)_NETLIST)
 
 # ECO stage on the start's routed database, to the final views
+$$($(1)_STAMPS)/function_eco: STAMP_SETTINGS = $$($(1)_EDITED)
 $$($(1)_STAMPS)/function_eco: flow/function_eco.tcl $(FLOW_COMMON) $$($(1)_PATCH_DATA) $$($(1)_START)/final.def \
 		$$($(1)_START)/final.spef $$($(1)_START)/reports/scan_chains.txt FORCE
 	$$(stamp)
 $$($(1)_FINAL): $$($(1)_STAMPS)/function_eco
 	$$(call logged,function_eco,BUILD_DIR=$$($(1)_BUILD) RELEASED_DIR=$$($(1)_START) ECO_PATCH=$$($(1)_PATCH_DATA) \
-		ECO_PREFIX=$$($(1)_PREFIX) $(PLACE_ROUTE) flow/function_eco.tcl)
+		ECO_PREFIX=$$($(1)_PREFIX) ECO_EDITED="$$($(1)_EDITED)" $(PLACE_ROUTE) flow/function_eco.tcl)
 	@grep -E '^(eco|scan): ' $$($(1)_BUILD)/logs/function_eco.log | tail -20
 $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.spef $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/reports/scan_chains.txt: $$($(1)_FINAL)
 $(2)-layout: $$($(1)_FINAL)

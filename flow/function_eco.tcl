@@ -70,6 +70,12 @@ report_timing_summary function_eco_before
 report_checks -from [get_cells u_alloc.occupancy*] -to [get_cells u_alloc.ready_q*] -format full_clock_expanded \
     > $build/reports/function_eco_before.occupancy.rpt
 report_checks -path_delay max -format full_clock_expanded > $build/reports/function_eco_before.worst.rpt
+set edited_registers [concat {*}[lmap pattern [split [expr {[info exists ::env(ECO_EDITED)] ? $::env(ECO_EDITED) : ""}]] {
+    get_cells $pattern
+}]]
+if {[llength $edited_registers]} {
+    report_checks -to $edited_registers -format full_clock_expanded > $build/reports/function_eco_before.edited.rpt
+}
 
 # Note what the release holds
 set released_insts {}
@@ -678,4 +684,7 @@ report_timing_summary function_eco
 report_checks -from [get_cells u_alloc.occupancy*] -to [get_cells u_alloc.ready_q*] -format full_clock_expanded \
     > $build/reports/function_eco.occupancy.rpt
 report_checks -path_delay max -format full_clock_expanded > $build/reports/function_eco.worst.rpt
+if {[llength $edited_registers]} {
+    report_checks -to $edited_registers -format full_clock_expanded > $build/reports/function_eco.edited.rpt
+}
 report_stage function_eco
