@@ -439,10 +439,11 @@ same run on release 1.0.
        free rows while ``OCC`` still counts it, so ``OCC`` stays one too high until a store
        clear, and an allocation in that bank two cycles later gives one row to two vectors.
      - medium
-     - None in the RTL, which is released. The interface specification (section Dequeue) now
-       gives the reads, the frees and what a row holds, and forbids that return. The bench model
-       keeps the chunk last written to each row and checks such reads slot by slot, and the
-       reference model follows the rule.
+     - None in the RTL of releases 1.0 and 1.1, which are released. The interface specification
+       (section Dequeue) then gave the reads, the frees and what a row holds, and forbade that
+       return. The bench model keeps the chunk last written to each row and checks such reads slot
+       by slot, and the reference model follows the rule. Release 1.3 fixes the fault (see
+       `Release 1.3: the free guard`_).
      - ``+test=forged`` in the errors run: rows of several vectors in one handle, freed rows, rows
        across a store clear, and a last copy returned a cycle before the other handle is given;
        the reference model's test of the same
@@ -573,3 +574,76 @@ lock,design,bench,coverage,mutants --seed N``, after run 016) gave:
 The review round also corrected smaller errors in the plan: the keep-out box is taken from the die
 as in release 1.0, the west pair at the west edge leaves less than a column before a straight
 sensor corridor, bank b + 5 stands above bank b, and each of the ten SRAMs is taken at 6 mW.
+
+Release 1.3: the free guard
+---------------------------
+
+One review round was done on the plan's release 1.3 section before design work, from the
+requirements, the whole plan, the allocator's RTL and the interface specification's sections
+Dequeue and Store clear. It worked cycle by cycle, with *e* the cycle in which a bank chooses row
+r. Its four findings were fixed in the plan before the RTL patch was written. The bench figures
+are from the signoff command's bench check on ``mdc_eco2`` and from runs on scratch copies of the
+RTL with one fault put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-12
+     - Forged last copies H1 and H2 both name (b, r), on ``qm_deq`` in cycles *e* and *e* + 1.
+       H1's lookup finds r pending and its free leaves r set, but the lookup's bypass for a free
+       of the same row took H1's bare free, so H2 also found r free. The block counted two double
+       frees and kept r, where the rule frees r on H2.
+     - medium
+     - The bypass takes the release decision (``freed``), so H2 finds r in use and frees it.
+     - ``+test=guard_pairs``: the pair at offsets −4 to +1 from the choice, with ``OCC``,
+       ``DOUBLE_FREE`` and the read-back checked against the models
+     - passes. With the bypass on the bare free it fails: ``DOUBLE_FREE`` 2 (expected 1), ``OCC``
+       10 (expected 9)
+   * - DR-13
+     - The invariant as first written was false in the cycle after every placement: ``OCC`` counts
+       a vector on the edge at which it is placed, and its rows enter the bitmap one edge later.
+     - low
+     - The invariant and its assertions count the rows set or pending (``used_q |
+       allocate_mask``).
+     - ``a_free_rows_counted`` in each bank and ``a_occupancy_counted``, on every bench run
+     - hold on all 12 bench runs and all 24 random-start runs. With the free-row counter fed the
+       bare free they fire in the errors run (``a_occupancy_counted``, and ``a_free_rows_counted``
+       in banks 4 and 7)
+   * - DR-14
+     - Release 1.1's stage compares gates by structure down to the registers, so it would copy the
+       next-state logic of all 2,048 bitmap registers, against about one gate a bank.
+     - medium
+     - The edit moves the release decode's loads of ``free`` onto ``freed`` in each bank and adds an
+       inverter where only the other polarity exists. It is found and checked by simulating the
+       start's final netlist against the patched RTL, and proved by equivalence.
+     - run 017: the ECO's counts against the goals
+     - 11 cells added, 12 removed, none moved or resized, 68 nets rerouted (goals 13, 14 and 72)
+   * - DR-15
+     - The stage did not chain. Matched against release 1.0's synthesis it would list release
+       1.1's peak register as new; matched against release 1.1's own synthesis no name would
+       match the layout. New cells took the prefix ``eco_``, which release 1.1's database already
+       uses, and a net created by an existing name would join that net unseen.
+     - medium
+     - The edit is found on release 1.1's final netlist, new cells and nets take the prefix
+       ``eco2_``, and the stage stops on a new name that the start holds.
+     - ``make eco2-collision-case``: the stage on patch data with a cell and a net renamed to names
+       of the start
+     - the stage stops before any edit, naming both collisions
+
+TB-2 is fixed in release 1.3. ``+test=guard`` returns a forged last copy at each offset from −4 to
++1 cycles around the choice of one of its rows, and twice a copy that also names a row of another
+vector in use. Each case checks ``DOUBLE_FREE`` and ``OCC`` over the ring against the figures that
+the interface specification gives, reads the new vector and the held ones back, then fills that
+bank and reads every row back. ``+test=guard_resets`` returns forged copies in every cycle across
+three store clears and puts a core reset at offsets −1 to +2 from a copy. On the RTL of release 1.1
+both tests fail, as TB-2 predicts: at offset −1 a bank gives one row to two vectors (bank 1, row 2,
+held by vector 785), and the pair at offset −1 reads ``DOUBLE_FREE`` 2. Releases 1.0 to 1.2 keep
+the hole.
+
