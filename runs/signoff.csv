@@ -50,3 +50,20 @@ mdc_eco,setup_slack_ns,0.040671
 mdc_eco,synth_cells,53102
 mdc_eco,timed_endpoints,46853
 mdc_eco,wire_length_um,970926
+mdc_eco2,bench_cycles,3278
+mdc_eco2,bench_dequeue_latency_cycles,5
+mdc_eco2,bench_vectors_in_per_cycle,1
+mdc_eco2,bench_vectors_out_per_cycle,1
+mdc_eco2,cell_area_um2,8881
+mdc_eco2,core_area_um2,56676.7
+mdc_eco2,die_area_um2,58760.1
+mdc_eco2,excepted_endpoints,914
+mdc_eco2,exceptions,14
+mdc_eco2,hold_slack_ns,0.006041
+mdc_eco2,max_delays_ns,10.943
+mdc_eco2,period_ns,0.943
+mdc_eco2,power_mw,105.539
+mdc_eco2,setup_slack_ns,0.040529
+mdc_eco2,synth_cells,53488
+mdc_eco2,timed_endpoints,46853
+mdc_eco2,wire_length_um,971097
