@@ -185,3 +185,14 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - 38,671 (mdc10)
      - 016-release-1.2.rst
+   * - 017
+     - 525fdc8
+     - release 1.3: the free guard as a functional ECO on release 1.1's routed database; 11 cells
+       added, 12 removed, 68 nets rerouted; SIGNOFF PASS with --record
+     - +40.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - as release 1.1
+     - 017-free-guard-eco.rst
