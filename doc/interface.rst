@@ -394,6 +394,11 @@ block as described below.
 
 Likewise the ring is in reset from the second ``ring_clk`` edge after ``ring_rst_n`` falls to the
 second edge after it rises. ``ring_out_valid`` is low then, and ring words that arrive are ignored.
+
+With ``scan_mode`` high the synchronizers are bypassed, so a tester controls the resets directly.
+A domain is then in reset exactly while its reset pin is low: its handshake outputs fall with the
+pin, with no clock edge, and ``ing_ready`` can rise on the first ``core_clk`` edge after
+``core_rst_n`` rises.
 The longer minimum of the core reset lets an access that was waiting on the core be answered and
 withdrawn before the core leaves reset, so an access is never carried out after the reset.
 
