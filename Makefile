@@ -170,7 +170,7 @@ SIGNOFF_LEVELS := $(DERIVATIVE) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
-	eco2-rc-correlation
+	eco2-rc-correlation rows-bound
 .PHONY: derivative-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
@@ -222,6 +222,16 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 	@grep -q '^FAIL  routing blockage on M3 over the sensor corridor' $(REPORTS)/corridor_case.txt \
 		|| { echo "check-floorplan-corridor-case: the narrow corridor was not caught"; exit 1; }
 	@echo "check-floorplan-corridor-case: failed as expected"
+
+# Bound on the rows that one bank holds, proved on the allocator's RTL
+# At 10 banks one level, the distinct counts of the ranked banks, has not been decided.
+ROWS_BOUND_LEVELS_8 := $(addsuffix _banks8,level1 level2 level3 level4 level5 level6)
+ROWS_BOUND_LEVELS_10 := $(addsuffix _banks10,level1 $(addprefix level2_part,1 2 3 4 5 6 7) level3 level4 level5 level6)
+.PHONY: rows-bound rows-bound-mdc10
+rows-bound:
+	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_8) --out build/formal/banks8 --jobs 4
+rows-bound-mdc10:
+	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_10) --out build/formal/banks10 --jobs 4
 
 # Continuous integration
 CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \

@@ -647,3 +647,62 @@ both tests fail, as TB-2 predicts: at offset −1 a bank gives one row to two ve
 held by vector 785), and the pair at offset −1 reads ``DOUBLE_FREE`` 2. Releases 1.0 to 1.2 keep
 the hole.
 
+Findings carried from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutant survivors of the draws at seeds 3 and 5 had no test that kills them. Both are settled in
+release 1.3.
+
+**Test-mode reset bypass (seed 3).** In test mode the bypass takes each reset pin around its
+synchronizer, so the core is in reset exactly while ``core_rst_n`` is low. ``ing_ready`` then falls
+as soon as the pin falls, with no ``core_clk`` edge, and rises after the first edge that follows
+the release, against two and three edges through the synchronizer. Both show at the ports, and the
+interface specification (section Resets) now states them. ``+test=reset_bypass`` asserts
+``core_rst_n`` with ``scan_mode`` high at four points of a cycle and checks both, then leaves test
+mode through a functional reset of minimum length and runs traffic. It passes on release 1.3. On a
+copy with the bypass's ``scan_mode`` tied to 0, the mutant of seed 3, it fails at its first check
+(``ing_ready`` still high 0.05 of a cycle after the pin fell). The test is in release 1.3's bench
+only, so releases 1.1 and 1.2 keep the survivor.
+
+**Rows in one bank (seed 5).** No bank ever holds more than 253 rows set or pending, and a bank
+takes a chunk only if it held 251 rows or fewer in the cycle before. ``+test=climb_odd`` reaches
+253, so the bound is tight. The argument:
+
+* A vector placed in cycle *p* was admitted by the comparison of cycle *p* − 5, with ``OCC`` plus
+  the reservations at most the effective threshold. Every vector counted in those reservations is
+  placed by cycle *p* − 2, and the two vectors accepted after the comparison are not yet placed in
+  cycle *p* − 1. So ``OCC`` in cycle *p* − 1 is at most the effective threshold, which is at most
+  ``Bcap`` = (*E* − 5) × 251 for the *E* banks enabled at that admission.
+* Placement in cycle *p* uses the union of the enabled sets of the last six cycles, which holds
+  all *E* banks. A chunk goes only to a bank of rank 0 to 5 (three chunks, and three reads ahead
+  of it), so at least *E* − 5 of the *E* banks, the chosen one included, hold at least as many rows
+  as the chosen bank, and a bank that is not open holds 255 rows or more.
+* If the chosen bank held 252 rows or more, those banks would hold at least 252 × (*E* − 5) rows,
+  more than ``Bcap``. Frees only lower the counts, so nothing is asked of the queue manager.
+
+``make rows-bound`` proves this at 8 banks with SymbiYosys (formal/rows_bound.sby). The proof runs
+the RTL of ``mdc_pack``, ``mdc_alloc``, ``mdc_bank`` and ``mdc_unpack`` with every input free in
+every cycle, which covers any ``THRESHOLD``, ``BANK_DISABLE`` and changes of them, store clears and
+core resets. Each bank's bitmap is replaced by its own pending flag and free-row counter, and a row
+may be freed in any cycle in which the counter shows one, so the proof is about the counter. It is
+split into six levels, each proved with the levels below it taken as given: facts of the ranking
+after any cycle (level 1), facts of the choice within one cycle, such as one bank for each chunk
+(levels 2 to 4), the regrouping of the sum of the banks' rows (level 5), and the admission
+argument by induction over two cycles (level 6). Level 5 runs on Z3 and the others on Yices. With
+the bound set to 252 the same proof fails on its bound property, so it does not pass vacuously.
+
+At 10 banks (``make rows-bound-mdc10``, level 2 split into seven parts) every level is proved but
+level 3, the distinct counts of the ranked banks, which was stopped undecided after 11 minutes. The
+bound of ``mdc10`` therefore rests on that level's fact, which is not proved, and its two seed-5
+survivors stay open.
+
+The counter equals the rows set or pending in release 1.3 for any input, which
+``a_free_rows_counted`` checks on every bench run, so release 1.3 holds at most 253 rows in a bank
+whatever handles come back. In releases 1.0 to 1.2 the counter equals the bitmap as long as no last
+copy finds one of its rows free, which holds for the handles that the block gave out, each last
+copy returned once, so the bound holds there for those handles. The equality of counter and bitmap
+rests on simulation and is not part of the proof. The seed-5 survivors in the free-row search
+(bank 2 on release 1.1, banks 2 and 9 on ``mdc10``) change the search only when exactly two rows
+of a bank are free, that is with 254 rows set or pending. At 8 banks no input reaches that state,
+so no test can kill the survivor of release 1.1, and it cannot change an output.
+
