@@ -203,11 +203,12 @@ $(REPORTS)/scan_chains.txt: $(BUILD)/stitch.def
 # Routed layouts of the released levels, which later work must rebuild unchanged
 RELEASE_DEF_SHA256 := e8dc603ad3aaa102bd5dfbe58ddc39ef85febcb8aaeaa2b5b05e16274c374a1d
 ECO_RELEASE_DEF_SHA256 := 9a1d3f0f481d42df4dba19ef41407dde07f6abd48158584db19572114b44d75c
+ECO2_RELEASE_DEF_SHA256 := 784d02658e91736b075dea09fdcda312674644f540ec2e37f8cddd3e407522a9
 .PHONY: release-layout-check
 release-layout-check:
 	@failed=0; \
 	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_FINAL) $(ECO_RELEASE_DEF_SHA256)" \
-		"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)"; do \
+		"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)" "1.3 $(ECO2_FINAL) $(ECO2_RELEASE_DEF_SHA256)"; do \
 		set -- $$entry; \
 		digest=$$(sha256sum < $$2 | cut -d' ' -f1) || digest=missing; \
 		if [ "$$digest" = "$$3" ]; then echo "release-layout-check: $$2 is release $$1's (sha256 $${digest:0:12})"; \
