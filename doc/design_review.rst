@@ -662,7 +662,9 @@ interface specification (section Resets) now states them. ``+test=reset_bypass``
 mode through a functional reset of minimum length and runs traffic. It passes on release 1.3. On a
 copy with the bypass's ``scan_mode`` tied to 0, the mutant of seed 3, it fails at its first check
 (``ing_ready`` still high 0.05 of a cycle after the pin fell). The test is in release 1.3's bench
-only, so releases 1.1 and 1.2 keep the survivor.
+only, so releases 1.1 and 1.2 keep the survivor. The sign-off command's own draw at seed 3 on
+``mdc_eco2`` catches 30 of 30 and 20 of 20, the ``scan_mode`` mutant by the run that holds
+``+test=reset_bypass`` (run 018).
 
 **Rows in one bank (seed 5).** No bank ever holds more than 253 rows set or pending, and a bank
 takes a chunk only if it held 251 rows or fewer in the cycle before. ``+test=climb_odd`` reaches
@@ -704,5 +706,8 @@ copy returned once, so the bound holds there for those handles. The equality of 
 rests on simulation and is not part of the proof. The seed-5 survivors in the free-row search
 (bank 2 on release 1.1, banks 2 and 9 on ``mdc10``) change the search only when exactly two rows
 of a bank are free, that is with 254 rows set or pending. At 8 banks no input reaches that state,
-so no test can kill the survivor of release 1.1, and it cannot change an output.
+so no test can kill the survivor of release 1.1, and it cannot change an output. The draw at seed 5
+on ``mdc_eco2`` catches 28 of 30 and 19 of 20 (run 018). Its survivors are the same flag of bank 2,
+a term of the two-free flag of rows 206 and 207 of bank 7, which likewise acts only with 254 rows in
+the bank, and ``d2_valid`` stuck at 1 in the free enable, which no free depends on (TB-4).
 

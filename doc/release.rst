@@ -1,3 +1,193 @@
+Release 1.3
+===========
+
+Release 1.3 is ``mdc_eco2``: release 1.1 with the free guard. A last copy's free now changes only
+the rows that its lookup found in use, so a corrupted or stale handle from the queue manager can
+no longer make the block's count of rows in use wrong or give one row to two vectors (the
+interface specification, section Handles that the block did not give out). ``ID`` reads
+0x4D440308. Ports, clocks, modes, budgets, outline, pins and the dequeue latency are release
+1.1's. Its source is release 1.1's (rtl/ with eco/rtl.patch) with eco2/rtl.patch, and its layout
+is a functional ECO on release 1.1's routed database (run 017): 11 cells added, 12 removed, 68
+nets rerouted, no other cell moved or resized (final DEF sha256 784d02658e91). The ten-bank
+derivative ``mdc10`` keeps release 1.1's function in this release.
+
+Its figures come from run 018, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 3750911 with an empty build folder. It rebuilt releases 1.0 (final DEF sha256
+e8dc603ad3aa), 1.1 (9a1d3f0f481d), 1.2 (398f1cf816d0) and 1.3 (784d02658e91) from their sources
+and checked all four hashes, ran the sign-off command with the release bars on all four levels and
+every project check on each layout. The hand-off views come from ``make handoff`` in the same
+checkout. Later commits change documents and run records only.
+
+Release 1.3 is not signed off, because the long-net share of the RC correlation misses on its
+layout, as on releases 1.0 to 1.2. Everything else that ``make signoff`` runs passes on it.
+
+.. list-table:: Figures of release 1.3 (run 018)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 30 checks passed ([frozen] against release 1.1 and the ECO's goals included)
+   * - setup WNS, ``func`` at SS with 5% OCV and 28 ps uncertainty
+     - +40.5 ps, on ``u_alloc.gen_rows[2].u_rows.pending_high_q[14]`` to ``next_row[3]``
+       (release 1.1: +40.7 ps, the same path)
+   * - hold WNS, both modes, also at FF
+     - +6.0 ps
+   * - static IR drop, SRAMs at 6 mW
+     - 2.05% on VDD
+   * - power at TT on the workload
+     - 105.5 mW, estimate
+   * - cells
+     - 53,488 synthesized plus eight SRAMs, 64,091 placed
+   * - the ECO's change against its goals
+     - 11 cells added (at most 13), 12 removed (at most 14), 68 nets rerouted (at most 72)
+   * - throughput and dequeue latency
+     - 1 vector per cycle in and out, 5 cycles
+   * - coverage and mutants
+     - lines 100% (477 of 477), branches 99.3% (151 of 152), mutants 30 of 30 and 18 of 20
+   * - project checks
+     - own checks 8 of 8 (SLVT 2.59%), floorplan and scan check, equivalence of the final netlist
+       with the patched RTL, the stage's name-collision stop and the edit's refusal of a wrong
+       move, the row-bound proof at 8 banks
+   * - RC correlation
+     - median 1.027, 100 worst paths within -3.78%, long-net share 81.2% of 11,362 (missed)
+
+Open items of release 1.3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - best figure
+     - cause
+   * - nets over 20 um with estimated wire capacitance within 15% of OpenRCX (limit 90%)
+     - 81.2% of 11,362 nets (run 018)
+     - the flow's global-route estimate, which the ECO keeps from release 1.1, cannot see the
+       wires that detailed routing puts beside each net. It stands in signoff/pending.
+   * - the cycle of a ``PEAK_OCCUPANCY`` restart
+     - checked between bounds at the ports; cycle-exact only in the reference model's tests
+     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
+       which the specification allows (design review, TB-3)
+   * - mutants that survive the sign-off draw
+     - 30 of 30, and 18 of 20 in control logic
+     - two lost resets that only a reset shorter than the specified minimum would show
+       (``pending_q`` of bank 4's free rows, the first stage of the ring bridge's request
+       synchronizer), as on every level
+   * - the equality of each bank's free-row counter and its bitmap, on which the row bound of 253
+       rests
+     - checked by ``a_free_rows_counted`` on every bench run, not proved
+     - the row-bound proof models each bank by its counter (design review, section Findings
+       carried from release 1.2)
+
+Releases 1.0, 1.1 and 1.2 keep the hole that release 1.3 closes: with them the queue manager must
+never return a last copy in the cycle before the handle of a vector that takes one of its rows.
+
+Release bars of release 1.3
+---------------------------
+
+The command's run on release 1.3 within run 018 is ``signoff run signoff/mdc_eco2.toml -j 4
+--release`` on its layouts, in the clean checkout:
+
+::
+
+   signoff 1.6d: mdc_eco2 (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  structure    6 of 6 items passed, 89 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  frozen       6 of 6 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  lvs          7 of 7 items passed, 316 s
+   PASS  macros       7 of 7 items passed, 375 s
+   PASS  crossings    8 of 8 items passed, 475 s
+   PASS  bench        16 of 16 items passed, 679 s
+   PASS  parasitics   3 of 3 items passed, 750 s
+   PASS  electrical   13 of 13 items passed, 750 s
+   PASS  slack        36 of 36 items passed, 752 s
+           note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 752 s
+   PASS  routing      6 of 6 items passed, 1184 s
+   PASS  power        4 of 4 items passed, 1216 s
+   PASS  rtl          7 of 7 items passed, 1342 s
+           note: not a full proof: 5 of 33583 compare points rest on 20000 random cycles (...)
+   PASS  coverage     3 of 3 items passed, 1444 s
+   PASS  ir           2 of 2 items passed, 1572 s
+   PASS  exceptions   3 of 3 items passed, 2016 s
+   PASS  clocks       16 of 16 items passed, 2016 s
+   PASS  constrained  19 of 19 items passed, 2016 s
+   PASS  sdc          21 of 21 items passed, 2018 s
+   PASS  gatesim      24 of 24 items passed, 2200 s
+   PASS  drc          3 of 3 items passed, 2762 s
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2877 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mdc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars cover the sign-off command's own checks, and every one of them passes, the
+[frozen] check against release 1.1's final DEF, the ECO's goals and the record of run 017 included.
+The RC correlation's miss is why release 1.3 is not signed off.
+
+Hand-off views of release 1.3
+-----------------------------
+
+``make handoff`` in the same checkout wrote these views of release 1.3 to build/mdc_eco2/handoff,
+by the same rules as the other releases, and read each one back. They keep release 1.1's cell
+name, ports, pins and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``mdc.gds``
+     - 6f7215590283 (written with its date, so each build gives another hash)
+   * - abstract
+     - ``mdc.lef``
+     - 81c199dd6a3f
+   * - timing models, one session a corner
+     - ``mdc_SS.lib``, ``mdc_TT.lib``, ``mdc_FF.lib``
+     - 06c307c2871b, 3438655ac402, 81b841afc337
+   * - netlist
+     - ``mdc.v``
+     - a04070d97fa0
+   * - parasitics, one extraction
+     - ``mdc_SS.spef``, ``mdc_TT.spef``, ``mdc_FF.spef``
+     - 890045655768 (written with its date)
+   * - constraints by mode
+     - ``mdc_func.sdc``, ``mdc_shift.sdc``
+     - 7fe589c23319, f0c255ee46d8
+   * - routed DEF and database
+     - ``mdc.def``, ``mdc.odb``
+     - 784d02658e91, 23514e170291
+
+::
+
+   views: top cell mdc, bounding box 264.114 x 222.480 um, as the die
+   views: netlist linked, 1822 ports, all in the abstract
+   views: SS model read, 1822 pins, 0.63 V, late clock-to-output 237.9 to 698.5 ps on 908 outputs
+   views: TT model read, 1822 pins, 0.70 V, late clock-to-output 164.6 to 491.6 ps on 908 outputs
+   views: FF model read, 1822 pins, 0.77 V, late clock-to-output 123.6 to 381.2 ps on 908 outputs
+   views: clock-to-output ordered FF < TT < SS on 1816 comparisons
+   views: SS SPEF annotates every net with a load, 67263 nets, 3 unloaded outputs without wire
+   views: database holds 64099 instances as the netlist, and 117057 tap and filler cells
+   views-check: 9 passed, 0 failed
+
+``make eco2-views-check-cases`` saw each of the five bad views fail on release 1.3 with its
+expected line. The same ``make handoff`` wrote and read back the views of releases 1.0, 1.1 and
+1.2, 9 of 9 each, in 14.6 minutes for all four.
+
+
 Release 1.2
 ===========
 

@@ -196,3 +196,15 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - as release 1.1
      - 017-free-guard-eco.rst
+   * - 018
+     - 3750911
+     - release 1.3: make signoff with the release bars from a clean checkout with an empty build
+       folder, four levels with their released DEFs; SIGNOFF PASS on all four; hand-off views of
+       all four releases; every part but the long-net share passes
+     - +40.5 (1.3), +39.8 (mdc10), +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +6.0 (1.0, 1.1, 1.3), +7.1 (mdc10)
+     - 0
+     - 0
+     - as run 016
+     - 018-release-1.3.rst
