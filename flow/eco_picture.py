@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--margin", type=float, default=12.0, help="um around the changed cells")
+    parser.add_argument("--mark", type=float, default=0.0, help="smallest side of a changed cell's mark, in um")
     options = parser.parse_args()
 
     # Read both layouts
@@ -108,8 +109,13 @@ def main():
     add_layer("banks", 0x2c5aa0, 0xdde6f2, 0, 2, [region_of(macros) & region_of([frame])])
     add_layer("blocked", 0xc03020, 0xc03020, 5, 1, [blocked & region_of([frame])])
     add_layer("cells", 0xb8bec6, 0xe4e6ea, 0, 1, [region_of(cells.values()) & region_of([frame])])
-    add_layer("removed", 0x1f77b4, 0x1f77b4, 2, 2, [region_of(removed.values())])
-    add_layer("added", 0xd62728, 0xd62728, 0, 1, [region_of(added.values())])
+    # Draw a few small cells as marks of a legible size
+    def marks(boxes):
+        return [box.enlarged(max(0.0, (options.mark - box.width()) / 2), max(0.0, (options.mark - box.height()) / 2))
+                for box in boxes]
+
+    add_layer("removed", 0x1f77b4, 0x1f77b4, 2, 2, [region_of(marks(removed.values()))])
+    add_layer("added", 0xd62728, 0xd62728, 0, 1, [region_of(marks(added.values()))])
 
     # Legend under the frame, one line an entry
     generator = db.TextGenerator.default_generator()

@@ -222,4 +222,4 @@ runs/eco.png: $(ECO_FINAL) $(BUILD)/final.def flow/eco_picture.py
 		--removed $(ECO_BUILD)/reports/function_eco.removed.txt --views $(TECH)/libraries.tcl --width 500 --out $@)
 runs/eco2.png: $(ECO2_FINAL) $(ECO_FINAL) flow/eco_picture.py
 	$(call logged,eco2_picture,python3 flow/eco_picture.py --def $(ECO2_FINAL) --released $(ECO_FINAL) \
-		--removed $(ECO2_BUILD)/reports/function_eco.removed.txt --views $(TECH)/libraries.tcl --width 500 --out $@)
+		--removed $(ECO2_BUILD)/reports/function_eco.removed.txt --views $(TECH)/libraries.tcl --width 500 --mark 3 --out $@)

@@ -99,7 +99,9 @@ final DEF and passes 6 of 6, with the 12 removed gates under ``except``.
    :width: 300
    :alt: the ECO's added cells in red and removed cells in blue
 
-The new inverters lie beside the free-row logic of their banks, at x 108 to 188 um and y 84 to 156
+The picture (``make runs/eco2.png``) frames the changed cells and draws each as a mark at least
+3 um wide, since the cells themselves are under a micron. The new inverters lie beside the free-row
+logic of their banks, at x 108 to 188 um and y 84 to 156
 um, and the ``ID`` bit's cone south of the keep-out near (121, 36) um, where release 1.1 put its
 read multiplexer.
 
