@@ -16,7 +16,8 @@ commit 3750911 with an empty build folder. It rebuilt releases 1.0 (final DEF sh
 e8dc603ad3aa), 1.1 (9a1d3f0f481d), 1.2 (398f1cf816d0) and 1.3 (784d02658e91) from their sources
 and checked all four hashes, ran the sign-off command with the release bars on all four levels and
 every project check on each layout. The hand-off views come from ``make handoff`` in the same
-checkout. Later commits change documents and run records only.
+checkout. Later commits change documents, run records and the picture of the ECO's cells, and no
+input of the layout builds.
 
 Release 1.3 is not signed off, because the long-net share of the RC correlation misses on its
 layout, as on releases 1.0 to 1.2. Everything else that ``make signoff`` runs passes on it.
