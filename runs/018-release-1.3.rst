@@ -65,7 +65,9 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of commit 3750911, with an empty HOME, passed 21 of 21 steps in 16.8
-minutes, beside the two sign-off runs of this run.
+minutes, beside the two sign-off runs of this run. From a fresh clone of commit bf6dc34, whose
+changes since touch documents, the ECO picture and the tools' README, it passed 21 of 21 in 16.9
+minutes alone.
 
 Mutant draws at other seeds
 ---------------------------
