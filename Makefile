@@ -17,12 +17,12 @@ TECH := $(BUILD)/tech
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-NETLIST := $(BUILD)/synth/$(DESIGN).v
+NETLIST := $(BUILD)/synth/$(TOP_NAME).v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export BUILD_DIR := $(BUILD)
 export TECH_DIR := $(TECH)
-export TOP := $(DESIGN)
+export TOP := $(TOP_NAME)
 export NETLIST FLOW_SDC THREADS LEVEL_SETTINGS
 
 .PHONY: all tech synth place cts global_route detail_route eco final gds pictures picture equivalence early \
@@ -69,7 +69,7 @@ synth: $(NETLIST)
 # beside it.
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(PLACE_ROUTE_OPTIONS) \
 	$(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
-PLACE_STAGES := floorplan taps grid scan global_place stitch detail_place
+PLACE_STAGES := floorplan taps grid scan global_place $(if $(SPARE_STAGE),spares) stitch detail_place
 ROUTE_STAGES := cts global_route detail_route eco final
 STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 floorplan_from := $(NETLIST)
@@ -77,7 +77,8 @@ taps_from := $(BUILD)/floorplan.def
 grid_from := $(BUILD)/taps.def
 scan_from := $(BUILD)/grid.def
 global_place_from := $(BUILD)/scan.def
-stitch_from := $(BUILD)/global_place.def
+stitch_from := $(if $(SPARE_STAGE),$(BUILD)/spares.def,$(BUILD)/global_place.def)
+spares_from := $(BUILD)/global_place.def
 detail_place_from := $(BUILD)/stitch.def
 cts_from := $(BUILD)/detail_place.def
 global_route_from := $(BUILD)/cts.def
@@ -96,12 +97,12 @@ $(STAGES): %: $(BUILD)/%.def
 place: detail_place
 
 # GDS merge
-GDS := $(BUILD)/$(DESIGN).gds
+GDS := $(BUILD)/$(TOP_NAME).gds
 $(STAMPS)/gds: flow/gds.py $(BUILD)/final.def $(TECH_FILES) FORCE
 	$(stamp)
 $(GDS): $(STAMPS)/gds
 	$(call logged,gds,python3 flow/gds.py --def $(BUILD)/final.def --views $(TECH)/libraries.tcl \
-		$(addprefix --abstract ,$(MACROS)) --top $(DESIGN) --out $@)
+		$(addprefix --abstract ,$(MACROS)) --top $(TOP_NAME) --out $@)
 gds: $(GDS)
 
 # Layout pictures
@@ -151,13 +152,16 @@ endif
 # Ten-bank derivative's source
 include flow/derivative.mk
 
-# Whole sign-off from a clean checkout: release 1.0, its ECOs releases 1.1 and 1.3, and the ten-bank
-# derivative
+# Spare-cell base's source
+include flow/spares.mk
+
+# Whole sign-off from a clean checkout: release 1.0, its ECOs releases 1.1 and 1.3, the ten-bank
+# derivative and the spare-cell base
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
-# The command runs on two levels side by side, the derivative first, because three at once took
-# all 47 GB of memory. SIGNOFF_FLAGS=--record renews runs/signoff.csv; the levels then run one
+# The command runs on two levels side by side, the two built from RTL first, because three at once
+# took all 47 GB of memory. SIGNOFF_FLAGS=--record renews runs/signoff.csv; the levels then run one
 # after the other, since each writes that file.
 # The recipe calls make through part_make, a name that holds no reference to MAKE, so that
 # make -n prints the recipe instead of running it (make runs any recipe line that names MAKE,
@@ -166,15 +170,18 @@ part_make := $(MAKE) --no-print-directory
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DERIVATIVE) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN)
+SIGNOFF_LEVELS := $(DERIVATIVE) $(SPARES) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
-	eco2-rc-correlation rows-bound
-.PHONY: derivative-layout
+	eco2-rc-correlation rows-bound mdc_spares-check-floorplan mdc_spares-equivalence mdc_spares-equivalence-final \
+	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins spare-fabric spare-fabric-case
+.PHONY: derivative-layout spares-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
-signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO2_GDS) $(ECO2_NETLIST) derivative-layout
+spares-layout:
+	@$(MAKE) --no-print-directory LEVEL=$(SPARES) gds
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO2_GDS) $(ECO2_NETLIST) derivative-layout spares-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
@@ -234,19 +241,33 @@ rows-bound-mdc10:
 	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_10) --out build/formal/banks10 --jobs 4
 
 # Continuous integration
-CI_STEPS := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case eco-model-test eco-signoff-bench eco-random-start eco2-model-test eco2-signoff-bench \
-	eco2-random-start \
-	mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The steps run in groups, one for each level, and two groups at a time, since no group reads
+# another's files. Each group's log is printed whole, in order, once all have ended.
+CI_GROUPS := mdc10 mdc_spares mdc mdc_eco mdc_eco2
+CI_STEPS_mdc := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
+	check-floorplan-corridor-case
+CI_STEPS_mdc_eco := eco-model-test eco-signoff-bench eco-random-start
+CI_STEPS_mdc_eco2 := eco2-model-test eco2-signoff-bench eco2-random-start
+CI_STEPS_mdc10 := mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
+CI_STEPS_mdc_spares := mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start mdc_spares-place \
+	mdc_spares-equivalence mdc_spares-early mdc_spares-check-floorplan
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
+CI_LANES ?= 2
+.PHONY: $(addprefix ci-group-,$(CI_GROUPS))
+$(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
+	@for step in $(CI_STEPS_$*); do \
 		echo "=== ci: $$step"; \
-		if $(part_make) $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "=== ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+		if $(part_make) $$step; then echo "=== ci: $$step passed"; \
+		else echo "=== ci: $$step failed"; fi; \
+	done
+ci:
+	@mkdir -p build/ci && rm -f build/ci/*.log; \
+	printf '%s\n' $(CI_GROUPS) | xargs -P $(CI_LANES) -I GROUP sh -c '$(part_make) ci-group-GROUP > build/ci/GROUP.log 2>&1'; \
+	for group in $(CI_GROUPS); do cat build/ci/$$group.log; done; \
+	passed=$$(cat build/ci/*.log | grep -c '^=== ci: .* passed$$' || true); \
+	failed=$$(cat build/ci/*.log | grep '^=== ci: .* failed$$' || true); \
+	echo "$$passed of $(words $(CI_STEPS)) steps passed"; \
+	test -z "$$failed" && test $$passed -eq $(words $(CI_STEPS))
 
 clean:
 	rm -rf $(BUILD)

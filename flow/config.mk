@@ -1,8 +1,10 @@
 # Design and flow configuration
 
-# Level to build: release 1.0 (mdc) or the ten-bank derivative (mdc10), by the same flow
+# Level to build: release 1.0 (mdc), the ten-bank derivative (mdc10) or the spare-cell base
+# (mdc_spares), by the same flow
 LEVEL ?= mdc
 DESIGN := $(LEVEL)
+TOP_NAME := $(LEVEL)
 ifeq ($(LEVEL),mdc10)
 BANKS := 10
 DESIGN_JSON := mdc10/design.json
@@ -15,6 +17,15 @@ BANKS := 8
 DESIGN_JSON := design.json
 LEVEL_SETTINGS :=
 PICTURE_PREFIX :=
+else ifeq ($(LEVEL),mdc_spares)
+BANKS := 8
+DESIGN_JSON := spares/design.json
+LEVEL_SETTINGS := flow/settings_mdc_spares.tcl
+CHECKS := build/checks/mdc_spares
+CORRELATION := build/correlation/mdc_spares
+PICTURE_PREFIX := spares-
+TOP_NAME := mdc
+SPARE_STAGE := yes
 else
 $(error unknown level $(LEVEL))
 endif

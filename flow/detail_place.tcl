@@ -11,6 +11,15 @@ buffer_ports
 # paths by up to 15 um and cost 140 ps.
 detailed_placement
 
+# Fix the spares where legalization put them
+# Later moves would pull the spare flip-flops towards their scan neighbours.
+if {[info exists spare_prefix]} {
+    foreach inst [spare_cells] {
+        $inst setPlacementStatus FIRM
+    }
+    puts "place: [llength [spare_cells]] spare and identifier cells fixed where legalized"
+}
+
 # Repair slew, load and setup on placed wires
 estimate_parasitics -placement
 repair_design

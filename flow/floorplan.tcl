@@ -152,9 +152,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 # Rows and the M4 pin tracks of the macros line up every 2.16 um.
+# A level whose outline is fixed gives its core size in its settings instead.
 set height_step 2.16
-set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    puts [format "floorplan: core fixed by the settings, utilization %.1f%%" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+} else {
+    set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
+    set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -6,9 +6,9 @@ VIEWS_SCRATCH ?= $(BUILD)/views_scratch
 VIEWS_SDC := constraints/mdc_views.sdc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .def .odb) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP_NAME),.gds .lef .v .def .odb) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP_NAME)_$(corner).lib $(HANDOFF)/$(TOP_NAME)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP_NAME)_$(mode).sdc)
 VIEWS_INPUTS := flow/views.tcl flow/checks.tcl $(TECH)/libraries.tcl
 VIEWS_SPEF := $(VIEWS_SCRATCH)/extracted.spef
 views_run = mkdir -p $(HANDOFF) $(VIEWS_SCRATCH) && VIEWS_DIR=$(1) VIEWS_STEP=$(2) VIEWS_SPEF=$(VIEWS_SPEF) \
@@ -20,33 +20,33 @@ views_run = mkdir -p $(HANDOFF) $(VIEWS_SCRATCH) && VIEWS_DIR=$(1) VIEWS_STEP=$(
 $(BUILD)/final.odb: $(BUILD)/final.def
 $(HANDOFF)/% $(VIEWS_SCRATCH)/%: THREADS := 3
 
-$(HANDOFF)/$(DESIGN).gds: $(GDS)
+$(HANDOFF)/$(TOP_NAME).gds: $(GDS)
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+$(HANDOFF)/$(TOP_NAME).v: $(BUILD)/final.v
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).def: $(BUILD)/final.def
+$(HANDOFF)/$(TOP_NAME).def: $(BUILD)/final.def
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).odb: $(BUILD)/final.odb
+$(HANDOFF)/$(TOP_NAME).odb: $(BUILD)/final.odb
 	@mkdir -p $(@D) && cp $< $@
 
 # One extraction serves every corner, since the kit has one set of RC rules.
 $(VIEWS_SPEF): $(BUILD)/final.def $(TECH)/rc.tcl $(VIEWS_INPUTS)
 	@echo "== views: extraction"
 	@$(call views_run,$(VIEWS_SCRATCH),extract,$(VIEWS_EXTRACTOR),extract)
-$(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
+$(HANDOFF)/$(TOP_NAME)_%.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb $(VIEWS_INPUTS)
+$(HANDOFF)/$(TOP_NAME).lef: $(BUILD)/final.odb $(VIEWS_INPUTS)
 	@echo "== views: abstract"
 	@$(call views_run,$(HANDOFF),abstract,$(PLACE_ROUTE),abstract)
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_INPUTS)
+$(HANDOFF)/$(TOP_NAME)_%.lib: $(BUILD)/final.odb $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_INPUTS)
 	@echo "== views: $* timing model"
 	@$(call views_run,$(HANDOFF),model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) $(PLACE_ROUTE),model_$*)
 
 HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(VIEWS_SPEF) $$(HANDOFF_SDC_$$*) $(VIEWS_INPUTS)
+$(HANDOFF)/$(TOP_NAME)_%.sdc: $(BUILD)/final.odb $(VIEWS_SPEF) $$(HANDOFF_SDC_$$*) $(VIEWS_INPUTS)
 	@echo "== views: $* constraints"
 	@$(call views_run,$(HANDOFF),constraints,VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_SDC_$*) $(PLACE_ROUTE),constraints_$*)
 
@@ -56,19 +56,19 @@ handoff: views views-check
 
 # Read-back of the views
 # Each check reads the files named below, so a case can swap in one bad view.
-VIEW_GDS = $(HANDOFF)/$(DESIGN).gds
-VIEW_LEF = $(HANDOFF)/$(DESIGN).lef
-VIEW_NETLIST = $(HANDOFF)/$(DESIGN).v
-VIEW_DEF = $(HANDOFF)/$(DESIGN).def
-VIEW_DB = $(HANDOFF)/$(DESIGN).odb
-VIEW_MODEL_SS = $(HANDOFF)/$(DESIGN)_SS.lib
-VIEW_MODEL_TT = $(HANDOFF)/$(DESIGN)_TT.lib
-VIEW_MODEL_FF = $(HANDOFF)/$(DESIGN)_FF.lib
-VIEW_SPEF_SS = $(HANDOFF)/$(DESIGN)_SS.spef
-VIEW_SPEF_TT = $(HANDOFF)/$(DESIGN)_TT.spef
-VIEW_SPEF_FF = $(HANDOFF)/$(DESIGN)_FF.spef
-VIEW_SDC_func = $(HANDOFF)/$(DESIGN)_func.sdc
-VIEW_SDC_shift = $(HANDOFF)/$(DESIGN)_shift.sdc
+VIEW_GDS = $(HANDOFF)/$(TOP_NAME).gds
+VIEW_LEF = $(HANDOFF)/$(TOP_NAME).lef
+VIEW_NETLIST = $(HANDOFF)/$(TOP_NAME).v
+VIEW_DEF = $(HANDOFF)/$(TOP_NAME).def
+VIEW_DB = $(HANDOFF)/$(TOP_NAME).odb
+VIEW_MODEL_SS = $(HANDOFF)/$(TOP_NAME)_SS.lib
+VIEW_MODEL_TT = $(HANDOFF)/$(TOP_NAME)_TT.lib
+VIEW_MODEL_FF = $(HANDOFF)/$(TOP_NAME)_FF.lib
+VIEW_SPEF_SS = $(HANDOFF)/$(TOP_NAME)_SS.spef
+VIEW_SPEF_TT = $(HANDOFF)/$(TOP_NAME)_TT.spef
+VIEW_SPEF_FF = $(HANDOFF)/$(TOP_NAME)_FF.spef
+VIEW_SDC_func = $(HANDOFF)/$(TOP_NAME)_func.sdc
+VIEW_SDC_shift = $(HANDOFF)/$(TOP_NAME)_shift.sdc
 export VIEW_GDS VIEW_LEF VIEW_NETLIST VIEW_DEF VIEW_DB VIEW_MODEL_SS VIEW_MODEL_TT VIEW_MODEL_FF \
 	VIEW_SPEF_SS VIEW_SPEF_TT VIEW_SPEF_FF VIEW_SDC_func VIEW_SDC_shift
 VIEWS_CHECK_DIR ?= $(VIEWS_SCRATCH)/check
@@ -95,7 +95,7 @@ $(addprefix views-check-,$(VIEWS_CHECKS)): THREADS := 3
 
 views-check-gds:
 	$(call views_check,gds,$(PYTHON_EXE) scripts/check_gds.py --gds $(VIEW_GDS) --def $(VIEW_DEF) \
-		--top $(DESIGN) $(addprefix --abstract ,$(MACROS)))
+		--top $(TOP_NAME) $(addprefix --abstract ,$(MACROS)))
 
 views-check-abstract:
 	$(call views_check,abstract,$(call check_step,check_abstract) $(VIEWS_READER) flow/views.tcl)
@@ -141,7 +141,7 @@ endef
 VIEWS_CASE_FILES := $(addprefix $(VIEWS_SCRATCH)/cases/inputs/,views_fast_model_slow.lib views_spef_partial.spef \
 	views_sdc_unmatched.sdc views_netlist_short.v)
 $(VIEWS_SCRATCH)/cases/inputs/%: tests/cases/%
-	@mkdir -p $(@D) && sed 's/\<mdc\>/$(DESIGN)/g' $< > $@
+	@mkdir -p $(@D) && sed 's/\<mdc\>/$(TOP_NAME)/g' $< > $@
 views-check-cases: THREADS := 3
 views-check-cases: $(HANDOFF_VIEWS) $(VIEWS_CASE_FILES)
 	$(call views_case,views_missing_gds,FAIL$(comma) missing tests/cases/views_missing.gds,views-check-gds \

@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--views", required=True, help="views file of the technology setup")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="name prefix of cells drawn as marks, one for each cluster")
+    parser.add_argument("--mark-size", type=float, default=5.0, help="side of a cluster's mark, in um")
     options = parser.parse_args()
 
     # Read the routed DEF without the supply mesh
@@ -116,12 +118,18 @@ def main():
         fail("no die area in the DEF")
     die = db.Region(top.shapes(outline)).bbox().to_dtype(layout.dbu)
 
-    # Sort the instances into macros and standard cells
+    # Sort the instances into macros and standard cells, and collect the marked clusters
     macros, cells, count = [], db.Region(), 0
+    clusters = {}
     for instance in top.each_inst():
         kind = classes.get(instance.cell.name)
         if kind is None:
             continue
+        name = str(instance.property(1))
+        if options.mark and name.startswith(options.mark):
+            cluster = name[len(options.mark):].split("_")[0]
+            clusters.setdefault(cluster, db.DBox())
+            clusters[cluster] += instance.dbbox()
         if kind[0] == "BLOCK":
             macros.append((instance.property(1), instance.dbbox()))
         elif kind[0] == "CORE" and kind[1:2] not in (["SPACER"], ["WELLTAP"]):
@@ -203,6 +211,16 @@ def main():
         add_layer("blocked", 0xc03020, 0xc03020, 5, 1, [blocked])
         add_layer("routing blocked", 0xc03020, 0xc03020, 1, 2, [routing.merged()])
     add_layer("bank frames", 0x2c5aa0, 0x2c5aa0, 1, 2, [bank_area])
+    if options.mark:
+        if not clusters:
+            fail(f"no cell named {options.mark}*")
+        half = options.mark_size / 2
+        marks = db.Region()
+        for box in clusters.values():
+            centre = box.center()
+            marks += dbox(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        add_layer("marked clusters", 0xd62728, 0xd62728, 0, 2, [marks])
+        print(f"layout_picture: {len(clusters)} clusters of {options.mark}* marked", flush=True)
 
     # Label banks and blocked areas
     labels = db.Region()

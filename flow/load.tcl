@@ -75,6 +75,44 @@ proc load_design {{checkpoint ""} {corners slow}} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
+
+    # Keep repair off the spare cells, on a level that has them
+    if {[info exists ::spare_prefix]} {
+        hold_spares
+    }
+}
+
+# Spare cells and the identifier's tie cells, with their names unescaped
+proc spare_cells {} {
+    global spare_prefix id_tie_cells
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match ${spare_prefix}* $name] || [string match $id_tie_cells $name]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Mark the spare gates, tie cells and their nets dont-touch
+# The spare flip-flops stay free, so that the clock tree builder can take them as sinks.
+proc hold_spares {} {
+    set held 0
+    foreach inst [spare_cells] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                $net setDoNotTouch 1
+            }
+        }
+        incr held
+    }
+    puts "spares: $held spare and identifier cells held from repair"
 }
 
 proc save_stage {name} {

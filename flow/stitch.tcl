@@ -1,7 +1,13 @@
 # Scan chain stitching by location
 
 source flow/load.tcl
-load_design $build/global_place.def
+
+# A level with spare cells stitches after its spare stage.
+if {[info exists spare_prefix]} {
+    load_design $build/spares.def
+} else {
+    load_design $build/global_place.def
+}
 
 set block [ord::get_db_block]
 

@@ -45,15 +45,17 @@ define simulate
 endef
 
 # Scan shift flush through every chain
+# On the spare-cell base the flush must also cover every spare flip-flop of the spare list.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
+SCAN_SPARES ?= $(if $(filter mdc_spares,$(LEVEL)),$(REPORTS)/spares.txt)
 .PHONY: check-scan-flush
 check-scan-flush: $(THRESHOLD_MODELS)
-	$(call require,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST))
+	$(call require,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SPARES))
 	@mkdir -p $(CHECK_DIR)/scan_flush
 	@python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
-		--package $(CHECK_DIR)/scan_flush/scan_flush_chains.sv $(NETLIST_MODELS)
-	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(SCAN_NETLIST) $(NETLIST_MODELS) $(CHECK_DIR)/scan_flush/scan_flush_chains.sv \
+		$(addprefix --spares ,$(SCAN_SPARES)) --package $(CHECK_DIR)/scan_flush/scan_flush_chains.sv $(NETLIST_MODELS)
+	@printf '%s\n' +define+DUT_TOP=$(TOP_NAME) $(SCAN_NETLIST) $(NETLIST_MODELS) $(CHECK_DIR)/scan_flush/scan_flush_chains.sv \
 		scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
 	$(call simulate,scan_flush,$(CHECK_DIR)/scan_flush,scan_flush_tb,$(SCAN_NETLIST))
 
@@ -63,19 +65,19 @@ RESET_X_NETLIST ?= $(NETLIST)
 check-reset-x-rtl:
 	$(call require,$(RTL_FILES))
 	@mkdir -p $(CHECK_DIR)/reset_x_rtl
-	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_rtl/files.f
+	@printf '%s\n' +define+DUT_TOP=$(TOP_NAME) $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_rtl/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_rtl,reset_x_tb,the RTL)
 
 check-reset-x-netlist: $(THRESHOLD_MODELS)
 	$(call require,$(RESET_X_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x_netlist
-	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(RESET_X_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_netlist/files.f
+	@printf '%s\n' +define+DUT_TOP=$(TOP_NAME) $(RESET_X_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_netlist/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_netlist,reset_x_tb,$(RESET_X_NETLIST))
 
 check-reset-x-final: $(THRESHOLD_MODELS)
 	$(call require,$(FINAL_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x_final
-	@printf '%s\n' +define+DUT_TOP=$(DESIGN) $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
+	@printf '%s\n' +define+DUT_TOP=$(TOP_NAME) $(FINAL_NETLIST) $(NETLIST_MODELS) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x_final/files.f
 	$(call simulate,reset_x,$(CHECK_DIR)/reset_x_final,reset_x_tb,$(FINAL_NETLIST))
 
 # Threshold mix of the latest layout
@@ -155,6 +157,9 @@ own-checks-cases:
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt)
 	$(call expect_failure,scan_flush_short,chain 0 wired with 3 flip-flops$(comma) listed with 2,check-scan-flush \
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt)
+	$(call expect_failure,scan_flush_spare_unchained,spare flip-flop spare_c01_core_flop_0 is on no chain,check-scan-flush \
+		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt \
+		SCAN_SPARES=tests/cases/scan_flush_spare_unchained.txt)
 	$(call expect_failure,reset_x_unreset_ready,unknown samples ing_ready [1-9],check-reset-x-rtl \
 		RTL_FILES=tests/cases/reset_x_unreset_ready.sv)
 	$(call expect_failure,slvt_share_over,30.00% \(limit 25%\),check-slvt-share LAYOUT_DEF=tests/cases/slvt_share_over.def)

@@ -112,6 +112,21 @@ def read_chains(path):
     return chains
 
 
+def read_spare_flops(path):
+    lines = open(path).read().splitlines()
+    header = ["cluster", "kind", "instance", "master", "domain", "x", "y"]
+    if not lines or lines[0].split("\t") != header:
+        fail(f"{path}: header is not {', '.join(header)}")
+    flops = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"{path}:{number}: unparsed line: {line}")
+        if fields[4] != "-":
+            flops[unescape(fields[2])] = fields[4]
+    return flops
+
+
 def trace(chain, drivers, inputs, masters):
     """Walk back from scan_out to scan_in, returning flip-flops in shift order and inverters."""
     net = f"scan_out[{chain}]"
@@ -152,6 +167,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--package", required=True, help="package of chain figures for the testbench")
     parser.add_argument("--extra", type=int, default=64, help="shifts beyond the longest chain")
+    parser.add_argument("--spares", help="spare list of the spare stage, whose flip-flops the flush must cover")
     parser.add_argument("models", nargs="+", help="cell models, for their output pins")
     options = parser.parse_args()
 
@@ -162,8 +178,30 @@ def main():
     top, drivers, inputs, masters = read_netlist(options.netlist, outputs)
     print(f"scan_flush: {len(chains)} chains listed, netlist {top} with {len(masters)} instances", flush=True)
 
+    # Find each spare flip-flop on a chain of its own domain
+    spare_chains = {}
+    if options.spares:
+        spares = read_spare_flops(options.spares)
+        places = {instance: (chain, clock) for chain, members in chains.items() for _, instance, clock in members}
+        missing = 0
+        for instance, domain in sorted(spares.items()):
+            if instance not in places:
+                print(f"scan_flush: spare flip-flop {instance} is on no chain", flush=True)
+                missing += 1
+            elif places[instance][1] != domain:
+                print(f"scan_flush: spare flip-flop {instance} of {domain} is on chain {places[instance][0]} "
+                      f"of {places[instance][1]}", flush=True)
+                missing += 1
+            else:
+                spare_chains[places[instance][0]] = spare_chains.get(places[instance][0], 0) + 1
+        if missing:
+            fail(f"{missing} of {len(spares)} spare flip-flops of {options.spares} not on a chain of their domain")
+        if not spares:
+            fail(f"{options.spares} lists no spare flip-flop")
+        print(f"scan_flush: {len(spares)} spare flip-flops on {len(spare_chains)} chains", flush=True)
+
     # Trace each chain and compare it with the list
-    lengths, inverted = [], []
+    lengths, inverted, spared = [], [], []
     broken = 0
     for chain in sorted(chains):
         listed = [instance for _, instance, _ in chains[chain]]
@@ -180,6 +218,7 @@ def main():
             continue
         lengths.append(len(flops))
         inverted.append(inverters % 2)
+        spared.append(spare_chains.get(chain, 0))
         print(f"scan_flush: chain {chain} traced, {len(flops)} flip-flops, {inverters - len(flops)} inverters, "
               f"output {'inverted' if inverters % 2 else 'true'}", flush=True)
     if broken:
@@ -192,6 +231,7 @@ def main():
         package.write(f"  localparam int SHIFTS = {max(lengths) + options.extra};\n")
         package.write(f"  localparam int LENGTHS [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         package.write(f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(map(str, inverted))}}};\n")
+        package.write(f"  localparam int SPARES [CHAINS] = '{{{', '.join(map(str, spared))}}};\n")
         package.write("endpackage\n")
     print(f"scan_flush: chains match the list, figures in {options.package}", flush=True)
     return 0

@@ -71,6 +71,8 @@ module scan_flush_tb;
   // The chains hold unknowns from power-up, so a chain's output must stay
   // unknown for exactly its length and then give the pattern back.
   int failed = 0;
+  int spares_listed = 0;
+  int spares_flushed = 0;
   initial begin
     $display("scan_flush: %0d chains, %0d shifts at %0.1f ns", CHAINS, SHIFTS, SHIFT_PERIOD);
     for (int shift = 0; shift < SHIFTS; shift++) begin
@@ -93,9 +95,14 @@ module scan_flush_tb;
       $display("scan_flush: chain %0d length %0d, output known after %s shifts, %0d of %0d bits wrong, %s",
                chain, LENGTHS[chain], first_known[chain] < 0 ? "no" : $sformatf("%0d", first_known[chain]),
                mismatches[chain], SHIFTS - LENGTHS[chain] + 1, passed ? "pass" : "FAIL");
-      if (!passed)
+      spares_listed += SPARES[chain];
+      if (passed)
+        spares_flushed += SPARES[chain];
+      else
         failed++;
     end
+    if (spares_listed > 0)
+      $display("scan_flush: %0d of %0d spare flip-flops on flushed chains", spares_flushed, spares_listed);
     if (failed)
       $error("scan_flush: FAIL, %0d of %0d chains", failed, CHAINS);
     else
