@@ -12,7 +12,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Kit cells that the RTL instantiates, modelled by the kit itself
-CELL_MODELS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+# The sequential file holds the reset synchronizer's flip-flop, the simple one the tie cells.
+CELL_MODELS = (
+    "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+)
 SRAM_MODEL = "tb/mdc_tb_sram.sv"
 
 
@@ -20,11 +24,12 @@ def file_list(design, out):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         sys.exit("random_start: FLOW_HOME is not set, so the kit's cell models can't be found")
-    cells = Path(flow_home) / CELL_MODELS
-    if not cells.exists():
-        sys.exit(f"random_start: missing {cells}")
+    cells = [Path(flow_home) / name for name in CELL_MODELS]
+    for model in cells:
+        if not model.exists():
+            sys.exit(f"random_start: missing {model}")
     bench = design["bench"]
-    files = [str(cells), str(ROOT / SRAM_MODEL)]
+    files = [str(model) for model in cells] + [str(ROOT / SRAM_MODEL)]
     files += [str(ROOT / name) for name in design["files"] + bench["files"]]
     path = out / "files.f"
     lines = files + [f"-I{ROOT / folder}" for folder in bench.get("inc", [])]
