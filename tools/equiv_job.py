@@ -9,6 +9,8 @@ import shutil
 import subprocess
 import sys
 
+from equiv_result import InputError, read_spare_flops, unescape
+
 
 def tcl_list(path, name):
     text = open(path).read()
@@ -38,6 +40,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--spares", help="spare list of the spare stage, whose flip-flops may go unread")
     options = parser.parse_args()
 
     design = json.load(open(options.design))
@@ -62,11 +65,33 @@ def main():
 
     # Netlist copy without the scan outputs
     netlist = os.path.join(inputs, "netlist.v")
+    netlist_text = drop_port(open(options.netlist).read(), "scan_out")
     with open(netlist, "w") as out:
-        out.write(drop_port(open(options.netlist).read(), "scan_out"))
+        out.write(netlist_text)
     hints = os.path.join(inputs, "stages")
     shutil.rmtree(hints, ignore_errors=True)
     shutil.copytree(options.stages, hints)
+
+    # Spare flip-flops for the result reader
+    # A pass in mode replace says nothing of registers that nothing reads, and the checker's own
+    # let-off for them (unread: spare) goes only with its reset rules, which refuse the data registers
+    # of this design that have no reset. The reader finds them in the netlist copy instead and holds
+    # them to this list.
+    if options.spares:
+        try:
+            flops = read_spare_flops(options.spares)
+        except InputError as error:
+            sys.exit(f"equiv_job: {error}")
+        instances = {unescape(name) for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", netlist_text, re.M)}
+        absent = sorted(set(flops) - instances)
+        if absent:
+            sys.exit(f"equiv_job: {len(absent)} spare flip-flops of {options.spares} are no scan flip-flop of the "
+                     f"netlist, such as {absent[0]}")
+        with open(os.path.join(options.folder, "spare_flops.tsv"), "w") as out:
+            out.write(f"# {options.spares}\n")
+            for name, domain in sorted(flops.items()):
+                out.write(f"{name}\t{domain}\n")
+        print(f"equiv_job: {len(flops)} spare flip-flops of {options.spares} listed for the reader", flush=True)
 
     # Job
     clocks = [clock["port"] for clock in design["clocks"]]

@@ -13,6 +13,7 @@ SIMULATION = poppy sim
 # Equivalence
 EQUIVALENCE_JOB = python3 tools/equiv_job.py
 EQUIVALENCE = eqcheck --config
+EQUIVALENCE_RESULT = python3 tools/equiv_result.py
 
 # Generic gates of the RTL, for finding a functional ECO's edit
 REFERENCE_GATES = yosys -q -c
