@@ -122,15 +122,22 @@ picture: runs/$(PICTURE_PREFIX)placed.png
 pictures: $(PICTURES)
 
 # Equivalence of the placed and the final netlist with the RTL
+# On the spare-cell base the spare flip-flops are the only registers that may go unread.
+SPARE_LIST := $(if $(SPARE_STAGE),$(REPORTS)/spares.txt)
+ifneq ($(SPARE_LIST),)
+$(SPARE_LIST): $(BUILD)/spares.def
+endif
+
 # $(call equivalence_rule,NETLIST,FOLDER)
 define equivalence_rule
-$(2)/passed: $(1) $(NETLIST) tools/equiv_job.py
+$(2)/passed: $(1) $(NETLIST) tools/equiv_job.py tools/equiv_result.py $(SPARE_LIST)
 	@rm -rf $(2) && mkdir -p $(2)
 	$$(call logged,$(notdir $(2))_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) \
 		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(2) \
-		--threads $(THREADS) --files $(RTL_FILES))
+		--threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(RTL_FILES))
 	$$(call logged,$(notdir $(2)),cd $$$$(realpath $(2)) && $(EQUIVALENCE) job.yaml)
 	@tail -3 $(LOGS)/$(notdir $(2)).log
+	@$(EQUIVALENCE_RESULT) --folder $(2) | tee $(2)/result.txt
 	@touch $$@
 endef
 EQUIVALENCE_DIR := $(BUILD)/equivalence
@@ -139,6 +146,29 @@ $(eval $(call equivalence_rule,$(BUILD)/final.v,$(BUILD)/equivalence_final))
 equivalence: $(EQUIVALENCE_DIR)/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 .PHONY: equivalence-final
+
+# A placed netlist in which one functional register has lost its loads but its scan input, like a
+# spare, and a spare list short of one flip-flop; both must fail
+EQUIVALENCE_CASE := $(BUILD)/equivalence_spares_case
+EQUIVALENCE_CASE_REGISTER := tests/cases/equivalence_unloaded_register.txt
+.PHONY: equivalence-spares-case
+equivalence-spares-case: $(EQUIVALENCE_DIR)/passed $(EQUIVALENCE_CASE_REGISTER) scripts/unload_register.py
+	@rm -rf $(EQUIVALENCE_CASE) && mkdir -p $(EQUIVALENCE_CASE)
+	@python3 scripts/unload_register.py --netlist $(BUILD)/detail_place.v --case $(EQUIVALENCE_CASE_REGISTER) \
+		--out $(EQUIVALENCE_CASE)/netlist.v
+	$(call logged,equivalence_spares_case_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(EQUIVALENCE_CASE)/netlist.v \
+		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages \
+		--folder $(EQUIVALENCE_CASE)/job --threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(RTL_FILES))
+	@cd $$(realpath $(EQUIVALENCE_CASE)/job) && $(EQUIVALENCE) job.yaml > $(CURDIR)/$(LOGS)/equivalence_spares_case.log 2>&1 || true
+	@$(EQUIVALENCE_RESULT) --folder $(EQUIVALENCE_CASE)/job | tee $(EQUIVALENCE_CASE)/result.txt || true
+	@grep -q '^equivalence: FAIL, the netlist differs from the RTL' $(EQUIVALENCE_CASE)/result.txt \
+		|| { echo "equivalence-spares-case: the unloaded register was not caught"; exit 1; }
+	@sed '2d' $(EQUIVALENCE_DIR)/spare_flops.tsv > $(EQUIVALENCE_CASE)/short_list.tsv
+	@$(EQUIVALENCE_RESULT) --folder $(EQUIVALENCE_DIR) --spare-flops $(EQUIVALENCE_CASE)/short_list.tsv \
+		| tee $(EQUIVALENCE_CASE)/short_list.txt || true
+	@grep -q '^equivalence: FAIL, 1 unread register outside the spare list' $(EQUIVALENCE_CASE)/short_list.txt \
+		|| { echo "equivalence-spares-case: the short spare list was not caught"; exit 1; }
+	@echo "equivalence-spares-case: failed as expected"
 
 # Early sign-off on the placed layout
 early: $(BUILD)/detail_place.def
@@ -175,7 +205,8 @@ SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins ec
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
 	eco2-rc-correlation rows-bound mdc_spares-check-floorplan mdc_spares-equivalence mdc_spares-equivalence-final \
-	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins spare-fabric spare-fabric-case
+	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins mdc_spares-equivalence-spares-case \
+	spare-fabric spare-fabric-case
 .PHONY: derivative-layout spares-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
