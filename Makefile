@@ -206,7 +206,7 @@ SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins ec
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
 	eco2-rc-correlation rows-bound mdc_spares-check-floorplan mdc_spares-equivalence mdc_spares-equivalence-final \
 	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins mdc_spares-equivalence-spares-case \
-	spare-fabric spare-fabric-case
+	spare-fabric spare-fabric-case rows-bound-spares free-enable-proof
 .PHONY: derivative-layout spares-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
@@ -265,9 +265,18 @@ check-floorplan-corridor-case: $(BUILD)/detail_place.def
 # At 10 banks one level, the distinct counts of the ranked banks, has not been decided.
 ROWS_BOUND_LEVELS_8 := $(addsuffix _banks8,level1 level2 level3 level4 level5 level6)
 ROWS_BOUND_LEVELS_10 := $(addsuffix _banks10,level1 $(addprefix level2_part,1 2 3 4 5 6 7) level3 level4 level5 level6)
-.PHONY: rows-bound rows-bound-mdc10
+.PHONY: rows-bound rows-bound-mdc10 rows-bound-spares free-enable-proof
 rows-bound:
 	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_8) --out build/formal/banks8 --jobs 4
+# The same proof on the spare-cell base's copy, whose mdc_alloc.sv differs from rtl/ in the sum
+# that only its assertion reads
+rows-bound-spares: $(SPARES_SRC)/applied
+	python3 formal/rows_bound.py --rtl $(SPARES_SRC)/rtl --tasks $(ROWS_BOUND_LEVELS_8) --out build/formal/spares_banks8 --jobs 4
+
+# The free enable with d2_valid stuck at 1 proved to act as the design on every bank's free, and a
+# mutant that does change it, which must give a counterexample
+free-enable-proof: $(SPARES_SRC)/applied
+	python3 formal/free_enable.py --rtl $(SPARES_SRC)/rtl --out build/formal/free_enable
 rows-bound-mdc10:
 	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_10) --out build/formal/banks10 --jobs 4
 
