@@ -1,6 +1,7 @@
 # Spare-cell base: release 1.3's function built from RTL with a spare-cell fabric
 
 SPARES := mdc_spares
+SPARE_PREFIX := spare_
 SPARES_SRC := build/$(SPARES)/src
 SPARES_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard spares/*.patch))
 SPARES_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*.ini) tests/cases/model_pack.txt
@@ -84,3 +85,8 @@ spares-handoff:
 ifeq ($(LEVEL),mdc)
 handoff: spares-handoff
 endif
+
+# Picture of the level with its spare clusters marked
+runs/spares.png: build/$(SPARES)/final.def flow/layout_picture.py
+	python3 flow/layout_picture.py --def $< --views build/$(SPARES)/tech/libraries.tcl --mark $(SPARE_PREFIX)c \
+		--out $@ | tail -2
