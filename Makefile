@@ -282,8 +282,9 @@ rows-bound-mdc10:
 
 # Continuous integration
 # The steps run in groups, one for each level, and two groups at a time, since no group reads
-# another's files. Each group's log is printed whole, in order, once all have ended.
-CI_GROUPS := mdc10 mdc_spares mdc mdc_eco mdc_eco2
+# another's files. The longest group starts first. Each group's log is printed whole, in order,
+# once all have ended.
+CI_GROUPS := mdc mdc_spares mdc10 mdc_eco mdc_eco2
 CI_STEPS_mdc := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
 	check-floorplan-corridor-case
 CI_STEPS_mdc_eco := eco-model-test eco-signoff-bench eco-random-start

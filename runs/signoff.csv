@@ -67,3 +67,20 @@ mdc_eco2,setup_slack_ns,0.040529
 mdc_eco2,synth_cells,53488
 mdc_eco2,timed_endpoints,46853
 mdc_eco2,wire_length_um,971097
+mdc_spares,bench_cycles,3278
+mdc_spares,bench_dequeue_latency_cycles,5
+mdc_spares,bench_vectors_in_per_cycle,1
+mdc_spares,bench_vectors_out_per_cycle,1
+mdc_spares,cell_area_um2,9027.5
+mdc_spares,core_area_um2,56676.7
+mdc_spares,die_area_um2,58760.1
+mdc_spares,excepted_endpoints,912
+mdc_spares,exceptions,14
+mdc_spares,hold_slack_ns,0.008561
+mdc_spares,max_delays_ns,10.943
+mdc_spares,period_ns,0.943
+mdc_spares,power_mw,106.297
+mdc_spares,setup_slack_ns,0.057015
+mdc_spares,synth_cells,52637
+mdc_spares,timed_endpoints,47020
+mdc_spares,wire_length_um,968096
