@@ -154,9 +154,9 @@ endef
 .PHONY: own-checks-cases
 own-checks-cases:
 	$(call expect_failure,scan_flush_gated,chain 1 .* FAIL$$,check-scan-flush \
-		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt)
+		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt SCAN_SPARES=)
 	$(call expect_failure,scan_flush_short,chain 0 wired with 3 flip-flops$(comma) listed with 2,check-scan-flush \
-		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt)
+		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_short_chains.txt SCAN_SPARES=)
 	$(call expect_failure,scan_flush_spare_unchained,spare flip-flop spare_c01_core_flop_0 is on no chain,check-scan-flush \
 		SCAN_NETLIST=tests/cases/scan_flush_gated.v SCAN_CHAIN_LIST=tests/cases/scan_flush_gated_chains.txt \
 		SCAN_SPARES=tests/cases/scan_flush_spare_unchained.txt)
