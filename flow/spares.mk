@@ -5,6 +5,8 @@ SPARE_PREFIX := spare_
 SPARES_SRC := build/$(SPARES)/src
 SPARES_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard spares/*.patch))
 SPARES_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*.ini) tests/cases/model_pack.txt
+# Release 1.4's final DEF, which later work must rebuild unchanged (release-layout-check)
+SPARES_RELEASE_DEF_SHA256 := 2bec8ac1902c744f606bdaa2eb54106888ee77828c6c3ce1798cfd264a6fe88b
 SPARES_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("spares/design.json"))["files"]))')
 
 .PHONY: mdc_spares-source mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start

@@ -1,4 +1,4 @@
-# Sign-off set-up shared by release 1.0, the release 1.1 ECO and the ten-bank derivative
+# Sign-off set-up shared by every level
 
 [[macro]]
 name = "fakeram7_256x256"
