@@ -1,8 +1,8 @@
 # Flow settings of the spare-cell base
 
 # Floorplan
-# The outline is release 1.0's, fixed: sized from this level's own cells, the core would be one
-# site column wider and the die over its area goal.
+# The outline is release 1.0's, fixed: sized from this level's own cells, the core would be two
+# site columns narrower and the die under its area goal.
 set core_size {259.794 218.160}
 
 # Spare cells
@@ -23,7 +23,7 @@ set spare_tie {TIELOx1_ASAP7_75t_R L}
 
 # Grid of clusters
 # One cluster in each square of the grid whose standard-cell area is at least the given share of
-# the square, at the free point nearest the square's centre.
+# the square, at the point nearest the square's centre where a whole cluster fits.
 set spare_pitch 27.0
 set spare_min_share 0.15
 set spare_stack_width 1.8
@@ -51,8 +51,8 @@ set spare_focus_radius 8.0
 # Fabric bounds
 # Distances in um from any standard cell to the nearest spare of each kind, flip-flops per clock
 # domain, and the core_clk flip-flops near the register file. The grid puts every point of the
-# standard-cell area within about 18 um of a cluster's point, and legalization moves a cluster's
-# cells a few um from it.
+# standard-cell area within 20 um of a cluster's point, and legalization moves a cluster's cells
+# about 1 um from it.
 set spare_reach 22.0
 set spare_ring_reach 22.0
 set spare_register_file_reach 30.0
