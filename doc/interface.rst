@@ -13,10 +13,12 @@ on it are given for 8 and, where useful, in general. The ten-bank derivative ``m
 same ports and registers with ``BANKS`` = 10, so its ``ID`` reads 0x4D44020A and the reset value
 of ``THRESHOLD`` is 1,255.
 
-This document describes release 1.3 (``mdc_eco2``), whose ``ID`` reads 0x4D440308. Release 1.3 differs
-from release 1.1 only in the frees of handles that the block did not give out (see `Handles that
-the block did not give out`_). Releases 1.0 to 1.2, ``mdc10`` included, keep the earlier rule that
-is given there, and release 1.0 has no ``PEAK_OCCUPANCY``.
+This document describes release 1.4 (``mdc_spares``), whose ``ID`` reads 0x4D440408. Release 1.4
+has the function of release 1.3 (``mdc_eco2``, ``ID`` 0x4D440308) and differs from it only in the
+version byte of ``ID``. Release 1.3 differs from release 1.1 only in the frees of handles that the
+block did not give out (see `Handles that the block did not give out`_). Releases 1.0 to 1.2,
+``mdc10`` included, keep the earlier rule that is given there, and release 1.0 has no
+``PEAK_OCCUPANCY``.
 
 Clocks and ports
 ----------------
@@ -479,9 +481,8 @@ Registers
      - ``ID``
      - read
      - see content
-     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x03`` (``0x02`` in releases 1.1 and 1.2, ``0x01``
-       in release 1.0), bits 7:0
-       ``BANKS``
+     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x04`` (``0x03`` in release 1.3, ``0x02`` in
+       releases 1.1 and 1.2, ``0x01`` in release 1.0), bits 7:0 ``BANKS``
    * - 0x01
      - ``THRESHOLD``
      - read/write
@@ -539,6 +540,12 @@ Every other address fails. A write that clears a counter and an event in the sam
 counter at zero. A stall counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its
 condition held in cycle *t*, whether or not ``ing_valid`` is high. Both stall counters can count
 in one cycle.
+
+From release 1.4 on, each bit of the version byte of ``ID`` is driven by a tie cell of its value,
+which stands beside a tie cell of the other value. A later change made in metal only gives its
+release a new version by moving the connection of each changed bit to the other cell, so you can
+tell such a release from ``ID`` like any other. The integration notes say where the cells are
+listed.
 
 Peak occupancy
 ~~~~~~~~~~~~~~
