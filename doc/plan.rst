@@ -1107,7 +1107,8 @@ on the bank rank (B) or on the free-row search of the west banks (E), and no GCe
 its real capacity in any of the three. The crowding that A has in the band east of the keep-out
 routes without a marker. The fifth column's pins face the east pair's back across a channel of
 their own, the corridor leaves the middle of the keep-out's foot as in release 1.0, and the queue
-manager's and the south pins keep the 60.5 um gap between the west pair and the east pair. The cost is a narrow east strip, so the egress registers sit in the band.
+manager's and the south pins keep the 60.5 um gap between the west pair and the east pair. The
+cost is a narrow east strip, so the egress registers sit in the band.
 
 Power grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1213,3 +1214,202 @@ this order:
 
 The growing paths are not first: at sign-off the bank rank has +60.3 ps and the returned banks
 +113.8 ps, and the slowest bank read +187.7 ps (run 014).
+
+Spare-cell base (``mdc_spares``)
+--------------------------------
+
+Releases 1.1 and 1.3 changed the base layers of release 1.0, because release 1.0 has no spare
+cells, so each of them needed a full mask set. Release 1.4 is the eight-bank block as it would go to
+tape-out: the function of release 1.3 built by the flow from its RTL, on release 1.0's floorplan,
+with a fabric of spare cells and an ``ID`` whose version bits can be changed in metal. A later
+change of a few gates and flip-flops can then be made in metal only.
+
+The level is ``mdc_spares``. ``make mdc_spares-source`` copies ``rtl/``, the testbench and the
+model, and applies the patches of release 1.1, release 1.3 and ``spares/``, in that order.
+``spares/rtl.patch`` changes only the identifier. ``make LEVEL=mdc_spares TARGET`` (or ``make
+mdc_spares-TARGET``) runs any flow target on the level, with its files under
+``build/mdc_spares``, and the top module is still ``mdc``. Ports, clocks, modes, budgets, pins,
+banks, keep-out, sensor corridor, power grid, bump array and the 16 scan chains are release 1.0's.
+The function, the register map and the dequeue latency are release 1.3's, and ``ID`` reads
+0x4D440408.
+
+Fixed outline
+~~~~~~~~~~~~~
+
+The flow sizes a level's core from its synthesized cell area at 52% utilization. This level's
+synthesis gives 52,637 cells of 7,116 um² besides the SRAMs, against 53,108 of 7,125 um² for
+release 1.0, so the sized core would be two site columns narrower (259.686 um) and the die
+58,736 um², under the die-area goal of the limits, and the keep-out, the bank columns and the pins,
+which are all placed from the die, would move with it. ``flow/settings_mdc_spares.tcl`` therefore
+gives release 1.0's core, 259.794 x 218.160 um, as a fixed value, and the floorplan takes it. The
+die is 264.114 x 222.480 um (58,760 um²), and utilization at the floorplan reads 52.0%.
+
+Clusters
+~~~~~~~~
+
+A cluster holds the cells that a small change of function most often needs. All are RVT at the
+smallest drive that the flow's don't-use list allows (the ``xp`` sizes are barred), so they fit in
+any gap and load their drivers little.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity of a signal, or a pair as a delay on a hold path
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - gating an enable or a decode with one more term
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - a two-way choice, or two terms of a decode
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a compare or a parity bit
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - driving a longer wire to a new load
+   * - ``core_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1 (4 beside the register file)
+     - one bit of new state on ``core_clk``
+   * - ``ring_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1, at the ring node only
+     - one bit of new state on ``ring_clk``
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the cluster low
+
+The spare gates' outputs stay open. A cluster is about 5.1 um of cells in one row, 1.39 um², and is
+placed as a stack of short rows (1.8 um wide) around its point, so that legalization keeps it
+together.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The clusters stand on a grid of 27 um over the core. Each grid square whose standard-cell area
+(outside the banks, the keep-out and the sensor corridor, each with its halo) is at least 15% of
+the square gets one cluster, at the point nearest the square's centre where a whole cluster fits.
+A 27 um grid puts every point within half its diagonal, 19.1 um, of a cluster. Where a square is
+cut by a bank or the keep-out its point moves into the free part, and the spare stage measures
+20.0 um as the largest distance from any point of the standard-cell area (29,500 um², sampled every
+2 um) to a cluster's point. That gives 58 clusters.
+
+The pitch is tightened beside the logic most likely to change. The stage finds each group's cells
+by name after the first global placement and adds clusters around their centroid:
+
+.. list-table:: Clusters beside the logic most likely to change
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - logic
+     - clusters
+     - flip-flops in each
+   * - each bank's free-row logic (``u_alloc.gen_rows[b].u_rows``)
+     - 1 for each bank, 8 in all
+     - 1 on ``core_clk``
+   * - the allocator's choice (``rank_q``, ``open_q``, the handle)
+     - 1
+     - 1 on ``core_clk``
+   * - the dequeue decode (``u_unpack`` ``D1`` and ``D2``)
+     - 1
+     - 1 on ``core_clk``
+   * - the register file and its read-back (``u_regs``)
+     - 3, 8 um around it
+     - 4 on ``core_clk``
+   * - the ring node (``u_ring``)
+     - 2, 8 um around it
+     - 1 on ``core_clk`` and 1 on ``ring_clk``
+
+Every register of the map is in the core domain, so the clusters around the register file carry
+four ``core_clk`` flip-flops each: an 8-bit field finds its flip-flops within about 30 um. A
+``ring_clk`` flip-flop anywhere else would make a new crossing, so those stand only at the ring
+node.
+
+In all there are 73 clusters with 887 cells, 84 of them flip-flops: 1.7% of the 52,637 synthesized
+cells and 105 um² (1.5%) of their area. This is more than the round 50 clusters first estimated,
+because the banks and the keep-out cut many grid squares and each part needs its own cluster.
+
+The fabric check (``make spare-fabric``) measures the reach after routing, from the centre of
+every standard cell to the nearest spare of each kind. Legalization moves a cluster's cells about
+1 um from its point, so the bounds are:
+
+* each gate kind and the ``core_clk`` flip-flops: 22 um from any standard cell;
+* ``ring_clk`` flip-flops: 22 um from any flip-flop of the ring domain;
+* at least 8 ``core_clk`` spare flip-flops within 30 um of the centroid of the register file's
+  flip-flops.
+
+Flip-flops, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created after the first global placement and before stitching. Detailed placement
+legalizes them with every other cell, and they are fixed at once, ahead of the repair, so that no
+later step moves them (improvement of the placement would otherwise pull the spare flip-flops
+towards their scan neighbours). The spare gates, their tie cells and the identifier's tie cells are
+dont-touch, so repair and buffering neither use nor remove them.
+
+A spare flip-flop has ``D`` tied low, ``SE`` on ``scan_en`` and ``CLK`` on its domain's clock net
+at the root, so it is an ordinary sink of that domain's tree and sits behind no clock gate. The
+stitching finds it by its clock like any other flip-flop and puts it on a chain of its domain by
+location: the 82 ``core_clk`` spares on the 15 core chains, which hold 674 to 676 flip-flops,
+and the two ``ring_clk`` spares on the ring chain. A spare is therefore tested by the
+scan flush like any flip-flop, and a change that uses one keeps the chains as they are.
+
+Identifier
+~~~~~~~~~~
+
+``mdc_regs`` takes the version byte of ``ID`` from eight instances of ``mdc_tie_bit``. Each holds a
+``TIEHIx1`` and a ``TIELOx1`` cell and drives its bit from the cell of its value, and synthesis
+keeps both cells and the bit's net (``dont_touch``) instead of folding the constant into the
+read-back multiplexer. The spare stage puts each bit's idle cell beside the one that drives it, and
+both are fixed and dont-touch. A metal-only change flips a bit by moving the multiplexer's input
+from one cell's output to the other's, one connection. The RTL and the reference model give the
+version as a constant, and equivalence holds.
+
+Cost
+~~~~
+
+The fabric's cost, measured on the layout of run 019 and signed off in run 020:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - cost
+   * - cell area
+     - 105 um² of spare cells; the signed-off cell area is 9,027.5 um², against 8,881.0 um² for
+       release 1.3 and 8,863.6 um² for release 1.0
+   * - clock-tree sinks
+     - 82 more on ``core_clk`` and 2 more on ``ring_clk``, each an ordinary leaf of its tree
+   * - power at TT on the workload
+     - 106.3 mW, against 105.5 mW for release 1.3 and 105.8 mW for release 1.0 (estimates, with
+       the SRAMs' typical view). The layout is new, so the difference is not the fabric's alone;
+       the clock power is 4.58 mW in all
+   * - setup and hold
+     - none found: sign-off gives +57.0 ps and +8.6 ps, against +40.5 ps and +6.0 ps on release
+       1.3's layout (the spares change where the placer puts the rest)
+   * - CI
+     - 28 steps in 17.3 minutes from a fresh clone in two lanes, beside two sign-off runs (run
+       020), against 21 steps in 16.8 minutes one after another beside the runs of run 018. One
+       after another, the 28 steps were estimated at about 23 minutes (not run)
+   * - ``make signoff``
+     - 193 minutes in run 020 for five levels, against 121 minutes for four in run 018; the
+       estimate was about 170
+
+The five levels are independent up to their sign-off runs, so CI runs the steps of each level as a
+group and two groups at a time, the longest first. ``make signoff`` still runs the command on two
+levels at a time, because three at once took all 47 GB of memory, so the fifth level adds one
+sign-off run of about 36 minutes to the chain.
