@@ -711,3 +711,140 @@ on ``mdc_eco2`` catches 28 of 30 and 19 of 20 (run 018). Its survivors are the s
 a term of the two-free flag of rows 206 and 207 of bank 7, which likewise acts only with 254 rows in
 the bank, and ``d2_valid`` stuck at 1 in the free enable, which no free depends on (TB-4).
 
+
+Release 1.4: the spare-cell base
+--------------------------------
+
+One review round was done on the plan's release 1.4 section before design work, from the
+requirements, the whole plan, the flow's floorplan, placement, scan, clock tree and check scripts,
+the equivalence job, the sign-off set-up and the sign-off command's help on ECOs, spares and
+``[frozen]``. It looked at the flow with spares in, then scan shift, a later change in metal only
+and the keep of the base layers, then the budgets. Its four findings were fixed in the plan before
+the level was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-16
+     - The flow sizes a level's core from its synthesized area. Release 1.3's function synthesizes
+       to more cells than release 1.0's, so the core would widen by about one site column, the die
+       would miss the die-area goal of the limits, and the keep-out, bank columns and pins, placed
+       from the die, would move with it.
+     - high
+     - The level's settings give release 1.0's core (259.794 x 218.160 um) as a fixed value, and
+       the floorplan takes it.
+     - run 019: the floorplan log, the sign-off command's goals and ``make
+       mdc_spares-check-floorplan``
+     - the die is 264.114 x 222.480 um (58,760 um²) and utilization 52.0% at the floorplan; the
+       floorplan check finds release 1.0's keep-out box (90.646, 85.116) to (120.646, 115.116).
+       The level synthesizes to 7,116 um² against release 1.0's 7,125 um², so the sized core
+       would have been two site columns narrower, not wider, and the die 58,736 um²: the same
+       failure from the other side
+   * - DR-17
+     - A spare flip-flop's only load in functional mode is the next flip-flop's scan input, and the
+       equivalence run refuses registers that nothing reads, so it would fail on the placed netlist
+       in CI and on the final netlist in ``make signoff``.
+     - medium
+     - Unread registers pass only if they are exactly the fabric's spare flip-flops, and the pass
+       line says so.
+     - ``make mdc_spares-equivalence``, ``mdc_spares-equivalence-final`` and
+       ``equivalence-spares-case``
+     - EQUIVALENT on both netlists, with 84 unread registers, exactly the spare flip-flops. A
+       netlist with ``egr_valid`` unloaded and a list one spare short each fail
+   * - DR-18
+     - Every register of the map is in the core domain, but the plan put ``ring_clk`` flip-flops in
+       the clusters around the register file, so a new field would be a new crossing, and with one
+       flip-flop a cluster an 8-bit field would draw on about eight clusters over 60 um. A reach
+       bound over the flip-flops of both clocks hides this.
+     - medium
+     - The clusters around ``mdc_regs`` carry four ``core_clk`` flip-flops each, ``ring_clk``
+       spares stand only at the ring node, and reach is bounded for each clock domain.
+     - ``make spare-fabric``: reach by kind and domain, and the ``core_clk`` flip-flops within
+       30 um of the register file
+     - 18 ``core_clk`` spares within 30 um of the register file (8 needed); ``ring_clk`` spares
+       within 9.6 um of every ring flip-flop; gates and ``core_clk`` spares within 20.6 um of every
+       cell (run 019, trial E)
+   * - DR-19
+     - CI ran its 21 steps one after another in 16.9 minutes, and a fifth level built from RTL adds
+       about six minutes. ``make signoff`` grows from 121 to about 170 minutes.
+     - low
+     - CI runs the steps of independent levels in two lanes, and the plan states both times.
+     - run 020: ``.ci/run`` from a fresh clone, and the time of ``make signoff``
+     - CI: 28 steps in 17.3 minutes beside two sign-off runs (21 steps took 16.8 in the same
+       conditions). ``make signoff``: 193 minutes, over the estimate of 170
+
+The review's DR-17 was wrong about the equivalence run in one respect. The checker compares
+outputs only in the project's job, so it passed the spare flip-flops without naming them, and it
+also passed a placed netlist in which a functional register had lost its loads. The fix is the
+same, seen from the other side: a reader of the result finds the registers that nothing reads in
+functional mode and passes only if they are exactly the fabric's spare flip-flops.
+
+Findings carried from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**``d2_valid`` stuck at 1 in the free enable (seed 5).** ``free_enable`` reaches the rest of the
+block only as each bank's free, ``bank_reading[b] & free_enable``, and a bank reads only in the
+cycle after ``D1`` held a handle, when ``d2_valid`` is high. ``make free-enable-proof`` proves this
+with SymbiYosys on the RTL of ``mdc_unpack`` and the eight ``mdc_bank`` instances, with every input
+free in each half-cycle and both clock phases modelled (clock gates as latch-based cells): each
+bank reads only when ``d2_valid`` is high, and each bank's free is the same with the design's and
+the mutant's free enable. Both properties pass by k-induction (depth 4 half-cycles, induction
+successful at step 3) on Yices and on Z3, in about 2 s. The runner first checks the RTL text so that
+``free_enable`` has no other reader, and fails if it has. From reset on, the mutant therefore has
+the design's next state and outputs in every cycle, so it is equivalent and no test can kill it.
+The same harness with ``d2_malformed`` stuck at 0 in the free enable, a mutant that does change the
+block, gives a counterexample at step 7 (a stale last copy to bank 7), which the runner expects.
+A first attempt, a miter of two whole copies of the allocator and the banks, had not decided its
+induction after 28 minutes and was dropped. Equality is claimed from reset, not from a random
+start.
+
+**Rows in one bank (seed 5).** Release 1.4's allocator is release 1.3's: ``spares/rtl.patch``
+changes only ``mdc_regs``. The row-bound proof reads ``mdc_pack``, ``mdc_compact_select``,
+``mdc_compact``, ``mdc_alloc``, ``mdc_bank``, ``mdc_expand`` and ``mdc_unpack`` with their
+assertions taken out, and its own model of ``mdc_alloc_rows``. ``make rows-bound`` reads them from
+``rtl/``, release 1.0's RTL, where ``mdc_alloc.sv`` lacks only the ``rows_held`` sum that release
+1.3's assertion reads. ``make rows-bound-spares`` runs the same six levels on release 1.4's copy, in
+which all seven files equal release 1.3's, and passes in 60 s, so the proof covers release 1.4 and
+its two seed-5 survivors in the two-free flags act only with 254 rows in a bank, which no input
+reaches.
+
+**Mutants on release 1.4.** The sign-off command's draws on ``mdc_spares`` (``signoff run
+signoff/mdc_spares.toml --only lock,design,bench,coverage,mutants``, with ``--seed 3`` and
+``--seed 5`` for the other two) catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - draw
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - default
+     - 29 of 30
+     - 18 of 20
+     - the ``ID`` address match stuck at 0, and the two lost resets of release 1.3
+   * - seed 3
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 5
+     - 28 of 30
+     - 19 of 20
+     - release 1.3's three: the two-free flags of banks 2 and 7, and ``d2_valid`` in the free
+       enable
+
+The one new survivor comes from the new read-back line of ``ID``: the draw takes each mutant from
+its expression's text, so the changed line gave the default draw another mutant there. As Yosys
+reads the RTL, that match selects only bits 15:12 of the read data, which are version bits 7:4 and
+come from low tie cells, so the read-back is 0 there either way and no input changes an output.
+The command's proof cuts the tie cells out and leaves their outputs free, so it stays undecided and
+the mutant counts as a survivor. Coverage on the same run: 478 of 478 lines and 153 of 154 branches
+(the missed one is the ``else`` of ``else if (!acknowledge_synced)`` in ``mdc_ring``).
