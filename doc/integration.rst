@@ -613,3 +613,43 @@ the interface specification's section Dequeue gives.
 The ECO adds 11 cells and removes 12, and it moves or resizes no other cell. Release 1.1's timing,
 power and IR figures therefore stand for release 1.3 within the changes that its sign-off run
 reports (release notes, section Release 1.3).
+
+Release 1.4 (``mdc_spares``)
+----------------------------
+
+Release 1.4 has release 1.3's function and is built again from its RTL, with spare cells for later
+changes in metal only. A top that takes release 1.4 in place of release 1.3 changes nothing in its
+floorplan or wiring:
+
+* the cell name ``mdc``, the outline (264.114 x 222.480 um), the pins, pin layers, keep-out, sensor
+  corridor, supply straps and bump array are release 1.0's, and so are the clocks, modes and port
+  budgets;
+* ``ID`` reads 0x4D440408 (version 0x04), so software that checks the version must accept it;
+* the hand-off views have the same files and names under ``build/mdc_spares/handoff``, but they
+  are new views of a new layout, so every one of them must be taken, the timing models included;
+* the scan chains are 16 as before, on the same ports, but their order and lengths are new (674
+  to 676 flip-flops on each core chain and 140 on the ring chain in run 020), so scan patterns must
+  be made again from release 1.4's netlist.
+
+The layout holds 73 clusters of spare cells, 887 cells in all, with their inputs tied low and their
+outputs open, and 84 spare scan flip-flops, which shift with their chains. They draw no current
+beyond leakage and the flip-flops' clock. ``make spares-handoff`` writes the views and two lists
+beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``mdc_spares.tsv``
+     - each spare cell: instance, kind, cell, clock domain, cluster, location (origin and centre, in
+       um), and for a flip-flop its scan chain and position
+   * - ``mdc_identifier_ties.tsv``
+     - each bit of the ``ID`` version byte: its value, the tie cell that drives it, the idle cell of
+       the other value beside it, their locations and the bit's net
+
+A later change in metal only starts from release 1.4's routed database and these lists. A version
+bit is flipped by moving the read-back multiplexer's input from one tie cell to the other, and a
+spare flip-flop that takes a new function keeps its place in its chain. The ten-bank derivative
+``mdc10`` keeps release 1.1's function and its hole in the frees.

@@ -1,3 +1,221 @@
+Release 1.4
+===========
+
+Release 1.4 is ``mdc_spares``, the eight-bank block as it would go to tape-out: release 1.3's
+function built again from its RTL by release 1.0's flow, on release 1.0's floorplan, with a fabric
+of spare cells and an ``ID`` whose version bits come from tie cells. A later change of a few gates
+and flip-flops can then be made in metal only, where releases 1.1 and 1.3 each changed the base
+layers. ``ID`` reads 0x4D440408. Ports, clocks, modes, budgets, outline, pins, banks, keep-out,
+sensor corridor, power grid and scan ports are release 1.0's; the function, the register map and
+the dequeue latency are release 1.3's. Its source is release 1.3's (rtl/ with eco/rtl.patch and
+eco2/rtl.patch) with spares/rtl.patch, and its layout holds 73 clusters of spare cells, 887 cells
+in all, 84 of them scan flip-flops (the plan's section Spare-cell base). The ten-bank derivative
+``mdc10`` keeps release 1.1's function in this release, and with it the hole in the frees that
+release 1.3 closed.
+
+Its figures come from run 020, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit ca0ba68 with an empty build folder. It rebuilt releases 1.0 (final DEF sha256
+e8dc603ad3aa), 1.1 (9a1d3f0f481d), 1.2 (398f1cf816d0), 1.3 (784d02658e91) and 1.4 (2bec8ac1902c)
+from their sources, checked the first four hashes, ran the sign-off command with the release bars
+on all five levels and every project check on each layout. Release 1.4's final DEF is the one that
+run 019 built, byte for byte, and its hash now joins ``make release-layout-check``. The hand-off
+views come from ``make handoff`` in the same checkout.
+
+Release 1.4 is not signed off, because the long-net share of the RC correlation misses on its
+layout, as on releases 1.0 to 1.3. Everything else that ``make signoff`` runs passes on it.
+
+.. list-table:: Figures of release 1.4 (run 020)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 29 checks passed (the record of run 019 and the outline's goals included)
+   * - setup WNS, ``func`` at SS with 5% OCV and 28 ps uncertainty
+     - +57.0 ps, on ``u_unpack.d3_bitmap[3]`` to ``egr_data[682]`` (release 1.3: +40.5 ps, release
+       1.0: +39.8 ps, both on the free-row search)
+   * - hold WNS, both modes, also at FF
+     - +8.6 ps, on ``ring_in_data[20]`` to ``u_ring.in_data[20]``
+   * - static IR drop, SRAMs at 6 mW
+     - 2.03% on VDD
+   * - power at TT on the workload
+     - 106.3 mW, estimate (release 1.3: 105.5 mW)
+   * - cells
+     - 52,637 synthesized plus eight SRAMs, 65,343 placed, of which 887 spare cells
+   * - outline and utilization
+     - die 264.114 x 222.480 um (58,760 um²), 52.0% at the floorplan, 55.7% routed
+   * - spare fabric
+     - 73 clusters; every standard cell within 20.6 um of a spare of each kind and of a ``core_clk``
+       spare flip-flop, every ring flip-flop within 9.6 um of a ``ring_clk`` spare, 18 ``core_clk``
+       spares within 30 um of the register file
+   * - throughput and dequeue latency
+     - 1 vector per cycle in and out, 5 cycles
+   * - coverage and mutants
+     - lines 100% (478 of 478), branches 99.4% (153 of 154), mutants 29 of 30 and 18 of 20
+   * - project checks
+     - own checks 8 of 8 (SLVT 2.90%, scan flush with all 84 spare flip-flops), floorplan and scan
+       check, equivalence of the placed and final netlists with exactly the spare flip-flops
+       unread and its bad-input case, the fabric check and its case, stage margins (placement
+       -7.1, clock tree -25.2, global route -18.4 ps from sign-off), the row bound on the level's
+       copy, the free-enable proof
+   * - RC correlation
+     - median 1.029, 100 worst paths within +3.09%, long-net share 81.5% of 11,358 (missed)
+
+Setup comes out 17 ps better than release 1.0's on the same floorplan. The worst path is no longer
+the free-row search but the expansion network's last stage, and the spares change where the placer
+puts the rest; run 019's five layouts ranged from +27.6 to +47.6 ps in the flow's own timing, so
+this margin is the placement's, not the fabric's.
+
+Open items of release 1.4
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - best figure
+     - cause
+   * - nets over 20 um with estimated wire capacitance within 15% of OpenRCX (limit 90%)
+     - 81.5% of 11,358 nets (runs 019 and 020)
+     - the flow's global-route estimate, which the level takes from release 1.0, cannot see the
+       wires that detailed routing puts beside each net. It stands in signoff/pending.
+   * - the cycle of a ``PEAK_OCCUPANCY`` restart
+     - checked between bounds at the ports; cycle-exact only in the reference model's tests
+     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
+       which the specification allows (design review, TB-3)
+   * - mutants that survive the sign-off draw
+     - 29 of 30, and 18 of 20 in control logic
+     - the ``ID`` address match stuck at 0, which changes only bits that are 0 either way, and the
+       two lost resets that only a reset shorter than the specified minimum would show
+   * - the equality of each bank's free-row counter and its bitmap, on which the row bound of 253
+       rests
+     - checked by ``a_free_rows_counted`` on every bench run, not proved
+     - the row-bound proof models each bank by its counter (design review, section Findings
+       carried from release 1.2)
+   * - the step from each bank's free to the ports in the free-enable proof
+     - proved for every bank's free by k-induction
+     - that ``free_enable`` has no other reader rests on a check of the RTL text, since a miter of
+       the whole allocator did not finish
+
+``mdc10`` (release 1.2) keeps release 1.1's function and its hole: with it the queue manager must
+never return a last copy in the cycle before the handle of a vector that takes one of its rows.
+
+Release bars of release 1.4
+---------------------------
+
+The command's run on release 1.4 within run 020 is ``signoff run signoff/mdc_spares.toml -j 4
+--release`` on its layouts, in the clean checkout:
+
+::
+
+   signoff 1.6d: mdc_spares (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 119 s
+   PASS  lvs          7 of 7 items passed, 276 s
+   PASS  crossings    8 of 8 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 342 s
+   PASS  electrical   13 of 13 items passed, 569 s
+   PASS  parasitics   3 of 3 items passed, 570 s
+   PASS  slack        36 of 36 items passed, 573 s
+           note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 573 s
+   PASS  macros       7 of 7 items passed, 852 s
+   PASS  bench        16 of 16 items passed, 987 s
+   PASS  rtl          7 of 7 items passed, 1002 s
+           note: not a full proof: 5 of 33642 compare points rest on 20000 random cycles (...)
+   PASS  power        4 of 4 items passed, 1468 s
+           note: the power of fakeram7_256x256 is only what Liberty and power.macro_mw state, i ...
+   PASS  coverage     3 of 3 items passed, 1543 s
+   PASS  ir           2 of 2 items passed, 1757 s
+           note: static, with ideal supplies: VDD at the 175 points of power.sources; VSS at th ...
+   PASS  routing      6 of 6 items passed, 1780 s
+   PASS  exceptions   3 of 3 items passed, 2153 s
+   PASS  clocks       16 of 16 items passed, 2153 s
+   PASS  constrained  19 of 19 items passed, 2153 s
+   PASS  sdc          21 of 21 items passed, 2155 s
+   PASS  gatesim      24 of 24 items passed, 2276 s
+   PASS  drc          3 of 3 items passed, 3059 s
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3185 s
+           note: survivor 8 (all): mdc_spares/src/rtl/mdc_regs.sv:193: the case match for 'ADDR ...
+           note: survivor 91 (control): mdc_spares/src/rtl/mdc_alloc_rows.sv:39: '!rst_n' stuck ...
+           note: survivor 110 (control): mdc_spares/src/rtl/mdc_sync.sv:17: u_alloc.gen_rows[0] ...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: (...) power_mw=106.3 period_ns=0.943 setup_slack_ns=0.057015 hold_slack_ns=0.008561 (...)
+   SIGNOFF PASS mdc_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars cover the sign-off command's own checks, and every one of them passes with no
+entry for the spares, the record of run 019 and the outline's goals included. The RC correlation's
+miss is why release 1.4 is not signed off.
+
+Hand-off views of release 1.4
+-----------------------------
+
+``make handoff`` in the same checkout wrote these views of release 1.4 to build/mdc_spares/handoff,
+by the same rules as the other releases, with the spare list and the identifier's tie cells beside
+them, and read each one back. They keep release 1.0's cell name, ports, pins and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``mdc.gds``
+     - 0626f45e16ec (written with its date, so each build gives another hash)
+   * - abstract
+     - ``mdc.lef``
+     - 81c199dd6a3f
+   * - timing models, one session a corner
+     - ``mdc_SS.lib``, ``mdc_TT.lib``, ``mdc_FF.lib``
+     - 020fd844764b, 24e456d1e84c, 983308cb6c66
+   * - netlist
+     - ``mdc.v``
+     - 545e00320584
+   * - parasitics, one extraction
+     - ``mdc_SS.spef``, ``mdc_TT.spef``, ``mdc_FF.spef``
+     - e45f119b8674 (written with its date)
+   * - constraints by mode
+     - ``mdc_func.sdc``, ``mdc_shift.sdc``
+     - fe20042b3e7a, 1252419b0883
+   * - routed DEF and database
+     - ``mdc.def``, ``mdc.odb``
+     - 2bec8ac1902c, 5fd81931bb15
+   * - spare list and the identifier's tie cells
+     - ``mdc_spares.tsv``, ``mdc_identifier_ties.tsv``
+     - fa97e798f5b2, af8a773112b4
+
+::
+
+   views: top cell mdc, bounding box 264.114 x 222.480 um, as the die
+   views: netlist linked, 1822 ports, all in the abstract
+   views: SS model read, 1822 pins, 0.63 V, late clock-to-output 251.6 to 667.2 ps on 908 outputs
+   views: TT model read, 1822 pins, 0.70 V, late clock-to-output 175.3 to 483.7 ps on 908 outputs
+   views: FF model read, 1822 pins, 0.77 V, late clock-to-output 131.8 to 383.6 ps on 908 outputs
+   views: clock-to-output ordered FF < TT < SS on 1816 comparisons
+   views: SS SPEF annotates every net with a load, 67778 nets, 739 unloaded outputs without wire
+   views: database holds 65351 instances as the netlist, and 117499 tap and filler cells
+   views-check: 9 passed, 0 failed
+
+Of the 739 unloaded outputs, 730 are the open outputs of the spare gates and 8 those of the
+identifier's idle tie cells. ``make mdc_spares-views-check-cases`` in the same checkout saw each
+of the five bad views fail on release 1.4 with its expected line. The same ``make handoff`` wrote
+and read back the views of releases 1.0 to 1.3, 9 of 9 each, in 20.1 minutes for all five, beside
+the last parts of ``make signoff``.
+
+
 Release 1.3
 ===========
 
