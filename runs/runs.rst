@@ -208,3 +208,27 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - as run 016
      - 018-release-1.3.rst
+   * - 019
+     - 81d6f34
+     - release 1.4: the spare-cell base from RTL on release 1.0's fixed outline, five trials of the
+       spare stage to a fabric within 22 um; SIGNOFF PASS with --record on the last (ca0ba68)
+     - +57.0 (trial E; flow +27.6 to +47.6 over the trials)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,027.5 cells
+     - 019-spare-base.rst
+   * - 020
+     - ca0ba68
+     - release 1.4: make signoff with the release bars from a clean checkout with an empty build
+       folder, five levels, the four released DEFs rebuilt and release 1.4's the same as run
+       019's; SIGNOFF PASS on all five; hand-off views of all five releases; every part but the
+       long-net shares passes
+     - +57.0 (1.4), +40.5 (1.3), +39.8 (mdc10), +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +8.6 (1.4), +6.0 (1.0, 1.1, 1.3), +7.1 (mdc10)
+     - 0
+     - 0
+     - as runs 016 and 019
+     - 020-release-1.4.rst
