@@ -777,8 +777,8 @@ the level was built.
      - low
      - CI runs the steps of independent levels in two lanes, and the plan states both times.
      - run 020: ``.ci/run`` from a fresh clone, and the time of ``make signoff``
-     - CI: 28 steps in 17.3 minutes beside two sign-off runs (21 steps took 16.8 in the same
-       conditions). ``make signoff``: 193 minutes, over the estimate of 170
+     - CI: 28 steps in 13.3 minutes alone and 17.3 beside two sign-off runs (21 steps took 16.9
+       and 16.8). ``make signoff``: 193 minutes, over the estimate of 170
 
 The review's DR-17 was wrong about the equivalence run in one respect. The checker compares
 outputs only in the project's job, so it passed the spare flip-flops without naming them, and it

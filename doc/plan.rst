@@ -1402,9 +1402,10 @@ The fabric's cost, measured on the layout of run 019 and signed off in run 020:
      - none found: sign-off gives +57.0 ps and +8.6 ps, against +40.5 ps and +6.0 ps on release
        1.3's layout (the spares change where the placer puts the rest)
    * - CI
-     - 28 steps in 17.3 minutes from a fresh clone in two lanes, beside two sign-off runs (run
-       020), against 21 steps in 16.8 minutes one after another beside the runs of run 018. One
-       after another, the 28 steps were estimated at about 23 minutes (not run)
+     - 28 steps in two lanes from a fresh clone: 13.3 minutes alone, 17.3 minutes beside two
+       sign-off runs (run 020), against 21 steps one after another in 16.9 and 16.8 minutes in the
+       same two conditions. One after another, the 28 steps were estimated at about 23 minutes
+       (not run)
    * - ``make signoff``
      - 193 minutes in run 020 for five levels, against 121 minutes for four in run 018; the
        estimate was about 170
