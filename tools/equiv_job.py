@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--files", nargs="+", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", help="synthesis stages of the netlist, which guide the search")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=8)
@@ -68,9 +68,12 @@ def main():
     netlist_text = drop_port(open(options.netlist).read(), "scan_out")
     with open(netlist, "w") as out:
         out.write(netlist_text)
+    # Stages of the netlist's own synthesis guide the search. A change in metal only has none: its
+    # netlist is the start's with spares wired in, and the patched RTL's stages mislead the search.
     hints = os.path.join(inputs, "stages")
     shutil.rmtree(hints, ignore_errors=True)
-    shutil.copytree(options.stages, hints)
+    if options.stages:
+        shutil.copytree(options.stages, hints)
 
     # Spare flip-flops for the result reader
     # A pass in mode replace says nothing of registers that nothing reads, and the checker's own
@@ -112,6 +115,8 @@ def main():
         "threads": options.threads,
         "report_json": "report.json",
     }
+    if not options.stages:
+        del job["hints"]
     with open(os.path.join(options.folder, "job.yaml"), "w") as out:
         for key, value in job.items():
             if key == "input_paths":
