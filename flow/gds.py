@@ -40,6 +40,8 @@ def main():
                         help="macros that have no layout and stay empty, as patterns")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--timestamps", action="store_true",
+                        help="write the time of writing into the library and cell headers")
     options = parser.parse_args()
 
     # Read the routed DEF with the platform's layer map
@@ -87,7 +89,10 @@ def main():
           flush=True)
 
     # Write the top and everything under it
-    layout.write(options.out)
+    # The header time stamps stay zero unless asked for, so that a rebuild gives the same bytes.
+    saving = db.SaveLayoutOptions()
+    saving.gds2_write_timestamps = options.timestamps
+    layout.write(options.out, saving)
     print(f"gds: wrote {options.out}", flush=True)
 
 

@@ -154,3 +154,52 @@ views-check-cases: $(HANDOFF_VIEWS) $(VIEWS_CASE_FILES)
 		VIEW_SDC_shift=$(VIEWS_SCRATCH)/cases/inputs/views_sdc_unmatched.sdc)
 	$(call views_case,views_netlist_short,database holds [0-9]+ instances$(comma) the netlist 3,views-check-database \
 		VIEW_NETLIST=$(VIEWS_SCRATCH)/cases/inputs/views_netlist_short.v)
+
+# GDS and SPEF written twice from the level's routed layout, which must match byte for byte
+# The check reads the layout as it stands and never rebuilds it. An ECO level's layout is named by
+# BUILD and TECH, as in its hand-off.
+VIEWS_REPRODUCIBLE_DIR ?= $(VIEWS_SCRATCH)/reproducible
+VIEWS_REPRODUCIBLE := $(TOP_NAME).gds extracted.spef
+VIEWS_GDS_OPTIONS ?=
+.PHONY: views-reproducible views-reproducible-case
+views-reproducible: THREADS := 3
+views-reproducible:
+	@for file in $(BUILD)/final.def $(TECH)/libraries.tcl $(TECH)/rc.tcl; do \
+		test -f $$file || { echo "views-reproducible: FAIL, missing $$file"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS_REPRODUCIBLE_DIR)
+	@for run in 1 2; do \
+		folder=$(VIEWS_REPRODUCIBLE_DIR)/$$run; \
+		mkdir -p $$folder; \
+		echo "== views-reproducible: GDS, write $$run of 2"; \
+		python3 flow/gds.py --def $(BUILD)/final.def --views $(TECH)/libraries.tcl $(addprefix --abstract ,$(MACROS)) \
+			--top $(TOP_NAME) --out $$folder/$(TOP_NAME).gds $(VIEWS_GDS_OPTIONS) > $$folder/gds.log 2>&1 \
+			|| { tail -20 $$folder/gds.log; echo "views-reproducible: FAIL, GDS write $$run, log in $$folder/gds.log"; exit 1; }; \
+		echo "== views-reproducible: SPEF, write $$run of 2"; \
+		VIEWS_DIR=$$folder VIEWS_STEP=extract $(VIEWS_EXTRACTOR) flow/views.tcl > $$folder/extract.log 2>&1 \
+			|| { tail -20 $$folder/extract.log; echo "views-reproducible: FAIL, SPEF write $$run, log in $$folder/extract.log"; exit 1; }; \
+	done
+	@failed=0; \
+	for view in $(VIEWS_REPRODUCIBLE); do \
+		first=$(VIEWS_REPRODUCIBLE_DIR)/1/$$view; \
+		second=$(VIEWS_REPRODUCIBLE_DIR)/2/$$view; \
+		digest=$$(sha256sum < $$first | cut -c1-12); \
+		if cmp -s $$first $$second; then echo "views-reproducible: $$view the same in both writes (sha256 $$digest)"; \
+		else echo "views-reproducible: FAIL, $$view differs between writes (sha256 $$digest and" \
+			"$$(sha256sum < $$second | cut -c1-12)), first at byte $$(cmp $$first $$second | sed 's/.* byte \([0-9]*\).*/\1/')"; \
+			failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The same with the GDS written with its time stamps, which must fail on the GDS alone
+views-reproducible-case:
+	@echo "=== views-reproducible-case: GDS written with its time stamps"
+	@mkdir -p $(VIEWS_REPRODUCIBLE_DIR)
+	@if $(views_make) views-reproducible VIEWS_GDS_OPTIONS=--timestamps VIEWS_REPRODUCIBLE_DIR=$(VIEWS_REPRODUCIBLE_DIR)/case \
+		> $(VIEWS_REPRODUCIBLE_DIR)/case.log 2>&1; then \
+		cat $(VIEWS_REPRODUCIBLE_DIR)/case.log; echo "views-reproducible-case: passed a bad input"; exit 1; fi
+	@grep '^views-reproducible: ' $(VIEWS_REPRODUCIBLE_DIR)/case.log
+	@grep -q '^views-reproducible: FAIL, $(TOP_NAME).gds differs' $(VIEWS_REPRODUCIBLE_DIR)/case.log \
+		&& test $$(grep -c '^views-reproducible: FAIL' $(VIEWS_REPRODUCIBLE_DIR)/case.log) -eq 1 \
+		|| { tail -20 $(VIEWS_REPRODUCIBLE_DIR)/case.log; echo "views-reproducible-case: failed otherwise than expected"; exit 1; }
+	@echo "views-reproducible-case: failed as expected"

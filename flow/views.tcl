@@ -147,7 +147,31 @@ switch $step {
         }
 
         extract_parasitics -ext_model_file $rcx_rules
-        write_spef $out/extracted.spef
+        write_spef $out/extracted.spef.dated
+
+        # Blank the header's date line
+        # The writer has no option to leave out the time of writing, and a dated file differs on
+        # every rebuild.
+        set source [open $out/extracted.spef.dated rb]
+        set target [open $out/extracted.spef wb]
+        set dated 0
+        for {set number 0} {!$dated && $number < 20 && [gets $source line] >= 0} {incr number} {
+            if {[string match {\*DATE *} $line]} {
+                set line {*DATE ""}
+                set dated 1
+            }
+            puts $target $line
+        }
+        if {$dated} {
+            fcopy $source $target
+        }
+        close $source
+        close $target
+        if {!$dated} {
+            file delete $out/extracted.spef
+            stop_flow "the SPEF header has no *DATE line in its first 20 lines"
+        }
+        file delete $out/extracted.spef.dated
         puts "views: extraction of $build/final.def written"
     }
 
