@@ -184,6 +184,7 @@ include flow/derivative.mk
 
 # Spare-cell base's source
 include flow/spares.mk
+include flow/eco3.mk
 
 # Whole sign-off from a clean checkout: release 1.0, its ECOs releases 1.1 and 1.3, the ten-bank
 # derivative and the spare-cell base
