@@ -278,6 +278,14 @@ rows-bound-spares: $(SPARES_SRC)/applied
 # mutant that does change it, which must give a counterexample
 free-enable-proof: $(SPARES_SRC)/applied
 	python3 formal/free_enable.py --rtl $(SPARES_SRC)/rtl --out build/formal/free_enable
+
+# The ID match of version bits 7:4 stuck at 0 proved to leave the block unchanged on releases 1.4
+# and 1.5, and mutants that do change the ID, which must give counterexamples
+.PHONY: id-match-proof
+id-match-proof: $(SPARES_SRC)/applied $(ECO3_SRC)/applied
+	python3 formal/id_match.py --design spares/design.json --out build/formal/id_match_spares
+	python3 formal/id_match.py --design eco3/design.json --tasks survivor changed --out build/formal/id_match_eco3
+
 rows-bound-mdc10:
 	python3 formal/rows_bound.py --tasks $(ROWS_BOUND_LEVELS_10) --out build/formal/banks10 --jobs 4
 
