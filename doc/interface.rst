@@ -13,12 +13,13 @@ on it are given for 8 and, where useful, in general. The ten-bank derivative ``m
 same ports and registers with ``BANKS`` = 10, so its ``ID`` reads 0x4D44020A and the reset value
 of ``THRESHOLD`` is 1,255.
 
-This document describes release 1.4 (``mdc_spares``), whose ``ID`` reads 0x4D440408. Release 1.4
-has the function of release 1.3 (``mdc_eco2``, ``ID`` 0x4D440308) and differs from it only in the
-version byte of ``ID``. Release 1.3 differs from release 1.1 only in the frees of handles that the
-block did not give out (see `Handles that the block did not give out`_). Releases 1.0 to 1.2,
-``mdc10`` included, keep the earlier rule that is given there, and release 1.0 has no
-``PEAK_OCCUPANCY``.
+This document describes release 1.5 (``mdc_eco3``), whose ``ID`` reads 0x4D440508. Release 1.5
+adds a statistics clear and a statistics hold to ``CONTROL`` (see `Statistics window`_) and is
+otherwise release 1.4 (``mdc_spares``, ``ID`` 0x4D440408). Release 1.4 has the function of release
+1.3 (``mdc_eco2``, ``ID`` 0x4D440308) and differs from it only in the version byte of ``ID``.
+Release 1.3 differs from release 1.1 only in the frees of handles that the block did not give out
+(see `Handles that the block did not give out`_). Releases 1.0 to 1.2, ``mdc10`` included, keep
+the earlier rule that is given there, and release 1.0 has no ``PEAK_OCCUPANCY``.
 
 Clocks and ports
 ----------------
@@ -344,7 +345,9 @@ A write of 1 to bit 0 of ``CONTROL`` starts a store clear. ``ing_ready`` is held
 second cycle after the write takes effect in the core until the clear is done. Once no vector is
 admitted and not yet placed, every row of every bank is freed on one edge (the clear edge),
 ``OCC`` becomes 0 and the generation steps by one, modulo 4. ``ing_ready`` can then rise again, by
-the admission rule. A clear does not change ``THRESHOLD``, ``BANK_DISABLE`` or the counters.
+the admission rule. A clear does not change ``THRESHOLD``, ``BANK_DISABLE``, the counters or
+``PEAK_OCCUPANCY``. From version ``0x05`` the write that starts it also sets the statistics hold to
+its bit 2 (see `Statistics window`_).
 
 Dequeues go on during a clear. A handle whose generation check (cycle *c* + 1) falls before the
 clear edge is served normally and its data is intact, because no row is written again until a
@@ -352,7 +355,7 @@ vector accepted after the clear is placed. Its free falls after the clear edge, 
 not counted. A handle of an older generation returned after the clear is malformed. The queue
 manager must have returned or dropped every handle before the fourth clear after the one that
 preceded its enqueue, since the generation has two bits. A write of ``CONTROL`` during a clear
-starts no second clear.
+starts no second clear, but its bits 1 and 2 act as in any other write.
 
 Bank disable
 ~~~~~~~~~~~~
@@ -481,8 +484,8 @@ Registers
      - ``ID``
      - read
      - see content
-     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x04`` (``0x03`` in release 1.3, ``0x02`` in
-       releases 1.1 and 1.2, ``0x01`` in release 1.0), bits 7:0 ``BANKS``
+     - bits 31:16 ``0x4D44``, bits 15:8 version ``0x05`` (``0x04`` in release 1.4, ``0x03`` in
+       release 1.3, ``0x02`` in releases 1.1 and 1.2, ``0x01`` in release 1.0), bits 7:0 ``BANKS``
    * - 0x01
      - ``THRESHOLD``
      - read/write
@@ -495,9 +498,11 @@ Registers
      - bit *b* disables bank *b* for new chunks; bits ``BANKS``-1:0, the rest read as 0
    * - 0x03
      - ``CONTROL``
-     - write
+     - read/write
      - 0
-     - bit 0: 1 starts a store clear; other bits ignored; reads as 0 (a read is done)
+     - bit 0: 1 starts a store clear; bit 1: 1 clears the statistics; bit 2: statistics hold; other
+       bits ignored; reads the hold in bit 2 and 0 elsewhere (bits 1 and 2 from version ``0x05``,
+       which earlier releases ignore and read as 0)
    * - 0x04
      - ``STATUS``
      - read
@@ -536,10 +541,10 @@ Registers
      - bits 11:0 highest ``OCC`` since the core reset, or from the cycle before the last write;
        bits 31:12 read as 0; any write restarts it (from version ``0x02``)
 
-Every other address fails. A write that clears a counter and an event in the same cycle leave the
-counter at zero. A stall counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its
-condition held in cycle *t*, whether or not ``ing_valid`` is high. Both stall counters can count
-in one cycle.
+Every other address fails. A write that clears a counter (a write of the counter itself, or of
+``CONTROL`` with bit 1 set) and an event in the same cycle leave the counter at zero. A stall
+counter counts a cycle *t* + 1 in which ``ing_ready`` is low because its condition held in cycle
+*t*, whether or not ``ing_valid`` is high. Both stall counters can count in one cycle.
 
 From release 1.4 on, each bit of the version byte of ``ID`` is driven by a tie cell of its value,
 which stands beside a tie cell of the other value. A later change made in metal only gives its
@@ -570,6 +575,96 @@ one.
 A store clear does not change the register, although ``OCC`` falls to 0 on the clear edge. A core
 reset sets it to 0, and it stays 0 while the core is in reset. A ring reset alone does not change
 it. A write whose answer was lost in a ring reset may have taken effect or not, so repeat it.
+
+Statistics window
+~~~~~~~~~~~~~~~~~
+
+From version ``0x05``, bits 1 and 2 of ``CONTROL`` let you take the five statistics
+(``STALL_THRESHOLD``, ``STALL_BANKS``, ``BAD_HANDLE``, ``DOUBLE_FREE`` and ``PEAK_OCCUPANCY``) over
+one window that starts on one edge and ends on one edge for all of them. Cleared and read one
+access at a time, they would start and end up to about 680 core cycles apart, because each access
+takes up to 40 ``ring_clk`` cycles.
+
+Let *w* be the core cycle in which a write of ``CONTROL`` takes effect (see `Peak occupancy`_).
+Bits 0, 1 and 2 of one write act together on the edge that ends cycle *w*.
+
+.. list-table:: Statistics bits of ``CONTROL``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - effect of a write
+   * - 1
+     - statistics clear
+     - with 1, clears the four counters and restarts ``PEAK_OCCUPANCY``, exactly as a write of each
+       of them in cycle *w* does
+   * - 2
+     - statistics hold
+     - sets the hold to the bit's value, in every write of ``CONTROL`` whatever its other bits
+
+While the hold is set, no counter counts an event and ``PEAK_OCCUPANCY`` does not follow ``OCC``.
+A hold set by a write in cycle *w* is in force from cycle *w* + 1 up to and including the cycle of
+the next write that clears it. Each counter counts an event in one cycle, as the table gives, and
+only if the hold is clear in that cycle.
+
+.. list-table:: Cycle in which a counter counts an event
+   :header-rows: 1
+
+   * - counter
+     - cycle of the event
+   * - ``STALL_THRESHOLD``, ``STALL_BANKS``
+     - *t* + 1, in which ``ing_ready`` is low because the condition held in cycle *t*
+   * - ``BAD_HANDLE``
+     - *c* + 1, for a malformed handle on ``qm_deq_*`` in cycle *c*
+   * - ``DOUBLE_FREE``
+     - *c* + 2, whose edge frees the rows of a last copy on ``qm_deq_*`` in cycle *c*
+
+``PEAK_OCCUPANCY`` compares ``OCC`` of cycle *t* on the edge that ends cycle *t* + 1, and only if
+the hold is clear in cycle *t* + 1. A hold written in cycle *w* therefore takes in every event up
+to cycle *w* and ``OCC`` up to cycle *w* − 1. After a write in cycle *w* that clears the hold,
+events count again from cycle *w* + 1 and ``OCC`` is compared again from cycle *w*. ``OCC`` of the
+cycles from the write that set the hold to cycle *w* − 1 is never compared.
+
+.. list-table:: Writes of ``CONTROL`` for a window
+   :header-rows: 1
+
+   * - value
+     - effect
+   * - 0x2
+     - starts a window: clears the statistics and clears the hold
+   * - 0x4
+     - ends the window: the statistics keep their values until a write clears the hold
+   * - 0x6
+     - clears the statistics and holds them: the counters read 0 and ``PEAK_OCCUPANCY`` reads
+       ``OCC`` of cycle *w* − 1 until a write clears the hold
+   * - 0x0
+     - clears the hold, and the statistics go on from the values that they held
+
+To take a window, write 0x2 in cycle *w1*, wait for as long as the window should last, write 0x4
+in cycle *w2*, and read the five registers in any order. The counters then hold the events of
+cycles *w1* + 1 to *w2*, and ``PEAK_OCCUPANCY`` holds the highest ``OCC`` of cycles *w1* − 1 to
+*w2* − 1. ``CONTROL`` reads the hold in bit 2 and 0 in every other bit.
+
+While the hold is set, a write of a counter still clears it and a write of ``PEAK_OCCUPANCY``
+still restarts it from ``OCC`` of the cycle before the write. The register then keeps that value
+until a write clears the hold.
+
+Every write of ``CONTROL`` sets the hold, so a write that starts a store clear must carry the hold
+that you want: 0x5 starts a clear and keeps the statistics held, and 0x1 starts one and clears the
+hold. The hold neither delays nor changes a store clear.
+
+With bits 0 and 1 in one write, the restart of ``PEAK_OCCUPANCY`` takes ``OCC`` of cycle *w* − 1,
+before the clear edge empties the store, so the register keeps the occupancy of before the clear
+until ``OCC`` rises above it. With ``OCC`` at 700 before such a write and at most 120 after the
+clear, it reads 700. If you want a window that starts after a store clear, write bit 1 in a later
+write, once ``STATUS`` bit 17 has fallen.
+
+A core reset clears the hold, together with the counters and ``PEAK_OCCUPANCY``, and the hold
+stays clear while the core is in reset. A ring reset alone does not change it. A write of
+``CONTROL`` whose answer was lost in a ring reset may have taken effect or not. Read ``CONTROL`` to
+see the hold, and repeat the write to clear the statistics again, since a repeated statistics
+clear acts as one write in the cycle of the last one. Note that a repeated bit 0 clears the store
+again.
 
 Where requests meet
 -------------------
@@ -606,7 +701,25 @@ Where requests meet
      - the new value applies from the cycle after it takes effect in the core; the order against
        traffic is otherwise free
    * - a counter clear and its event in one cycle
-     - the counter reads zero
+     - the counter reads zero, whether the clear is a write of the counter or a statistics clear
+       (``CONTROL`` bit 1)
+   * - a statistics clear and an occupancy change in one cycle
+     - as for a write of ``PEAK_OCCUPANCY``: the register restarts at ``OCC`` of the cycle before
+       the write, and the change is compared in the cycles that follow unless the same write sets
+       the hold
+   * - a write that sets the statistics hold and a counter's event in one cycle
+     - the event counts, because the hold is in force from the next cycle
+   * - a write that clears the statistics hold and a counter's event in one cycle
+     - the event does not count, and counting resumes in the next cycle
+   * - a write of a counter or of ``PEAK_OCCUPANCY`` while the statistics hold is set
+     - the counter is cleared or the peak restarted, and it keeps that value until the hold is
+       cleared
+   * - a store clear while the statistics hold is set
+     - the clear goes ahead and ``OCC`` falls to 0, while the statistics keep their held values;
+       the write that starts the clear sets the hold to its bit 2
+   * - a store clear and a statistics clear in one write (``CONTROL`` 0x3)
+     - ``PEAK_OCCUPANCY`` restarts at ``OCC`` of before the clear edge; write bit 1 after
+       ``STATUS`` bit 17 falls to start from the empty store
    * - a write of ``PEAK_OCCUPANCY`` and an occupancy change in one cycle
      - the register restarts at ``OCC`` of the cycle before the write, and the change is compared
        in the cycles that follow, so it is not lost
