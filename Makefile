@@ -187,7 +187,7 @@ include flow/spares.mk
 include flow/eco3.mk
 
 # Whole sign-off from a clean checkout: release 1.0, its ECOs releases 1.1 and 1.3, the ten-bank
-# derivative and the spare-cell base
+# derivative, the spare-cell base and its change in metal only, release 1.5
 # The command, the project's own checks, the RC correlation and the stage margins all run to
 # the end, and any miss fails the target. Only SIGNOFF PASS passes the command's part. A miss
 # that is still open is listed in signoff/pending under the key that its script prints.
@@ -201,19 +201,23 @@ part_make := $(MAKE) --no-print-directory
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(DERIVATIVE) $(SPARES) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN)
+SIGNOFF_LEVELS := $(DERIVATIVE) $(SPARES) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN) $(ECO3)
 SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
 	eco2-rc-correlation rows-bound mdc_spares-check-floorplan mdc_spares-equivalence mdc_spares-equivalence-final \
 	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins mdc_spares-equivalence-spares-case \
-	spare-fabric spare-fabric-case rows-bound-spares free-enable-proof
-.PHONY: derivative-layout spares-layout
+	spare-fabric spare-fabric-case rows-bound-spares free-enable-proof mdc_eco3-equivalence mdc_eco3-edit-case \
+	mdc_eco3-compare-case mdc_eco3-own-checks mdc_eco3-rc-correlation mdc_eco3-spare-fabric mdc_eco3-spare-fabric-case \
+	mdc_eco3-spare-list-check mdc_eco3-spare-list-case id-match-proof
+.PHONY: derivative-layout spares-layout eco3-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
 spares-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(SPARES) gds
-signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO2_GDS) $(ECO2_NETLIST) derivative-layout spares-layout
+eco3-layout: spares-layout
+	@$(MAKE) --no-print-directory mdc_eco3-synth mdc_eco3-gds
+signoff: $(GDS) $(NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO2_GDS) $(ECO2_NETLIST) derivative-layout spares-layout eco3-layout
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "=== signoff: command on $(SIGNOFF_LEVELS)"; \
@@ -293,11 +297,12 @@ rows-bound-mdc10:
 # The steps run in groups, one for each level, and two groups at a time, since no group reads
 # another's files. The longest group starts first. Each group's log is printed whole, in order,
 # once all have ended.
-CI_GROUPS := mdc mdc_spares mdc10 mdc_eco mdc_eco2
+CI_GROUPS := mdc mdc_spares mdc10 mdc_eco mdc_eco2 mdc_eco3
 CI_STEPS_mdc := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
 	check-floorplan-corridor-case
 CI_STEPS_mdc_eco := eco-model-test eco-signoff-bench eco-random-start
 CI_STEPS_mdc_eco2 := eco2-model-test eco2-signoff-bench eco2-random-start
+CI_STEPS_mdc_eco3 := mdc_eco3-model-test mdc_eco3-signoff-bench mdc_eco3-random-start
 CI_STEPS_mdc10 := mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
 CI_STEPS_mdc_spares := mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start mdc_spares-place \
 	mdc_spares-equivalence mdc_spares-early mdc_spares-check-floorplan

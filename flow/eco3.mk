@@ -60,8 +60,11 @@ ECO3_REPORTS := $(ECO3_BUILD)/reports
 ECO3_ENV := BUILD_DIR=$(ECO3_BUILD) TECH_DIR=$(ECO3_START)/tech LEVEL_SETTINGS=flow/settings_mdc_spares.tcl TOP=$(TOP_NAME) \
 	START_DIR=$(ECO3_START) ECO_MAP=$(ECO3_MAP)
 ECO3_FINAL := $(ECO3_BUILD)/final.def
+# Release 1.5's final DEF, which later work must rebuild unchanged (release-layout-check)
+ECO3_RELEASE_DEF_SHA256 := c7c569563ca331530361f83fe4ea0d221ebedf1461bc429c6e1d2d0ea6acce3b
 ECO3_GDS := $(ECO3_BUILD)/$(TOP_NAME).gds
 ECO3_LEFS = $(shell sed -n 's/^set cell_lefs {\(.*\)}/\1/p' $(ECO3_START)/tech/libraries.tcl)
+ECO3_TECH_LEF = $(shell sed -n 's/^set tech_lef \(.*\)/\1/p' $(ECO3_START)/tech/libraries.tcl)
 
 $(ECO3_START_LIST):
 	@$(MAKE) --no-print-directory spare-list
@@ -115,6 +118,7 @@ $(ECO3_FINAL) $(ECO3_BUILD)/final.v $(ECO3_BUILD)/final.spef $(ECO3_BUILD)/final
 		--routed $(ECO3_ECO)/routed.def --plan $(ECO3_ECO)/plan.json --out $(ECO3_ECO)/spliced.def)
 	$(call logged,metal_eco_final,$(ECO3_ENV) $(PLACE_ROUTE) flow/metal_eco_final.tcl)
 	@python3 flow/metal_eco_def.py compare --start $(ECO3_START)/final.def --final $(ECO3_FINAL) --map $(ECO3_MAP) \
+		--tech-lef $(ECO3_TECH_LEF) \
 		| tee $(ECO3_REPORTS)/metal_eco.compare.txt
 mdc_eco3-layout: $(ECO3_FINAL)
 mdc_eco3-equivalence-edit: $(ECO3_BUILD)/equivalence_edit/passed
@@ -128,3 +132,69 @@ $(ECO3_GDS): $(ECO3_BUILD)/stamps/gds
 		$(addprefix --abstract ,$(MACROS)) --top $(TOP_NAME) --out $@)
 mdc_eco3-gds: $(ECO3_GDS)
 .PHONY: mdc_eco3-synth mdc_eco3-layout mdc_eco3-equivalence-edit mdc_eco3-equivalence mdc_eco3-gds
+
+# The edit without its move of counter 2's clock gate enable, whose proof before routing must fail
+# The checker finds paired registers that differ but no port trace within its runs, since a count
+# reaches a port only through a register read over the ring, so the proof ends without a verdict,
+# which fails as any verdict but equivalence does.
+ECO3_CASE := $(ECO3_BUILD)/cases/missing_enable
+ECO3_CASE_PIN := u_regs.gen_counter[2].u_counter_gate.u_icg/ENA
+.PHONY: mdc_eco3-edit-case
+mdc_eco3-edit-case: $(ECO3_MAP) $(ECO3_START)/final.odb
+	@rm -rf $(ECO3_CASE) && mkdir -p $(ECO3_CASE)/metal_eco $(ECO3_CASE)/logs
+	@python3 -c 'import json, sys; edit = json.load(open("eco3/edit.json")); \
+		moves = [move for move in edit["moves"] if move["pin"] != sys.argv[1]]; \
+		assert len(moves) == len(edit["moves"]) - 1, "no move of " + sys.argv[1]; \
+		edit["moves"] = moves; json.dump(edit, open(sys.argv[2], "w"), indent=1)' '$(ECO3_CASE_PIN)' $(ECO3_CASE)/edit.json
+	@echo "=== mdc_eco3-edit-case: the edit without the move of $(ECO3_CASE_PIN)"
+	@python3 flow/metal_eco.py --def $(ECO3_START)/final.def --spares $(ECO3_START_LIST) --edit $(ECO3_CASE)/edit.json \
+		--stage-list $(ECO3_START)/reports/spares.txt --free-list $(ECO3_CASE)/metal_eco/spares_free.txt \
+		--map $(ECO3_CASE)/metal_eco/edit_map.tcl --table $(ECO3_CASE)/spares.tsv > $(ECO3_CASE)/logs/map.log
+	@$(ECO3_ENV) BUILD_DIR=$(ECO3_CASE) ECO_MAP=$(ECO3_CASE)/metal_eco/edit_map.tcl $(PLACE_ROUTE) flow/metal_eco.tcl \
+		> $(ECO3_CASE)/logs/edit.log 2>&1 || { tail -20 $(ECO3_CASE)/logs/edit.log; exit 1; }
+	@$(EQUIVALENCE_JOB) --tech $(ECO3_START)/tech --netlist $(ECO3_CASE)/metal_eco/edit.v --design eco3/design.json \
+		--parameter BANKS=8 --folder $(ECO3_CASE)/equivalence --threads $(THREADS) \
+		--spares $(ECO3_CASE)/metal_eco/spares_free.txt --files $(ECO3_RTL_FILES) > $(ECO3_CASE)/logs/job.log 2>&1
+	@cd $$(realpath $(ECO3_CASE)/equivalence) && $(EQUIVALENCE) job.yaml > $(CURDIR)/$(ECO3_CASE)/logs/equivalence.log 2>&1 || true
+	@$(EQUIVALENCE_RESULT) --folder $(ECO3_CASE)/equivalence > $(ECO3_CASE)/result.txt 2>&1 || true
+	@cat $(ECO3_CASE)/result.txt
+	@grep -q '^equivalence: FAIL' $(ECO3_CASE)/result.txt \
+		|| { echo "mdc_eco3-edit-case: the edit without the enable was not refused"; exit 1; }
+	@grep -o 'runs made paired registers differ[^;]*' $(ECO3_CASE)/logs/equivalence.log | head -1
+	@echo "mdc_eco3-edit-case: failed as expected"
+
+# The final layout's check against the start on a copy in which one held net has moved, which
+# must fail
+ECO3_COMPARE_CASE := $(ECO3_BUILD)/cases/moved_net
+.PHONY: mdc_eco3-compare-case
+mdc_eco3-compare-case: $(ECO3_FINAL)
+	@mkdir -p $(ECO3_COMPARE_CASE)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		found = re.search(r"^    - (_007216_) .*?\+ ROUTED M(\d) \( (\d+) ", text, re.M | re.S); \
+		start = found.start(3); text = text[:start] + str(int(found.group(3)) + 36) + text[found.end(3):]; \
+		open(sys.argv[2], "w").write(text)' $(ECO3_FINAL) $(ECO3_COMPARE_CASE)/final.def
+	@echo "=== mdc_eco3-compare-case: held net _007216_ moved by 36 nm"
+	@if python3 flow/metal_eco_def.py compare --start $(ECO3_START)/final.def --final $(ECO3_COMPARE_CASE)/final.def \
+		--map $(ECO3_MAP) --tech-lef $(ECO3_TECH_LEF) > $(ECO3_COMPARE_CASE)/compare.txt 2>&1; then \
+		cat $(ECO3_COMPARE_CASE)/compare.txt; echo "mdc_eco3-compare-case: passed a bad input"; exit 1; fi
+	@grep FAIL $(ECO3_COMPARE_CASE)/compare.txt
+	@grep -q '^metal_eco_def: FAIL, net _007216_ changed outside the edit' $(ECO3_COMPARE_CASE)/compare.txt \
+		|| { echo "mdc_eco3-compare-case: failed otherwise than expected"; exit 1; }
+	@echo "mdc_eco3-compare-case: failed as expected"
+
+# Clock gating checks of the five enables and slew on the new nets, on the start and on the change
+ECO3_ENABLE_GATES := u_regs.gen_counter[0].u_counter_gate.u_icg u_regs.gen_counter[1].u_counter_gate.u_icg \
+	u_regs.gen_counter[2].u_counter_gate.u_icg u_regs.gen_counter[3].u_counter_gate.u_icg u_regs.u_peak_gate.u_icg
+.PHONY: mdc_eco3-enables
+mdc_eco3-enables: $(ECO3_FINAL)
+	@for level in $(ECO3_START) $(ECO3_BUILD); do \
+		echo "=== mdc_eco3-enables: $$level"; \
+		BUILD_DIR=$$level TECH_DIR=$(ECO3_START)/tech LEVEL_SETTINGS=flow/settings_mdc_spares.tcl TOP=$(TOP_NAME) \
+			ENABLE_GATES='$(ECO3_ENABLE_GATES)' NEW_NET_PATTERN='eco3_*' $(PLACE_ROUTE) flow/enable_report.tcl 2>&1 \
+			| grep -E '^(enables|Error)'; \
+	done | tee $(ECO3_REPORTS)/metal_eco.enables.txt
+
+# Picture of the change: the used spares and the new wiring
+runs/eco3.png: $(ECO3_FINAL) $(ECO3_START)/final.def $(ECO3_MAP) flow/metal_eco_picture.py
+	python3 flow/metal_eco_picture.py --def $(ECO3_FINAL) --start $(ECO3_START)/final.def --map $(ECO3_MAP) \
+		--views $(ECO3_START)/tech/libraries.tcl --width 500 --out $@

@@ -209,7 +209,7 @@ release-layout-check:
 	@failed=0; \
 	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_FINAL) $(ECO_RELEASE_DEF_SHA256)" \
 		"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)" "1.3 $(ECO2_FINAL) $(ECO2_RELEASE_DEF_SHA256)" \
-		"1.4 build/$(SPARES)/final.def $(SPARES_RELEASE_DEF_SHA256)"; do \
+		"1.4 build/$(SPARES)/final.def $(SPARES_RELEASE_DEF_SHA256)" "1.5 $(ECO3_FINAL) $(ECO3_RELEASE_DEF_SHA256)"; do \
 		set -- $$entry; \
 		digest=$$(sha256sum < $$2 | cut -d' ' -f1) || digest=missing; \
 		if [ "$$digest" = "$$3" ]; then echo "release-layout-check: $$2 is release $$1's (sha256 $${digest:0:12})"; \

@@ -200,7 +200,6 @@ class Wiring:
     def prune(self, pin_boxes, lost, keep_masks):
         """Trim the wiring that no longer leads to a pin, up to the held masks."""
         remaining = [box for name, shapes in pin_boxes.items() if name not in lost for box in shapes]
-        lost_boxes = [box for name in lost for box in pin_boxes[name]]
 
         def in_boxes(node, boxes):
             return any(node[0] == layer and x1 <= node[1] <= x2 and y1 <= node[2] <= y2
@@ -233,25 +232,17 @@ class Wiring:
                                for other, candidate in enumerate(self.pieces)):
                         removed.add(index)
                         changed = True
-        stubs = [piece["text"] for index, piece in enumerate(self.pieces) if index not in removed
-                 and piece["mask"] in keep_masks and not any(
-                     other not in removed and other != index and self.pieces[other]["mask"] not in keep_masks
-                     and any(self.touches(self.pieces[other], node) for node in piece["nodes"])
-                     for other in range(len(self.pieces))) is False and piece["kind"] == "via"
-                 and any(in_boxes(node, lost_boxes) for node in piece["nodes"])]
         self.pieces = [piece for index, piece in enumerate(self.pieces) if index not in removed]
-        return len(removed), stubs
+        return len(removed)
 
     def routing(self):
         return [piece["text"] for piece in self.pieces]
 
 
-def statement(name, pins, routing, fixed=()):
+def statement(name, pins, routing):
     text = f"    - {name}" + "".join(f" ( {instance} {pin} )" for instance, pin in pins) + " + USE SIGNAL"
     if routing:
         text += "\n      + ROUTED " + "\n      NEW ".join(routing)
-    if fixed:
-        text += "\n      + FIXED " + "\n      NEW ".join(fixed)
     return text + " ;\n"
 
 
@@ -261,24 +252,17 @@ def net_pins(text):
 
 
 def hold(options):
-    """The scratch DEF: every net outside the change, and the kept wiring of the changed nets, as special
-    wiring; the new nets and the new branches, from a pin of the net they join, left to the router."""
-    from metal_eco import Walls, read_walls
+    """The scratch DEF: every net outside the change as special wiring, which the router holds; the new
+    nets, and the changed nets with their wiring trimmed of the branches to the pins that they lose,
+    left to the router."""
     changed = read_changed(options.map)
-    prefix = re.search(r"^set eco_prefix (\S+)", open(options.map).read(), re.M).group(1)
     before, order, nets, after = split_def(options.edit_def)
     _, start_order, start_nets, _ = split_def(options.start)
     start_names = {unescape(name): name for name in start_order}
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(options.start).read()).group(1))
     components = read_components(options.start)
     boxes, sizes = read_pin_boxes(options.lefs, units)
-    walls = Walls(read_walls(options.start, ["M4"]))
     keep_masks = set(options.keep_masks.split())
-
-    def centre(pin):
-        instance, name = unescape(pin[0]), pin[1]
-        master, x, y, _ = components[instance]
-        return ((x + sizes[master][0] / 2) / units, (y + sizes[master][1] / 2) / units)
 
     regular = []
     held = []
@@ -300,17 +284,12 @@ def hold(options):
         wiring = Wiring(start_nets[start_names[key]])
         pin_boxes = {pin: placed_boxes(components[unescape(pin[0])], boxes, sizes, pin[1])
                      for pin in start_pins if pin[0] != "PIN"}
-        removed, stubs = wiring.prune(pin_boxes, lost, keep_masks)
-        say(f"{key}: {len(lost)} pins lost, {removed} pieces pruned, {len(stubs)} kept as stubs, "
-            f"{len(gained)} pins gained")
+        removed = wiring.prune(pin_boxes, lost, keep_masks)
+        say(f"{key}: {len(lost)} pins lost, {removed} pieces of wiring trimmed, {len(gained)} pins gained")
         # The router joins the new pins to the kept wiring, and may move the kept wiring off a
         # pin that another net now takes
-        low = [piece["text"] for piece in wiring.pieces if piece["mask"] not in keep_masks]
-        high = [piece["text"] for piece in wiring.pieces if piece["mask"] in keep_masks]
-        regular.append(statement(name, pins, low, high if options.fixed_masks else ()))
-        if not options.fixed_masks:
-            regular[-1] = statement(name, pins, wiring.routing())
-        plan["nets"][name] = {"pins": pins, "routed": True, "stubs": stubs}
+        regular.append(statement(name, pins, wiring.routing()))
+        plan["nets"][name] = {"pins": pins}
     text = "".join(before)
     special_start = re.search(r"^SPECIALNETS (\d+) ;\n", text, re.M)
     if not special_start:
@@ -348,9 +327,8 @@ def splice(options):
     out_nets = []
     for name in order:
         if name in plan["nets"]:
-            entry = plan["nets"][name]
-            routing = routed_pieces(name) if entry["routed"] else entry["routing"]
-            out_nets.append(statement(name, [tuple(pin) for pin in entry["pins"]], routing))
+            pins = [tuple(pin) for pin in plan["nets"][name]["pins"]]
+            out_nets.append(statement(name, pins, routed_pieces(name)))
         else:
             out_nets.append(nets[name])
     for name in plan["new"]:
@@ -365,26 +343,6 @@ VIA_LAYERS = {"VIA12": "V1", "VIA23": "V2", "VIA34": "V3", "VIA45": "V4", "VIA56
               "VIA78": "V7", "VIA89": "V8"}
 
 
-def shapes(statement):
-    """Wiring of a net statement as a set of (mask, text) items."""
-    _, _, routing = statement.partition("+ ROUTED")
-    found = set()
-    for piece in re.split(r"\bNEW\b", routing.replace(";", " ")):
-        words = piece.split()
-        if not words:
-            continue
-        text = " ".join(words)
-        via = next((word for word in words[1:] if word.startswith("VIA")), None)
-        if via:
-            mask = next((layer for prefix, layer in VIA_LAYERS.items() if via.startswith(prefix)), None)
-            if mask is None:
-                raise InputError(f"unknown via {via}")
-        else:
-            mask = words[0]
-        found.add((mask, text))
-    return found
-
-
 def section(path, name):
     text = open(path).read()
     found = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
@@ -393,8 +351,58 @@ def section(path, name):
     return found.group(1)
 
 
+def via_shapes(path):
+    """Shapes of each via of the technology LEF, by mask, in database units."""
+    vias = {}
+    name = layer = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "VIA" and len(words) >= 2:
+            name = words[1]
+            vias[name] = []
+        elif name and words[0] == "LAYER":
+            layer = words[1]
+        elif name and words[0] == "RECT":
+            vias[name].append((layer, tuple(round(float(value) * 1000) for value in words[1:5])))
+        elif name and words[0] == "END" and words[1:2] == [name]:
+            name = None
+    return vias
+
+
+def geometry(statements, vias):
+    """Union of the wiring of the statements, by mask."""
+    import klayout.db as db
+    regions = {}
+    for text in statements:
+        if "+ ROUTED" not in text:
+            continue
+        for piece in Wiring(text).pieces:
+            words = piece["text"].split()
+            layer = words[0]
+            (_, x, y) = piece["nodes"][0]
+            if piece["kind"] == "wire":
+                (_, x2, y2) = piece["nodes"][1]
+                half = WIDTHS[layer] // 2
+                shapes = [(layer, (min(x, x2) - half, min(y, y2) - half, max(x, x2) + half, max(y, y2) + half))]
+            elif piece["kind"] == "via":
+                via = next(word for word in words[1:] if word.startswith("VIA"))
+                if via not in vias:
+                    raise InputError(f"via {via} is not in the technology LEF")
+                shapes = [(mask, (x + a, y + b, x + c, y + d)) for mask, (a, b, c, d) in vias[via]]
+            else:
+                box = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", piece["text"])
+                a, b, c, d = (int(value) for value in box.groups())
+                shapes = [(layer, (x + a, y + b, x + c, y + d))]
+            for mask, (a, b, c, d) in shapes:
+                regions.setdefault(mask, db.Region()).insert(db.Box(a, b, c, d))
+    return {mask: region.merged() for mask, region in regions.items()}
+
+
 def compare(options):
     changed = read_changed(options.map)
+    vias = via_shapes(options.tech_lef)
     failures = []
     for name in ("COMPONENTS", "PINS", "SPECIALNETS", "BLOCKAGES"):
         if section(options.start, name) != section(options.final, name):
@@ -418,8 +426,12 @@ def compare(options):
             failures.append(f"net {key} changed outside the edit")
             continue
         rerouted.append(key)
-        for mask, _ in shapes(before) ^ shapes(after):
-            masks.setdefault(mask, set()).add(key)
+        old = geometry([before], vias)
+        new = geometry([after], vias)
+        for mask in set(old) | set(new):
+            import klayout.db as db
+            if not (old.get(mask, db.Region()) ^ new.get(mask, db.Region())).is_empty():
+                masks.setdefault(mask, set()).add(key)
     start_names = {unescape(name) for name in start_order}
     for key in final_names:
         if key in start_names:
@@ -428,7 +440,7 @@ def compare(options):
             failures.append(f"net {key} added outside the edit")
             continue
         rerouted.append(key)
-        for mask, _ in shapes(final_nets[final_names[key]]):
+        for mask in geometry([final_nets[final_names[key]]], vias):
             masks.setdefault(mask, set()).add(key)
     for mask in sorted(masks):
         say(f"mask {mask}: {len(masks[mask])} nets change")
@@ -458,7 +470,6 @@ def main():
     first.add_argument("--lefs", nargs="+", required=True)
     first.add_argument("--plan", required=True)
     first.add_argument("--keep-masks", default="M5 M6 M7 M8 M9 V4 V5 V6 V7 V8")
-    first.add_argument("--fixed-masks", action="store_true", help="mark the changed nets' wiring on the kept masks fixed")
     first.add_argument("--map", required=True)
     first.add_argument("--out", required=True)
     second = sub.add_parser("splice", help="put the changed nets' wiring into the start's DEF")
@@ -470,6 +481,7 @@ def main():
     third.add_argument("--start", required=True)
     third.add_argument("--final", required=True)
     third.add_argument("--map", required=True)
+    third.add_argument("--tech-lef", required=True)
     third.add_argument("--frozen", default="M6 M7 M8 M9 V5 V6 V7 V8")
     third.add_argument("--crossing", default="M5 V4")
     options = parser.parse_args()
