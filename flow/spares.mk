@@ -92,3 +92,12 @@ endif
 runs/spares.png: build/$(SPARES)/final.def flow/layout_picture.py
 	python3 flow/layout_picture.py --def $< --views build/$(SPARES)/tech/libraries.tcl --mark $(SPARE_PREFIX)c \
 		--out $@ | tail -2
+
+# Clusters with no functional cell within the reach bound, and what they cost
+.PHONY: idle-clusters
+idle-clusters: $(SPARES_BUILD)/handoff/mdc_spares.tsv
+	$(call require,$(SPARE_INPUTS))
+	@mkdir -p $(SPARE_CHECKS)/idle_clusters
+	@python3 scripts/idle_clusters.py --def $(SPARE_DEF) --libraries $(SPARES_BUILD)/tech/libraries.tcl \
+		--list $(SPARES_BUILD)/handoff/mdc_spares.tsv --chains $(SPARES_BUILD)/reports/scan_chains.txt \
+		--settings flow/settings.tcl flow/settings_$(SPARES).tcl --report $(SPARE_CHECKS)/idle_clusters/report.txt
