@@ -12,12 +12,31 @@ SPARE_NAME = re.compile(r"^spare_c(\d+)_")
 NOT_STANDARD = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL"}
 SPARES_HEADER = ["cluster", "kind", "instance", "master", "domain", "x", "y"]
 CHAINS_HEADER = ["chain", "position", "instance", "clock"]
+USED_HEADER = ["node", "function", "spare", "kind", "cluster", "x", "y", "estimated_um"]
+LIST_HEADER = ["instance", "cluster", "kind", "master", "domain", "x", "y", "orient", "centre_x", "centre_y",
+               "chain", "position"]
 CORE_CLOCK = "core_clk"
 RING_CLOCK = "ring_clk"
 SCAN_PINS = {"CLK", "SE", "SI"}
 VERSION_BITS = 8
 VERSION_CELL = "u_regs.gen_version[{bit}].u_bit.u_{value}"
 CHUNK = 8192
+LOADS_SHOWN = 4
+
+# Inputs that each function takes on each spare kind; the others must stay on the cluster's tie
+FUNCTION_INPUTS = {
+    ("inv", "inv"): {"A"},
+    ("buf", "buf"): {"A"},
+    ("nor2", "inv"): {"A"},
+    ("nor2", "nor2"): {"A", "B"},
+    ("nand2", "nand2"): {"A", "B"},
+    ("aoi22", "nand2"): {"A1", "A2"},
+    ("aoi22", "aoi22"): {"A1", "A2", "B1", "B2"},
+    ("oai22", "oai22"): {"A1", "A2", "B1", "B2"},
+    ("xor2", "xor2"): {"A", "B"},
+    ("core_flop", "flop"): {"D"},
+    ("ring_flop", "flop"): {"D"},
+}
 
 
 class InputError(Exception):
@@ -208,6 +227,33 @@ def read_chains(path):
     return chains
 
 
+def read_used(path, spares):
+    used = {}
+    for number, (node, function, instance, kind, cluster, x, y, _) in read_table(path, USED_HEADER):
+        instance = unescape(instance)
+        if instance not in spares:
+            raise InputError(f"{path}:{number}: {instance} is not in the spare list")
+        spare = spares[instance]
+        if (kind, cluster) != (spare["kind"], spare["cluster"]):
+            raise InputError(f"{path}:{number}: {instance} given as {kind} of cluster {cluster}, "
+                             f"listed as {spare['kind']} of cluster {spare['cluster']}")
+        if (kind, function) not in FUNCTION_INPUTS:
+            raise InputError(f"{path}:{number}: no use of a {kind} spare as {function}")
+        if instance in used:
+            raise InputError(f"{path}:{number}: {instance} used twice")
+        used[instance] = {"node": node, "function": function, "centre": (float(x), float(y))}
+    if not used:
+        raise InputError(f"{path}: no used spares listed")
+    return used
+
+
+def parse_version(text):
+    value = int(text, 0)
+    if not 0 <= value < 1 << VERSION_BITS:
+        raise ValueError(f"version {text} does not fit in {VERSION_BITS} bits")
+    return value
+
+
 class Layout:
     """Placed components with cell origins and centres in um."""
 
@@ -262,7 +308,12 @@ def main():
     parser.add_argument("--list", dest="spare_list", help="spare list for the hand-off (TSV)")
     parser.add_argument("--ties", help="identifier tie cells (TSV)")
     parser.add_argument("--drop-cluster", help="leave this cluster's components out of the DEF, as a bad input")
+    parser.add_argument("--used", help="table of the spares that a change in metal only uses")
+    parser.add_argument("--version", type=parse_version, help="version byte that the identifier ties must read")
+    parser.add_argument("--check-list", help="hand-off spare list that must hold exactly the layout's free spares")
     options = parser.parse_args()
+    if options.version is not None and not options.ties:
+        parser.error("--version needs --ties")
     report = []
     try:
         failed = check(options, report)
@@ -298,6 +349,9 @@ def check(options, report):
     masters = read_lefs(read_libraries(options.libraries))
     say(f"{len(spares)} spares listed in {options.spares}, {len(chains)} flip-flops in {options.chains}, "
         f"{len(masters)} LEF macros", report)
+    used = read_used(options.used, spares) if options.used else {}
+    if used:
+        say(f"{len(used)} spares in use by the change, listed in {options.used}", report)
 
     # Read the layout, keeping only the nets of spares and identifier cells
     version_cells = {VERSION_CELL.format(bit=bit, value=value)
@@ -372,6 +426,10 @@ def check(options, report):
             net_of[(instance, pin)] = net
         loads[net] = pins
     faults = []
+    free = 0
+    not_built = []
+    misused = []
+    idle = []
     for cluster in clusters:
         tie = f"spare_c{cluster}_tie"
         if tie not in components:
@@ -386,21 +444,85 @@ def check(options, report):
             if spare["cluster"] != cluster or instance not in components or instance == tie:
                 continue
             master = layout.master(instance)
-            for pin in master.inputs:
-                if spare["domain"] != "-" and pin in SCAN_PINS:
-                    continue
-                if low is None or net_of.get((instance, pin)) != low:
-                    faults.append(f"{instance} pin {pin} not on {tie}'s net")
+            untied = [pin for pin in master.inputs if not (spare["domain"] != "-" and pin in SCAN_PINS)
+                      and (low is None or net_of.get((instance, pin)) != low)]
+            driving = []
             if spare["domain"] == "-":
                 for pin in master.outputs:
                     net = net_of.get((instance, pin))
                     if net is not None and len(loads[net]) > 1:
-                        faults.append(f"{instance} pin {pin} drives net {net}")
+                        driving.append((pin, net))
+
+            # A used spare may leave the tie only on the inputs of its function
+            if instance in used:
+                function = used[instance]["function"]
+                allowed = FUNCTION_INPUTS[(spare["kind"], function)]
+                if not allowed <= set(master.inputs):
+                    raise InputError(f"{components[instance][0]} has no input {' '.join(sorted(allowed))}")
+                for pin in untied:
+                    if pin not in allowed:
+                        misused.append(f"{instance} ({spare['kind']} as {function}) pin {pin} not on {tie}'s net")
+                if not untied:
+                    idle.append(f"{instance} has every input on {tie}'s net")
+                elif spare["domain"] == "-" and not driving:
+                    idle.append(f"{instance} drives nothing")
+                continue
+
+            free += 1
+            for pin in untied:
+                faults.append(f"{instance} pin {pin} not on {tie}'s net")
+            for pin, net in driving:
+                faults.append(f"{instance} pin {pin} drives net {net}")
+            if (untied or driving) and instance not in not_built:
+                not_built.append(instance)
     for problem in faults[:5]:
         say(f"  {problem}", report)
-    verdict("ties", not faults,
-            f"ties: each cluster's spare inputs on its own tie cell, combinational outputs open, "
-            f"{len(faults)} faults")
+    if not used:
+        verdict("ties", not faults,
+                f"ties: each cluster's spare inputs on its own tie cell, combinational outputs open, "
+                f"{len(faults)} faults")
+    else:
+        if not_built:
+            say(f"  not as built and not listed as used: {' '.join(not_built[:10])}", report)
+        verdict("ties", not faults,
+                f"ties: each free spare's inputs on its cluster's tie cell, combinational outputs open, "
+                f"{len(faults)} faults on {len(not_built)} of {free} free spares")
+
+    # List the used spares with what they drive now
+    if used:
+        say(f"used spares and their loads (at most {LOADS_SHOWN} shown)", report)
+        say(f"  {'spare':<24}  {'kind':<9}  {'cluster':>7}  {'as':<5}  {'node':<22}  drives", report)
+        for instance, use in sorted(used.items(), key=lambda item: (int(spares[item[0]]["cluster"]), item[0])):
+            spare = spares[instance]
+            if instance not in components or not layout.placed(instance):
+                misused.append(f"{instance} missing or unplaced")
+                continue
+            drives = []
+            for pin in layout.master(instance).outputs:
+                net = net_of.get((instance, pin))
+                if net is None:
+                    drives.append(f"{pin} open")
+                    continue
+                others = sorted(f"{other}/{other_pin}" for other, other_pin in loads[net] if other != instance)
+                shown = ", ".join(others[:LOADS_SHOWN])
+                more = f" and {len(others) - LOADS_SHOWN} more" if len(others) > LOADS_SHOWN else ""
+                drives.append(f"{pin} on {net} to {shown or 'nothing'}{more}")
+            say(f"  {instance:<24}  {spare['kind']:<9}  {spare['cluster']:>7}  {use['function']:<5}  "
+                f"{use['node']:<22}  {'; '.join(drives)}", report)
+
+        # Check that the used spares were neither moved nor swapped
+        for instance, use in used.items():
+            if instance not in components or not layout.placed(instance):
+                continue
+            centre = layout.centre(instance)
+            if max(abs(centre[0] - use["centre"][0]), abs(centre[1] - use["centre"][1])) > 0.0015:
+                misused.append(f"{instance} centred at ({centre[0]:.3f}, {centre[1]:.3f}), listed at "
+                               f"({use['centre'][0]:.3f}, {use['centre'][1]:.3f})")
+        for problem in idle + misused:
+            say(f"  {problem}", report)
+        verdict("used", not idle and not misused,
+                f"used: {len(used) - len(idle)} of {len(used)} listed spares in use, {len(idle)} still idle, "
+                f"{len(misused)} faults in unused inputs or placement")
 
     # Check that spare flip-flops sit on chains of their own domain
     flops = {instance: spare for instance, spare in spares.items() if spare["domain"] != "-"}
@@ -460,15 +582,28 @@ def check(options, report):
                            "ring-domain flip-flops"))
         else:
             raise InputError(f"kind {kind} spans domains {' '.join(sorted(domains))}")
+
+    # A change uses up spares, so on a changed layout the reach of the free spares is reported
+    # against the bound as what the fabric still offers, and does not fail the check.
     for name, members, cells, centres, limit, over in groups:
-        present = [instance for instance in members if instance in components and layout.placed(instance)]
+        present = [instance for instance in members if instance in components and layout.placed(instance)
+                   and instance not in used]
         if not present:
-            verdict(f"reach of {name}", False, f"reach of {name}: no spare placed")
+            if used:
+                say(f"reach of {name}: no free spare left", report)
+            else:
+                verdict(f"reach of {name}", False, f"reach of {name}: no spare placed")
             continue
         spare_centres = np.array([layout.centre(instance) for instance in present])
         distance, farthest, beyond = reach(cells, centres, spare_centres, limit)
         x, y = layout.centre(farthest)
         closest = min(clusters, key=lambda cluster: np.hypot(points[cluster][0] - x, points[cluster][1] - y))
+        if used:
+            say(f"reach of {name}: {distance:.2f} um (bound {limit:g}) over {len(cells)} {over} "
+                f"to {len(present)} free spares of {len(members)}, {beyond} beyond the bound, farthest {farthest} "
+                f"at ({x:.2f}, {y:.2f}) by cluster {closest}, "
+                f"{'still within the bound' if distance <= limit else 'no longer within the bound'}", report)
+            continue
         verdict(f"reach of {name}", distance <= limit,
                 f"reach of {name}: {distance:.2f} um (bound {limit:g}) over {len(cells)} {over} "
                 f"to {len(present)} spares, {beyond} beyond the bound, farthest {farthest} at ({x:.2f}, {y:.2f}) "
@@ -482,28 +617,65 @@ def check(options, report):
     centroid = np.array([layout.centre(instance) for instance in register_flops]).mean(axis=0)
     near = []
     for instance, spare in flops.items():
-        if spare["domain"] == CORE_CLOCK and instance in components and layout.placed(instance):
+        if spare["domain"] == CORE_CLOCK and instance in components and layout.placed(instance) \
+                and instance not in used:
             if np.hypot(*(np.array(layout.centre(instance)) - centroid)) <= register_file_bound:
                 near.append(instance)
-    verdict("register file", len(near) >= register_file_needed,
-            f"register file: {len(near)} {CORE_CLOCK} spare flip-flops within {register_file_bound:g} um of "
+    if used:
+        say(f"register file: {len(near)} free {CORE_CLOCK} spare flip-flops within {register_file_bound:g} um of "
             f"({centroid[0]:.2f}, {centroid[1]:.2f}), the centroid of {len(register_flops)} u_regs.* "
-            f"flip-flops (needed {register_file_needed})")
+            f"flip-flops (built for {register_file_needed}), "
+            f"{'still enough' if len(near) >= register_file_needed else 'no longer enough'}", report)
+    else:
+        verdict("register file", len(near) >= register_file_needed,
+                f"register file: {len(near)} {CORE_CLOCK} spare flip-flops within {register_file_bound:g} um of "
+                f"({centroid[0]:.2f}, {centroid[1]:.2f}), the centroid of {len(register_flops)} u_regs.* "
+                f"flip-flops (needed {register_file_needed})")
+
+    # Rows of the free spares for the hand-off
+    free_rows = {}
+    for instance, spare in sorted(spares.items(), key=lambda item: (int(item[1]["cluster"]), item[0])):
+        if instance not in components or not layout.placed(instance) or instance in used:
+            continue
+        x, y = layout.origin(instance)
+        centre_x, centre_y = layout.centre(instance)
+        chain, position, _ = chains.get(instance, ("-", "-", None))
+        free_rows[instance] = (f"{instance}\t{spare['cluster']}\t{spare['kind']}\t{spare['master']}\t"
+                               f"{spare['domain']}\t{x:.3f}\t{y:.3f}\t{components[instance][1][2]}\t"
+                               f"{centre_x:.3f}\t{centre_y:.3f}\t{chain}\t{position}")
 
     # Write the spare list for the hand-off
     if options.spare_list:
         with open(options.spare_list, "w") as stream:
-            stream.write("instance\tcluster\tkind\tmaster\tdomain\tx\ty\torient\tcentre_x\tcentre_y\tchain\tposition\n")
-            for instance, spare in sorted(spares.items(), key=lambda item: (int(item[1]["cluster"]), item[0])):
-                if instance not in components or not layout.placed(instance):
-                    continue
-                x, y = layout.origin(instance)
-                centre_x, centre_y = layout.centre(instance)
-                chain, position, _ = chains.get(instance, ("-", "-", None))
-                stream.write(f"{instance}\t{spare['cluster']}\t{spare['kind']}\t{spare['master']}\t"
-                             f"{spare['domain']}\t{x:.3f}\t{y:.3f}\t{components[instance][1][2]}\t"
-                             f"{centre_x:.3f}\t{centre_y:.3f}\t{chain}\t{position}\n")
-        say(f"spare list in {options.spare_list}", report)
+            stream.write("\t".join(LIST_HEADER) + "\n")
+            for row in free_rows.values():
+                stream.write(row + "\n")
+        say(f"spare list in {options.spare_list}" + (f", {len(free_rows)} free spares" if used else ""), report)
+
+    # Compare a hand-off list with the free spares
+    if options.check_list:
+        listed = {}
+        for number, fields in read_table(options.check_list, LIST_HEADER):
+            instance = unescape(fields[0])
+            if instance in listed:
+                raise InputError(f"{options.check_list}:{number}: {instance} listed twice")
+            listed[instance] = "\t".join(fields)
+        held = [instance for instance in listed if instance in used]
+        strange = [instance for instance in listed if instance not in free_rows and instance not in used]
+        lacking = [instance for instance in free_rows if instance not in listed]
+        differing = [instance for instance in listed
+                     if instance in free_rows and listed[instance] != free_rows[instance]]
+        for instance in held:
+            say(f"  {instance} is listed, but the change uses it", report)
+        for instance in strange[:5]:
+            say(f"  {instance} is listed, but is no spare of the layout", report)
+        for instance in lacking[:5]:
+            say(f"  free spare {instance} is not listed", report)
+        for instance in differing[:5]:
+            say(f"  {instance} is listed as {listed[instance]!r}, the layout gives {free_rows[instance]!r}", report)
+        verdict("hand-off list", not (held or strange or lacking or differing),
+                f"hand-off list: {len(listed)} spares in {options.check_list} against {len(free_rows)} free spares, "
+                f"{len(held)} used, {len(strange)} unknown, {len(lacking)} missing, {len(differing)} differing")
 
     # Write the identifier's tie cells
     if options.ties:
@@ -537,8 +709,9 @@ def check(options, report):
                     stream.write("{}\t{}\t{}\t{:.3f}\t{:.3f}\t{}\t{:.3f}\t{:.3f}\t{:.2f}\t{}\n".format(*row))
         read = all(rows)
         farthest = max((row[8] for row in rows if row), default=0.0)
-        verdict("identifier ties", read,
-                f"identifier ties: version byte 0x{version:02X} from {sum(1 for row in rows if row)} of "
+        expected = "" if options.version is None else f" (expected 0x{options.version:02X})"
+        verdict("identifier ties", read and options.version in (None, version),
+                f"identifier ties: version byte 0x{version:02X}{expected} from {sum(1 for row in rows if row)} of "
                 f"{VERSION_BITS} bits, pairs up to {farthest:.2f} um apart, in {options.ties}")
 
     return failed
