@@ -209,7 +209,7 @@ SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins ec
 	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins mdc_spares-equivalence-spares-case \
 	spare-fabric spare-fabric-case rows-bound-spares free-enable-proof mdc_eco3-equivalence mdc_eco3-edit-case \
 	mdc_eco3-compare-case mdc_eco3-own-checks mdc_eco3-rc-correlation mdc_eco3-spare-fabric mdc_eco3-spare-fabric-case \
-	mdc_eco3-spare-list-check mdc_eco3-spare-list-case id-match-proof
+	mdc_eco3-spare-list mdc_eco3-spare-list-case id-match-proof
 .PHONY: derivative-layout spares-layout eco3-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds

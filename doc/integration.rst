@@ -653,3 +653,32 @@ A later change in metal only starts from release 1.4's routed database and these
 bit is flipped by moving the read-back multiplexer's input from one tie cell to the other, and a
 spare flip-flop that takes a new function keeps its place in its chain. The ten-bank derivative
 ``mdc10`` keeps release 1.1's function and its hole in the frees.
+
+Release 1.5 (``mdc_eco3``)
+--------------------------
+
+Release 1.5 is release 1.4 with the statistics clear and hold in ``CONTROL``, made in metal only on
+release 1.4's layout. A top that takes release 1.5 in place of release 1.4 changes nothing in its
+floorplan or wiring:
+
+* the cell name ``mdc``, the outline, the pins and their shapes, layers and order, the keep-out,
+  the sensor corridor, the supply straps and the bump array are release 1.4's, and so are the
+  clocks, modes, port budgets and the clock tree;
+* every cell is release 1.4's, in the same place, with the same fill, so the base layers and M6 to
+  M9 with V5 to V8 are release 1.4's masks. M1 to M5 and V1 to V4 change (doc/plan.rst, section
+  Release 1.5);
+* ``CONTROL`` gains bit 1 (clear the statistics) and bit 2 (hold them), and reads the hold in bit
+  2 (the interface specification, section Statistics window); software that writes ``CONTROL``
+  with bits 1 or 2 set, or that expects it to read 0, must change;
+* ``ID`` reads 0x4D440508 (version 0x05);
+* the scan chains are release 1.4's: the same order and lengths, since the hold is a spare
+  flip-flop that keeps its place on core chain 7. Scan patterns made from release 1.4's netlist
+  must be made again, because the hold's data input and the logic round it changed;
+* the hand-off views have the same files and names under ``build/mdc_eco3/handoff`` and must all be
+  taken, the timing models included.
+
+``make mdc_eco3-handoff`` writes the views and reads them back, and writes the two lists of
+release 1.4's hand-off for this layout: ``mdc_eco3_spares.tsv``, the spares that are still free
+(release 1.4's list less the 21 that release 1.5 uses), and ``mdc_identifier_ties.tsv``, with bit
+0 now driven by its ``TIEHIx1``. A later change in metal only starts from release 1.5's database
+and these lists, never release 1.4's, which still lists the spares that release 1.5 uses.

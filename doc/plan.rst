@@ -1408,9 +1408,225 @@ The fabric's cost, measured on the layout of run 019 and signed off in run 020:
        (not run)
    * - ``make signoff``
      - 193 minutes in run 020 for five levels, against 121 minutes for four in run 018; the
-       estimate was about 170
+       estimate was about 170. Six levels with release 1.5 are estimated at about 210 minutes
+       (below)
 
 The five levels are independent up to their sign-off runs, so CI runs the steps of each level as a
 group and two groups at a time, the longest first. ``make signoff`` still runs the command on two
 levels at a time, because three at once took all 47 GB of memory, so the fifth level adds one
 sign-off run of about 36 minutes to the chain.
+
+With release 1.5 there are six levels. The fifth level's run went alone in the third round of two,
+so release 1.5's run (about 40 minutes at four threads) pairs with it there, and the chain of
+sign-off runs stays three rounds long. Release 1.5 adds its stage (two minutes), its GDS and its
+synthesis (two minutes) and its scripts (about 15 minutes, most of it its two equivalence proofs,
+its own checks and the ID proof), so six levels are estimated at about 210 minutes. Start ``make
+signoff`` at least four hours before you need its result.
+
+Idle clusters
+~~~~~~~~~~~~~
+
+The grid also puts clusters where little logic lies. On release 1.4's layout (run 020), 9 of the
+73 clusters have no functional cell within the 22 um reach, measured as the fabric check measures
+it, from a cell's centre to the nearest spare of the cluster. Seven stand in the east strip beyond
+the egress logic (clusters 05 and 12 at its south end, 49, 50, 55, 56 and 57 at its north end), and
+clusters 51 and 54 stand at the north ends of the pin channels between the north-row banks. A
+functional cell here is any standard cell other than a spare, a tap, a filler or a decap, and other
+than the 119 buffers that carry only the spares' clock, scan enable or scan path. If you count those
+buffers as functional, three clusters (50, 54 and 57) are idle. The nine clusters hold 108 cells of
+12.5 um², 0.021% of the die and 12% of the fabric, and leak 13.0 nW at the typical corner. Their
+nine flip-flops lengthen core chains 3, 11, 13 and 14 by one bit each but not the longest chain, and
+five more buffers (0.42 um², 5.1 nW) serve only them. ``make idle-clusters`` gives these figures.
+The 119 buffers that serve the spares are not in the cost table above: they take 10.8 um² and leak
+246 nW, more than the spares themselves, because several are LVT and SLVT clock buffers. The
+released layout of release 1.4 stays as it is.
+
+Release 1.5: a statistics window (``mdc_eco3``)
+-----------------------------------------------
+
+Release 1.5 is the first change made on the spare-cell base. ``CONTROL`` bit 1 clears the four
+statistics counters and restarts ``PEAK_OCCUPANCY`` in one core cycle, bit 2 holds all five from the
+cycle after the write until a write with it clear, ``CONTROL`` reads the hold in bit 2, and ``ID``
+reads 0x4D440508. The interface specification gives the cycles. The change is made in metal only
+on release 1.4's routed database: no cell is added, removed, resized or moved, and only spare cells,
+the ``ID`` bit 0 connection and wiring change.
+
+The level is ``mdc_eco3``. ``make mdc_eco3-source`` applies the patches of releases 1.1, 1.3 and
+1.4 and then ``eco3/``, whose ``rtl.patch`` changes only ``mdc_regs``. ``make mdc_eco3-layout``
+runs the stage below, ``make mdc_eco3-gds`` writes the GDS, and ``make mdc_eco3-synth`` synthesizes
+the patched RTL, which is the reference of the sign-off command's equivalence check and not the
+source of the layout. Ports, clocks, modes, budgets, outline, pins, banks, corridor, grid, bump
+array and scan chains are release 1.4's.
+
+The edit
+~~~~~~~~
+
+In ``mdc_regs`` each counter's clock gate opens on the event or the clear (or reset), and the same
+clear term zeroes the count. In the layout the clear and reset of counters 0, 2 and 3 come together
+in an ``AO21`` whose ``B`` input is the core reset, and that gate's output feeds both the gate's
+enable and the zeroing, so the statistics clear joins at that ``B`` input. Counter 1 and the peak
+gate take the core reset as an ``AND`` term (an ``OA21`` and an ``OA211``), so they take the
+reset and not the clear at that input. The events reach the gates' enables only through a
+``NAND2``, or for ``BAD_HANDLE`` an ``AO21``, so the hold goes in there. The hold itself is one
+spare ``core_clk`` flip-flop of a register-file cluster, whose data input is made from gates,
+since the spare flip-flop has no reset pin and the core registers reset synchronously. Its read-back
+joins bit 2 of the read data at the ``NAND2`` that gathers the other terms of that bit, and the
+``ID`` bit 0 reader moves from its ``TIELOx1`` to the ``TIEHIx1`` beside it. ``eco3/edit.json``
+holds the edit as gates and moved pins by the names of release 1.4's layout.
+
+.. list-table:: New logic on spares
+   :header-rows: 1
+   :widths: 24 12 26 38
+
+   * - node
+     - function
+     - spare (cluster)
+     - role
+   * - ``control_write_n``, ``control_write``
+     - ``NAND2``, ``INV``
+     - ``nand2_1``, ``nor2_0`` (69)
+     - the ``CONTROL`` write decode, from the address match and the write access
+   * - ``statistics_clear``
+     - ``NOR2``
+     - ``nor2_1`` (69)
+     - the decode and held data bit 1
+   * - ``statistics_keep``, ``statistics_zero``
+     - ``NOR2``, ``INV``
+     - ``nor2_1``, ``nor2_0`` (70)
+     - reset or clear, in both polarities, to the five gates' reset terms
+   * - ``statistics_hold``
+     - flip-flop
+     - ``core_flop_3`` (69)
+     - the hold, on its scan chain as built
+   * - ``hold_next_n``, ``hold_next``
+     - ``AOI22``, ``NOR2``
+     - ``aoi22_0`` (69), ``nor2_0`` (14)
+     - its next state: data bit 2 on a ``CONTROL`` write, else itself, and 0 in reset
+   * - ``statistics_held``
+     - ``INV``
+     - ``inv_0`` (69)
+     - the hold in true polarity
+   * - ``*_event``, ``*_idle``
+     - ``INV``, ``NAND2``
+     - clusters 14, 69, 70
+     - one pair for each of ``STALL_THRESHOLD``, ``STALL_BANKS`` and ``DOUBLE_FREE``: the event
+       and not the hold, into its gate's ``NAND2``
+   * - ``bad_handle_enable_n``, ``bad_handle_enable``
+     - ``OAI22``, ``INV``
+     - ``oai22_0``, ``inv_1`` (70)
+     - counter 2's enable ANDed with not-hold or the clear, at the gate's enable
+   * - ``peak_higher``, ``peak_still``
+     - ``INV``, ``NAND2``
+     - ``inv_1`` (69), ``aoi22_0`` (14)
+     - the peak compare and not the hold
+   * - ``read_other_n``, ``read_other``
+     - ``INV``, ``AOI22``
+     - ``nor2_0``, ``aoi22_0`` (07)
+     - the hold into read data bit 2 under the ``CONTROL`` address
+
+The 20 gates and one flip-flop use 21 spares of clusters 07, 14, 69 and 70, all west of the sensor
+corridor. Four of them stand in for a simpler kind: a ``NOR2`` with one input on its tie is an
+inverter and an ``AOI22`` with one pair on its tie is a ``NAND2``, because the nearest spare of the
+plain kind was taken. Counter 2's event comes from the dequeue side, north of the keep-out, on two
+nets that cross it on M6 and M7. Gating the event at the ``AO21``'s input would have moved the end
+of one of them, so the hold goes in at the gate's enable instead (``OAI22`` and ``INV``).
+
+Roots and the corridor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The roots are named from the layout: the four counter gates and the peak gate of ``u_regs``, their
+enable and reset-or-clear nets, the ``CONTROL`` address match and write access, the held data bits
+1 and 2 and the read data of bit 2. The stage's first step writes a table of each root's side of the
+corridor, its net's layers and its load, from release 1.4's final DEF and parasitics
+(``reports/metal_eco.roots.tsv``). Every root lies west of the corridor (x 102.9 to 108.3 um),
+between x 92.3 and 101.5 um, so no new connection crosses it, and the walls (the corridor and the
+keep-out on M1 to M4) shape no route. The loads run from 0.1 fF (the ``ID`` bit) to 8.2 fF (the
+core reset net, 32 pins). Most root nets carry some M5 wiring, where the router took a vertical run.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.py`` reads the spare list of release 1.4's hand-off, checks that each listed spare
+is still as built (inputs on its cluster's tie, output open), and chooses for each node the free
+spare of a kind that serves it with the least route length to its connections, measured with the
+corridor and keep-out as walls, in rounds until no choice changes. The flip-flop must come from a
+register-file cluster. About 430 um of new wire were estimated; the routed change has 165 um in the
+new nets and 152 um added to existing nets, of which 105 um were removed. Inputs that the function
+does not use stay on the cluster's tie, and only the 21 used spares lose dont-touch.
+
+Routing with every other net held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's incremental mode, given the edited database, also moved a neighbour's wiring (one net
+in the first try, run 021), and dont-touch does not hold a net in place. The stage
+therefore writes a scratch DEF in which every net outside the change is special wiring, which the
+router can neither move nor rip up, and only the new nets and the changed nets are regular. The
+changed nets keep their wiring, trimmed of the branches that led only to the pins they lose, and
+gain the new pins; the new nets route on M2 to M4. The routed nets are then spliced into release
+1.4's DEF, so every held net is byte for byte the start's, and the spliced DEF is checked, extracted
+and timed. The stage takes about two minutes.
+
+Masks and the rerouted-net prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit predicts the nets whose wiring changes before routing: the 20 new nets and the 20 existing
+nets that gain or lose a pin. Those are 11 root nets, the core reset net, the hold flip-flop's scan
+net, the four used clusters' tie nets and the two ``ID`` bit 0 nets. The prediction is the goal
+``nets_rerouted`` at most 40, and the stage's comparison (``reports/metal_eco.compare.txt``) finds
+40 nets changed, every other net and every cell, pin and supply as in the start.
+
+The masks that change are M1 to M4 and V1 to V4 (M1 through the landing pads of the new ``V1``
+cuts). M6 to M9 and V5 to V8 do not change. M5 and V4 change on five nets that do not cross the
+corridor, against the plan's rule that they change only where a net must cross it: on two event
+nets the router trims the M5 run of a branch whose load moved, and on three nets it taps or shifts
+existing M5 where a new branch joins. Marking the changed nets' M5 wiring fixed left ten router
+markers, and blockages against new V4 cuts spared one net's V4 change with loose holes round the
+existing cuts and changed ten nets with tight ones (run 021), so this is open.
+
+Timing of the new gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate drives one to three inputs at x1 strength over at most about 25 um. The worst slew
+on a new net is 113 ps, at ``read_other``'s input (limit 320 ps). The clock gating checks at the
+five enables, in the flow's own timing of the extracted layout (``make mdc_eco3-enables``):
+
+.. list-table:: Gating checks at the statistics' enables, before and after
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - gate
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - counter 0
+     - 223.3 ps
+     - 134.0 ps
+     - 107.7 ps
+     - 122.0 ps
+   * - counter 1
+     - 259.8 ps
+     - 244.4 ps
+     - 107.8 ps
+     - 125.2 ps
+   * - counter 2
+     - 204.0 ps
+     - 26.1 ps
+     - 145.9 ps
+     - 128.7 ps
+   * - counter 3
+     - 245.6 ps
+     - 130.3 ps
+     - 105.1 ps
+     - 134.2 ps
+   * - peak
+     - 135.4 ps
+     - 62.0 ps
+     - 110.4 ps
+     - 135.1 ps
+
+Counter 2's gate is the block's worst setup end in the flow's timing after the change: the write
+access passes the ``CONTROL`` decode, the clear, the reset-or-clear pair, the ``AO21`` and two
+inverters of release 1.4, the ``AO21`` of the enable and then the ``OAI22`` and ``INV`` of the hold.
+The reset path through the held data bit's reset gate gave -10.4 ps in a first edit, so the clear
+takes the data bit before reset and the reset term comes straight from the reset buffer.

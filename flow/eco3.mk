@@ -84,7 +84,7 @@ $(ECO3_MAP): $(ECO3_BUILD)/stamps/metal_eco_map
 # Edit the start's netlist in the layout database
 $(ECO3_BUILD)/stamps/metal_eco_edit: flow/metal_eco.tcl $(ECO3_MAP) $(ECO3_START)/final.odb $(FLOW_COMMON) FORCE
 	$(stamp)
-$(ECO3_ECO)/edit.v $(ECO3_ECO)/edit.def &: $(ECO3_BUILD)/stamps/metal_eco_edit
+$(ECO3_ECO)/edit.v $(ECO3_ECO)/edit.def $(ECO3_ECO)/start.guide &: $(ECO3_BUILD)/stamps/metal_eco_edit
 	$(call logged,metal_eco_edit,$(ECO3_ENV) $(PLACE_ROUTE) flow/metal_eco.tcl)
 
 # Prove the edited netlist equal to the patched RTL before routing
@@ -116,6 +116,9 @@ $(ECO3_FINAL) $(ECO3_BUILD)/final.v $(ECO3_BUILD)/final.spef $(ECO3_BUILD)/final
 	$(call logged,metal_eco_route,$(ECO3_ENV) $(PLACE_ROUTE) flow/metal_eco_route.tcl)
 	$(call logged,metal_eco_splice,python3 flow/metal_eco_def.py splice --start $(ECO3_START)/final.def \
 		--routed $(ECO3_ECO)/routed.def --plan $(ECO3_ECO)/plan.json --out $(ECO3_ECO)/spliced.def)
+	$(call logged,metal_eco_guides,python3 flow/metal_eco_def.py guides --start-guides $(ECO3_ECO)/start.guide \
+		--routed-guides $(ECO3_ECO)/routed.guide --map $(ECO3_MAP) --out $(ECO3_ECO)/final.guide)
+	@grep '^metal_eco_def: ' $(ECO3_BUILD)/logs/metal_eco_guides.log
 	$(call logged,metal_eco_final,$(ECO3_ENV) $(PLACE_ROUTE) flow/metal_eco_final.tcl)
 	@python3 flow/metal_eco_def.py compare --start $(ECO3_START)/final.def --final $(ECO3_FINAL) --map $(ECO3_MAP) \
 		--tech-lef $(ECO3_TECH_LEF) \
@@ -198,3 +201,22 @@ mdc_eco3-enables: $(ECO3_FINAL)
 runs/eco3.png: $(ECO3_FINAL) $(ECO3_START)/final.def $(ECO3_MAP) flow/metal_eco_picture.py
 	python3 flow/metal_eco_picture.py --def $(ECO3_FINAL) --start $(ECO3_START)/final.def --map $(ECO3_MAP) \
 		--views $(ECO3_START)/tech/libraries.tcl --width 500 --out $@
+
+# Hand-off views of release 1.5 with their read-backs, beside the other releases', with its spare
+# list and identifier ties, which a later change starts from
+ECO3_VIEWS_MAKE = env $(addprefix -u ,$(filter VIEW_%,$(.VARIABLES))) $(MAKE) --no-print-directory \
+	BUILD=$(ECO3_BUILD) TECH=$(ECO3_START)/tech LEVEL_SETTINGS=flow/settings_mdc_spares.tcl \
+	$(addprefix -o ,$(ECO3_FINAL) $(ECO3_BUILD)/final.odb $(ECO3_BUILD)/final.v $(ECO3_GDS) \
+	$(addprefix $(ECO3_START)/tech/,libraries.tcl cells.tcl layers.tcl rc.tcl tracks.tcl))
+.PHONY: mdc_eco3-handoff mdc_eco3-views-check-cases
+mdc_eco3-handoff: $(ECO3_GDS) $(ECO3_FINAL)
+	@$(ECO3_VIEWS_MAKE) views views-check 2>&1 | { grep -v 'recipe for target' || true; }
+	@$(MAKE) --no-print-directory mdc_eco3-spare-list
+mdc_eco3-views-check-cases: $(ECO3_GDS) $(ECO3_FINAL)
+	@$(ECO3_VIEWS_MAKE) views-check-cases 2>&1 | { grep -v 'recipe for target' || true; }
+ifeq ($(LEVEL),mdc)
+handoff: mdc_eco3-handoff
+endif
+
+# The project's own checks of the changed layout
+include flow/eco3_checks.mk

@@ -200,16 +200,27 @@ $(eval $(call eco_level,ECO2,eco2))
 $(BUILD)/final.spef: $(BUILD)/final.def
 $(REPORTS)/scan_chains.txt: $(BUILD)/stitch.def
 
-# Routed layouts of the released levels, which later work must rebuild unchanged
+# Routed layouts and GDS of the released levels, which later work must rebuild unchanged
+# The GDS is written without time stamps, so each build of a release gives its bytes.
 RELEASE_DEF_SHA256 := e8dc603ad3aaa102bd5dfbe58ddc39ef85febcb8aaeaa2b5b05e16274c374a1d
 ECO_RELEASE_DEF_SHA256 := 9a1d3f0f481d42df4dba19ef41407dde07f6abd48158584db19572114b44d75c
 ECO2_RELEASE_DEF_SHA256 := 784d02658e91736b075dea09fdcda312674644f540ec2e37f8cddd3e407522a9
+RELEASE_GDS_SHA256 := 218e4aadd92f0b5f8c59a4faf225ee25dce92150ffa9571fb541366746f5b5b4
+ECO_RELEASE_GDS_SHA256 := 9fd56b38daef3df6e3ea959353a9eab1e1f5c7f9b042644ab39aa3ee8a4b97e8
+DERIVATIVE_RELEASE_GDS_SHA256 := 218947202fe0bb47b77d88067244d62ab034dafbaf70bc0147bac73e847ff42a
+ECO2_RELEASE_GDS_SHA256 := e8d494e14ab85688d66a07e341646483ce9927bf40ba11ccbb75f5536b83875a
+SPARES_RELEASE_GDS_SHA256 := bb73b5e11132b8ecf3c8e8ea8fb5750ed784c833fe0f86eeb055733a9f608bcc
+ECO3_RELEASE_GDS_SHA256 := a356316905dad5644109c9f2574cb8ccea8a04a42a2149bb864e35715e78b58b
+RELEASE_LAYOUTS = "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_FINAL) $(ECO_RELEASE_DEF_SHA256)" \
+	"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)" "1.3 $(ECO2_FINAL) $(ECO2_RELEASE_DEF_SHA256)" \
+	"1.4 build/$(SPARES)/final.def $(SPARES_RELEASE_DEF_SHA256)" "1.5 $(ECO3_FINAL) $(ECO3_RELEASE_DEF_SHA256)" \
+	"1.0 $(GDS) $(RELEASE_GDS_SHA256)" "1.1 $(ECO_GDS) $(ECO_RELEASE_GDS_SHA256)" \
+	"1.2 build/$(DERIVATIVE)/$(DERIVATIVE).gds $(DERIVATIVE_RELEASE_GDS_SHA256)" "1.3 $(ECO2_GDS) $(ECO2_RELEASE_GDS_SHA256)" \
+	"1.4 build/$(SPARES)/$(TOP_NAME).gds $(SPARES_RELEASE_GDS_SHA256)" "1.5 $(ECO3_GDS) $(ECO3_RELEASE_GDS_SHA256)"
 .PHONY: release-layout-check
 release-layout-check:
 	@failed=0; \
-	for entry in "1.0 $(BUILD)/final.def $(RELEASE_DEF_SHA256)" "1.1 $(ECO_FINAL) $(ECO_RELEASE_DEF_SHA256)" \
-		"1.2 build/$(DERIVATIVE)/final.def $(DERIVATIVE_RELEASE_DEF_SHA256)" "1.3 $(ECO2_FINAL) $(ECO2_RELEASE_DEF_SHA256)" \
-		"1.4 build/$(SPARES)/final.def $(SPARES_RELEASE_DEF_SHA256)" "1.5 $(ECO3_FINAL) $(ECO3_RELEASE_DEF_SHA256)"; do \
+	for entry in $(RELEASE_LAYOUTS); do \
 		set -- $$entry; \
 		digest=$$(sha256sum < $$2 | cut -d' ' -f1) || digest=missing; \
 		if [ "$$digest" = "$$3" ]; then echo "release-layout-check: $$2 is release $$1's (sha256 $${digest:0:12})"; \

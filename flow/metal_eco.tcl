@@ -37,6 +37,9 @@ foreach item $eco_connections {
     }
 }
 
+# Keep the start's global routes, which the held nets' final database takes
+write_guides $build/metal_eco/start.guide
+
 # Free the used spares and the nets that change
 # Only the used spares lose dont-touch; the others stay as the start holds them.
 foreach name $eco_used {

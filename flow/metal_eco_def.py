@@ -339,6 +339,44 @@ def splice(options):
     say(f"{len(order) - len(plan['nets'])} nets as in the start, {len(plan['nets'])} changed, {len(plan['new'])} new")
 
 
+def read_guides(path):
+    """Global-route guides by net, as the text of each net's block."""
+    guides = {}
+    lines = open(path).read().splitlines()
+    index = 0
+    while index < len(lines):
+        name = lines[index].strip()
+        if not name:
+            index += 1
+            continue
+        if index + 1 >= len(lines) or lines[index + 1].strip() != "(":
+            raise InputError(f"{path}:{index + 1}: unparsed guide of {name}")
+        end = lines.index(")", index + 2)
+        guides[unescape(name)] = "\n".join(lines[index:end + 1]) + "\n"
+        index = end + 1
+    return guides
+
+
+def guides(options):
+    """The start's guides for the held nets and the scratch session's for the changed and new ones, so
+    that the final database has a global route for every net. A changed net that the router joined
+    without a global route of its own keeps the start's."""
+    changed = read_changed(options.map)
+    start = read_guides(options.start_guides)
+    routed = read_guides(options.routed_guides)
+    missing = sorted(name for name in changed if name not in routed and name in start)
+    with open(options.out, "w") as out:
+        for name, text in start.items():
+            if name not in changed or name in missing:
+                out.write(text)
+        for name, text in routed.items():
+            if name in changed:
+                out.write(text)
+    say(f"guides: {len(start) - len(changed & set(start))} held nets' from the start, "
+        f"{len(changed & set(routed))} changed and new nets' from the router"
+        + (f"; {len(missing)} changed nets keep the start's, such as {missing[0]}" if missing else ""))
+
+
 VIA_LAYERS = {"VIA12": "V1", "VIA23": "V2", "VIA34": "V3", "VIA45": "V4", "VIA56": "V5", "VIA67": "V6",
               "VIA78": "V7", "VIA89": "V8"}
 
@@ -484,9 +522,14 @@ def main():
     third.add_argument("--tech-lef", required=True)
     third.add_argument("--frozen", default="M6 M7 M8 M9 V5 V6 V7 V8")
     third.add_argument("--crossing", default="M5 V4")
+    fourth = sub.add_parser("guides", help="global-route guides of the final layout")
+    fourth.add_argument("--start-guides", required=True)
+    fourth.add_argument("--routed-guides", required=True)
+    fourth.add_argument("--map", required=True)
+    fourth.add_argument("--out", required=True)
     options = parser.parse_args()
     try:
-        {"hold": hold, "splice": splice, "compare": compare}[options.command](options)
+        {"hold": hold, "splice": splice, "compare": compare, "guides": guides}[options.command](options)
     except InputError as error:
         say(f"FAIL, {error}")
         sys.exit(1)

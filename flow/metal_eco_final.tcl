@@ -3,6 +3,7 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 load_design $build/metal_eco/spliced.def $timing_corners
+read_guides $build/metal_eco/final.guide
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(ECO_MAP)
 check_placement -verbose

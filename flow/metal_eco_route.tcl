@@ -20,5 +20,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_net_routing -layers [join $eco_route_layers -] [get_nets $routed_nets]
 report_figure metal_eco "[llength $routed_nets] new nets to route on [join $eco_route_layers -]"
 global_route -congestion_report_file $build/reports/metal_eco.congestion.rpt
+write_guides $build/metal_eco/routed.guide
 detailed_route -output_drc $build/reports/metal_eco.drc.rpt -verbose 1
 write_def $build/metal_eco/routed.def
