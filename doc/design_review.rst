@@ -848,3 +848,108 @@ come from low tie cells, so the read-back is 0 there either way and no input cha
 The command's proof cuts the tie cells out and leaves their outputs free, so it stays undecided and
 the mutant counts as a survivor. Coverage on the same run: 478 of 478 lines and 153 of 154 branches
 (the missed one is the ``else`` of ``else if (!acknowledge_synced)`` in ``mdc_ring``).
+
+Release 1.5: a statistics window in metal only
+----------------------------------------------
+
+One review round was done on the plan's release 1.5 section before design work, from the
+requirements, the whole plan, release 1.4's RTL, the interface specification's register sections,
+the spare-base and ECO run records, the flow's spare and ECO scripts, the sign-off files and the
+sign-off command's help on ``[frozen]`` and ECOs. It worked the register file cycle by cycle, then
+resets, scan and the ``ID`` ties, then the physical budgets of a change in metal only. Its five
+findings were fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-20
+     - The sensor corridor and the keep-out take no M1 to M4 wiring, and the register file lies
+       beside the corridor, so a root could lie on its far side: a new net round the keep-out would
+       be about 177 um and 31 fF, and an x1 spare would give about 455 ps of slew against 320 ps. A
+       root net rerouted whole would change frozen layers, and a spare that takes over a root that
+       drives 32 zeroing gates carries 14 to 30 fF of pins.
+     - high
+     - The stage lists each root's side, layers and load before choosing spares by route length
+       with the corridor and keep-out as walls; changed nets keep their wiring; a spare drives one
+       input ahead of a root's driver.
+     - run 021: the root table, the stage's comparison of masks, the sign-off command's
+       ``frozen`` check and the slew on the new nets
+     - all 21 roots lie west of the corridor, so no net crosses it; no spare drives a zeroing net
+       (the clear joins at the reset input of the ``AO21``, ``OA21`` and ``OA211`` that already feed
+       both); worst new-net slew 113 ps; ``frozen`` passes, M6 to M9 and V5 to V8 unchanged. M5 and
+       V4 change on five nets that cross nothing, where the router trims or shifts existing M5
+       wiring: open
+   * - DR-21
+     - Finding the edit by comparing the two netlists on random states would seldom see a
+       ``CONTROL`` write with data bit 1, and an edit that ORs the clear into the zeroing but not
+       the gate's enable would pass in most seeds.
+     - medium
+     - The roots are named from the clock gates and the ``CONTROL`` decode, and the edited netlist
+       is proved equal to the patched RTL before routing.
+     - ``make mdc_eco3-equivalence-edit`` and ``mdc_eco3-edit-case``
+     - EQUIVALENT before routing and after, with exactly the 83 free spare flip-flops unread. The
+       edit without counter 2's enable move fails: no verdict, paired registers seen to differ
+   * - DR-22
+     - A clear in one write aligns only the start of a window; reads of the five statistics end up
+       to about 680 core cycles apart.
+     - medium
+     - ``CONTROL`` bit 2 holds the statistics from the cycle after the write, in one spare
+       ``core_clk`` flip-flop with a gate-made synchronous reset.
+     - bench ``window``: a window started, held, read back and released against the model, with
+       events in the write's cycle
+     - passes, and fails on copies of the RTL with the hold missing on one counter, the clear at
+       only the gate's enable or only the zeroing, or the read-back missing
+   * - DR-23
+     - Bits 0 and 1 in one write restart ``PEAK_OCCUPANCY`` from ``OCC`` before the store clear, so
+       it can read 700 after a peak of 120.
+     - low
+     - The specification states it and tells a master to write bit 1 after ``STATUS`` bit 17
+       falls.
+     - bench ``window_peak`` (0x3 with a non-zero occupancy) and the model's tests
+     - passes, and fails on a copy with the peak restart missing
+   * - DR-24
+     - A later change that read release 1.4's spare list would take release 1.5's spares as free.
+     - low
+     - Each release's hand-off writes its own spare list from its layout's fabric report, and a
+       change reads the list of the release it starts from.
+     - ``make mdc_eco3-spare-list`` and ``mdc_eco3-spare-list-case``
+     - release 1.5's list holds the 866 free spares and matches the fabric report; with the hold
+       flip-flop put back the check fails; release 1.4's list against release 1.5's layout fails
+       on the 21 used spares
+
+Findings carried from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**``ID`` address match stuck at 0 (default draw).** As Yosys reads ``mdc_regs``, the ``ID`` case
+is split over one multiplexer for each group of read-data bits, each with its own address match.
+The survivor ties to 0 the match of the multiplexer of bits 15:12, which carry version bits 7:4
+from tie-low cells. ``make id-match-proof`` reads the block's RTL with the kit's ``TIEHIx1`` and
+``TIELOx1`` models in place of the tie cells, makes the mutant in that reading with Yosys's mutation
+command, and compares design and mutant at the block's ports in a SymbiYosys miter. Every
+register, clock gate, SRAM and reset flip-flop is cut into an input common to both copies, with its
+pins compared as outputs, and every value that the RTL leaves open is free in each copy, so the
+miter holds no state. The proof (k-induction at depth 1) shows that from any state the two copies
+share, reset included, every output and next state is the same, so the mutant is equivalent and no
+test can kill it. It passes on release 1.4 on Yices and on Z3, and on release 1.5 (``ID``
+0x4D440508), in about a minute each. The same match stuck at 0 in the multiplexer of bits 11:8,
+which holds a version bit of 1, gives a counterexample on both releases (0x4D440408 against
+0x4D440008 on release 1.4), and so does the survivor with the tie-cell outputs left free, as the
+sign-off command's own proof leaves them.
+
+**Hand-off views by the hash.** The GDS merge now writes zero header dates and the hand-off SPEF a
+blank date line, so a rebuild gives the same bytes (``make views-reproducible``, with a case that
+writes the dates and fails on the GDS alone). The release notes give each release's GDS hash with
+its DEF hash, and ``make release-layout-check`` checks both.
+
+**Idle clusters.** Nine of release 1.4's 73 clusters reach no functional cell within 22 um; the
+plan's section Idle clusters gives them and their cost.
+
+**Time of ``make signoff``.** The plan gives the estimate for six levels, and the README the time
+of the release run.
