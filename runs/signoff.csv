@@ -67,6 +67,23 @@ mdc_eco2,setup_slack_ns,0.040529
 mdc_eco2,synth_cells,53488
 mdc_eco2,timed_endpoints,46853
 mdc_eco2,wire_length_um,971097
+mdc_eco3,bench_cycles,3278
+mdc_eco3,bench_dequeue_latency_cycles,5
+mdc_eco3,bench_vectors_in_per_cycle,1
+mdc_eco3,bench_vectors_out_per_cycle,1
+mdc_eco3,cell_area_um2,9027.5
+mdc_eco3,core_area_um2,56676.7
+mdc_eco3,die_area_um2,58760.1
+mdc_eco3,excepted_endpoints,916
+mdc_eco3,exceptions,14
+mdc_eco3,hold_slack_ns,0.008561
+mdc_eco3,max_delays_ns,10.943
+mdc_eco3,period_ns,0.943
+mdc_eco3,power_mw,106.298
+mdc_eco3,setup_slack_ns,0.045224
+mdc_eco3,synth_cells,52781
+mdc_eco3,timed_endpoints,47022
+mdc_eco3,wire_length_um,968308
 mdc_spares,bench_cycles,3278
 mdc_spares,bench_dequeue_latency_cycles,5
 mdc_spares,bench_vectors_in_per_cycle,1
