@@ -1408,8 +1408,8 @@ The fabric's cost, measured on the layout of run 019 and signed off in run 020:
        (not run)
    * - ``make signoff``
      - 193 minutes in run 020 for five levels, against 121 minutes for four in run 018; the
-       estimate was about 170. Six levels with release 1.5 are estimated at about 210 minutes
-       (below)
+       estimate was about 170. Six levels with release 1.5 were estimated at about 210 minutes
+       (below) and took 184 in run 022
 
 The five levels are independent up to their sign-off runs, so CI runs the steps of each level as a
 group and two groups at a time, the longest first. ``make signoff`` still runs the command on two

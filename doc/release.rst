@@ -1,3 +1,263 @@
+Release 1.5
+===========
+
+Release 1.5 is ``mdc_eco3``: release 1.4 with a statistics window, made in metal only on release
+1.4's routed database. ``CONTROL`` bit 1 clears the four statistics counters and restarts
+``PEAK_OCCUPANCY`` in one core cycle, bit 2 holds all five from the cycle after the write until a
+write with it clear, and ``CONTROL`` reads the hold in bit 2, so a ring master reads a window that
+starts and ends on one edge (the interface specification, section Statistics window). ``ID`` reads
+0x4D440508. Every cell of release 1.4 stays, in its place and size, and no cell is added: the new
+logic is 20 spare gates and one spare flip-flop of release 1.4's fabric, wired on M1 to M5 (the
+plan's section Release 1.5). Ports, clocks, modes, budgets, outline, pins, banks, keep-out, sensor
+corridor, power grid, scan chains and clock tree are release 1.4's. Its source is release 1.4's with
+eco3/rtl.patch.
+
+Its figures come from run 022, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 0b85465 with an empty build folder, updated to d907d90 (release 1.5's sign-off record in
+runs/signoff.csv, nothing else) before the command ran on release 1.5. It rebuilt the six releases
+from their sources, checked the final DEF and GDS of each against its released hash, ran the
+sign-off command with the release bars on all six levels and every project check on each layout.
+The hand-off views come from ``make handoff`` at the same commit.
+
+Release 1.5 is not signed off, because the long-net share of the RC correlation misses on its
+layout as on the other five, and because M5 and V4 change on five nets that cross nothing, against
+the plan's rule for a change in metal only. Everything else that ``make signoff`` runs passes on
+it.
+
+.. list-table:: Figures of release 1.5 (run 022)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 30 checks passed (frozen, the change's goals and the record of run 021
+       included)
+   * - the change against release 1.4
+     - 0 cells added, removed, resized or moved; 40 nets rerouted against the edit's prediction
+       of 40; base layers, ports, pins, pin order, outline, clock tree and M6 to M9 with V5 to V8
+       unchanged
+   * - masks that change
+     - M1, M2, M3, M4 and V1, V2, V3 on the 40 nets; M5 on 4 and V4 on 5 of them
+   * - setup WNS, ``func`` at SS with 5% OCV and 28 ps uncertainty
+     - +45.2 ps, on the core reset synchronizer to counter 2's clock gate enable (release 1.4:
+       +57.0 ps)
+   * - hold WNS, both modes, also at FF
+     - +8.6 ps, as release 1.4
+   * - static IR drop, SRAMs at 6 mW
+     - 2.03% on VDD
+   * - power at TT on the workload
+     - 106.3 mW, estimate, as release 1.4
+   * - cells
+     - 65,343 placed, release 1.4's, of which 866 spares still free; the patched RTL synthesizes
+       to 52,781
+   * - throughput and dequeue latency
+     - 1 vector per cycle in and out, 5 cycles
+   * - coverage and mutants
+     - lines 100% (483 of 483), branches 99.4% (156 of 157), mutants 30 of 30 and 18 of 20
+   * - project checks
+     - equivalence of the edited netlist before routing and of the final netlist, with exactly
+       the 83 free spare flip-flops unread; the edit without counter 2's enable fails; the
+       comparison with release 1.4 and its case; own checks 8 of 8 (SLVT 2.90%, the hold
+       flip-flop flushed on chain 7); the fabric report, its cases, the hand-off spare list and
+       its case; the ``ID`` address-match proof
+   * - RC correlation
+     - median 1.029, 100 worst paths within +3.09%, long-net share 81.5% of 11,361 (missed)
+
+Open items of release 1.5
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - best figure
+     - cause
+   * - M5 and V4 change only where a changed net must cross the sensor corridor
+     - M5 on 4 and V4 on 5 of the 40 changed nets, none of which crosses the corridor
+     - the router trims the M5 run of a branch whose load moved (two event nets) and shifts or
+       taps existing M5 where a new branch joins (three nets); marking that wiring fixed or
+       blocking new V4 cuts did not hold it (run 021)
+   * - nets over 20 um with estimated wire capacitance within 15% of OpenRCX (limit 90%)
+     - 81.5% of 11,361 nets (run 021)
+     - as release 1.4, whose layout release 1.5 keeps but for 40 nets. It stands in
+       signoff/pending.
+   * - the cycle of a ``PEAK_OCCUPANCY`` restart and of the clear and hold at the ports
+     - checked between bounds at the ports; cycle-exact in the reference model's tests
+     - the ports cannot show the core cycle of a ring access (design review, TB-3)
+   * - mutants that survive the sign-off draw
+     - 30 of 30, and 18 of 20 in control logic
+     - the two lost resets of release 1.3, which only a reset shorter than the specified minimum
+       would show
+   * - the fabric's reach after the change
+     - ``NAND2`` and ``NOR2`` spares within 30.3 and 30.5 um of every cell, the other kinds
+       within 22 um; 17 free ``core_clk`` flip-flops within 30 um of the register file
+     - release 1.5 used cluster 14's and cluster 69's gates beside the register file; the bound
+       of 22 um holds for the fabric as built, not after each change
+
+Released layouts
+----------------
+
+Each release's final DEF and GDS, as ``make signoff`` rebuilds them and ``make
+release-layout-check`` checks them. The GDS is written without time stamps since release 1.5, so
+each build of a release gives the same bytes; the GDS hashes of releases 1.0 to 1.4 are those of
+their unchanged layouts written that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - level
+     - final DEF sha256
+     - GDS sha256
+   * - 1.0
+     - ``mdc``
+     - e8dc603ad3aa
+     - 218e4aadd92f
+   * - 1.1
+     - ``mdc_eco``
+     - 9a1d3f0f481d
+     - 9fd56b38daef
+   * - 1.2
+     - ``mdc10``
+     - 398f1cf816d0
+     - 218947202fe0
+   * - 1.3
+     - ``mdc_eco2``
+     - 784d02658e91
+     - e8d494e14ab8
+   * - 1.4
+     - ``mdc_spares``
+     - 2bec8ac1902c
+     - bb73b5e11132
+   * - 1.5
+     - ``mdc_eco3``
+     - c7c569563ca3
+     - a356316905da
+
+Release bars of release 1.5
+---------------------------
+
+The command's run on release 1.5 within run 022 is ``signoff run signoff/mdc_eco3.toml -j 4
+--release`` on its layout, in the clean checkout:
+
+::
+
+   signoff 1.6d: mdc_eco3 (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 56 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  frozen       14 of 14 items passed, 129 s
+   PASS  macros       7 of 7 items passed, 184 s
+   PASS  lvs          7 of 7 items passed, 199 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' (...)
+   PASS  equiv        6 of 6 items passed, 335 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], (...)
+   PASS  crossings    8 of 8 items passed, 359 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless (...)
+           note: listed with a reason, and not verified: other/core_rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are lef (...)
+   PASS  bench        16 of 16 items passed, 587 s
+   PASS  parasitics   3 of 3 items passed, 620 s
+   PASS  electrical   13 of 13 items passed, 621 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 622 s
+           note: paths that touch fakeram7_256x256 are estimates: the timing views are typi (...)
+   PASS  corners      11 of 11 items passed, 622 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  power        4 of 4 items passed, 1008 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x256 is only what Liberty and power.macro_mw stat (...)
+   PASS  coverage     3 of 3 items passed, 1011 s
+           note: 2 points in constant functions, or in code that constants switch off, are (...)
+   PASS  routing      6 of 6 items passed, 1053 s
+   PASS  rtl          7 of 7 items passed, 1185 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], (...)
+           note: not a full proof: 5 of 33644 compare points rest on 20000 random cycles (u (...)
+   PASS  ir           2 of 2 items passed, 1322 s
+           note: static, with ideal supplies: VDD at the 175 points of power.sources; VSS a (...)
+   PASS  clocks       16 of 16 items passed, 1540 s
+   PASS  exceptions   3 of 3 items passed, 1540 s
+   PASS  constrained  19 of 19 items passed, 1540 s
+   PASS  sdc          21 of 21 items passed, 1542 s
+   PASS  gatesim      24 of 24 items passed, 1651 s
+   PASS  drc          3 of 3 items passed, 2130 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+           note: 59636 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2220 s
+           note: all: set aside by rule, without proof, and redrawn: 6. Each changes only a (...)
+           note: survivor 91 (control): ../..build/mdc_eco3/src/rtl/mdc_alloc_rows.sv:39: ' (...)
+           note: survivor 110 (control): ../..build/mdc_eco3/src/rtl/mdc_sync.sv:17: u_allo (...)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: (...) power_mw=106.3 period_ns=0.943 setup_slack_ns=0.045224 hold_slack_ns=0.00 (...)
+   SIGNOFF PASS mdc_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars cover the sign-off command's own checks, and every one of them passes: the frozen
+base layers, ports, pins, pin order, outline, clock tree and M6 to M9 with V5 to V8, the change's
+goals (no cell added, removed, resized or moved, 40 nets rerouted against 40) and the record of
+run 021. The RC correlation's miss and the M5 and V4 changes are why release 1.5 is not signed
+off.
+
+Hand-off views of release 1.5
+-----------------------------
+
+``make handoff`` at commit d907d90 (the same flow and layouts as run 022; in the working build
+folder, in 23.8 minutes for the six releases) wrote these views of release 1.5 to
+build/mdc_eco3/handoff, by the same rules as the other releases, with release 1.5's spare list and
+the identifier's tie cells beside them, and read each one back (9 of 9). ``make
+mdc_eco3-views-check-cases`` saw all five bad views fail. The GDS and the SPEF now carry no date, so
+a rebuild gives the same bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``mdc.gds``
+     - a356316905da
+   * - abstract
+     - ``mdc.lef``
+     - 81c199dd6a3f, as release 1.4's
+   * - timing models, one session a corner
+     - ``mdc_SS.lib``, ``mdc_TT.lib``, ``mdc_FF.lib``
+     - 6840cb3cea17, 473ee7cb672f, 2e2aaffa2409
+   * - netlist
+     - ``mdc.v``
+     - 1c1172932615
+   * - parasitics, one extraction
+     - ``mdc_SS.spef``, ``mdc_TT.spef``, ``mdc_FF.spef``
+     - 86bd0a06d7d4
+   * - constraints by mode
+     - ``mdc_func.sdc``, ``mdc_shift.sdc``
+     - b69c3ce3a4a7, 36a2f06d3373
+   * - routed DEF and database
+     - ``mdc.def``, ``mdc.odb``
+     - c7c569563ca3, 25d950c89946
+   * - spare list and the identifier's tie cells
+     - ``mdc_eco3_spares.tsv``, ``mdc_identifier_ties.tsv``
+     - 9596b7f00dff, 8e753fc5630d
+
+The same run wrote the views of releases 1.0 to 1.4 again. Their GDS and SPEF hashes are new, since
+they now carry no date (releases 1.0 to 1.4: GDS 218e4aadd92f, 9fd56b38daef, 218947202fe0,
+e8d494e14ab8 and bb73b5e11132; SPEF 207118fa7cf6, 823fcd5ce357, 0be9e1d78619, 536787838ea5 and
+50f973026b86). Every other view of releases 1.2 to 1.4 has the hash that its release note gives;
+the notes of releases 1.0 and 1.1 give no hashes for the other views.
+
 Release 1.4
 ===========
 

@@ -232,3 +232,27 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - as runs 016 and 019
      - 020-release-1.4.rst
+   * - 021
+     - 948f9bd
+     - release 1.5: the statistics window in metal only on release 1.4's routed database, eight
+       trials of the stage to one that holds every other net; SIGNOFF PASS with --record
+       (d907d90); 0 cells changed, 40 nets rerouted against 40
+     - +45.2 (flow +26.1)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,027.5 cells, release 1.4's
+     - 021-statistics-window-eco.rst
+   * - 022
+     - 0b85465, d907d90
+     - release 1.5: make signoff with the release bars from a clean checkout with an empty build
+       folder, six levels with their released DEFs and GDS; SIGNOFF PASS on all six; every part but
+       the long-net shares passes; 184 minutes; hand-off views of all six releases (d907d90)
+     - +45.2 (1.5), +57.0 (1.4), +40.5 (1.3), +39.8 (mdc10), +40.7 (1.1), +39.8 (1.0)
+     - 0
+     - +8.6 (1.4, 1.5), +6.0 (1.0, 1.1, 1.3), +7.1 (mdc10)
+     - 0
+     - 0
+     - as runs 016, 019 and 021
+     - 022-release-1.5.rst
