@@ -1517,7 +1517,7 @@ holds the edit as gates and moved pins by the names of release 1.4's layout.
      - counter 2's enable ANDed with not-hold or the clear, at the gate's enable
    * - ``peak_higher``, ``peak_still``
      - ``INV``, ``NAND2``
-     - ``inv_1`` (69), ``aoi22_0`` (14)
+     - ``inv_1`` (69), ``nand2_0`` (14)
      - the peak compare and not the hold
    * - ``read_other_n``, ``read_other``
      - ``INV``, ``AOI22``
@@ -1525,11 +1525,12 @@ holds the edit as gates and moved pins by the names of release 1.4's layout.
      - the hold into read data bit 2 under the ``CONTROL`` address
 
 The 20 gates and one flip-flop use 21 spares of clusters 07, 14, 69 and 70, all west of the sensor
-corridor. Four of them stand in for a simpler kind: a ``NOR2`` with one input on its tie is an
-inverter and an ``AOI22`` with one pair on its tie is a ``NAND2``, because the nearest spare of the
-plain kind was taken. Counter 2's event comes from the dequeue side, north of the keep-out, on two
-nets that cross it on M6 and M7. Gating the event at the ``AO21``'s input would have moved the end
-of one of them, so the hold goes in at the gate's enable instead (``OAI22`` and ``INV``).
+corridor. Four inverters are ``NOR2`` spares with one input left on the tie, because the nearest
+``INV`` spares were taken. The mapper may also use an ``AOI22`` with one pair on its tie as a
+``NAND2``, which this edit did not need. Counter 2's event comes from the dequeue side, north of
+the keep-out, on two nets that cross it on M6 and M7. Gating the event at the ``AO21``'s input
+would have moved the end of one of them, so the hold goes in at the gate's enable instead
+(``OAI22`` and ``INV``).
 
 Roots and the corridor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1551,7 +1552,7 @@ is still as built (inputs on its cluster's tie, output open), and chooses for ea
 spare of a kind that serves it with the least route length to its connections, measured with the
 corridor and keep-out as walls, in rounds until no choice changes. The flip-flop must come from a
 register-file cluster. About 430 um of new wire were estimated; the routed change has 165 um in the
-new nets and 152 um added to existing nets, of which 105 um were removed. Inputs that the function
+new nets, and 152 um added to and 105 um taken from the existing ones. Inputs that the function
 does not use stay on the cluster's tie, and only the 21 used spares lose dont-touch.
 
 Routing with every other net held
@@ -1570,10 +1571,11 @@ Masks and the rerouted-net prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The edit predicts the nets whose wiring changes before routing: the 20 new nets and the 20 existing
-nets that gain or lose a pin. Those are 11 root nets, the core reset net, the hold flip-flop's scan
-net, the four used clusters' tie nets and the two ``ID`` bit 0 nets. The prediction is the goal
-``nets_rerouted`` at most 40, and the stage's comparison (``reports/metal_eco.compare.txt``) finds
-40 nets changed, every other net and every cell, pin and supply as in the start.
+nets that gain or lose a pin. Those are 11 root nets, the core reset in both polarities, the hold
+flip-flop's scan net, the four used clusters' tie nets and the two ``ID`` bit 0 nets. The
+prediction is the goal ``nets_rerouted`` at most 40, and the stage's comparison
+(``reports/metal_eco.compare.txt``) finds 40 nets changed, every other net and every cell, pin and
+supply as in the start.
 
 The masks that change are M1 to M4 and V1 to V4 (M1 through the landing pads of the new ``V1``
 cuts). M6 to M9 and V5 to V8 do not change. M5 and V4 change on five nets that do not cross the
