@@ -455,11 +455,12 @@ same run on release 1.0.
      - A restart of ``PEAK_OCCUPANCY`` from ``OCC`` of the write's own cycle *w* instead of
        *w* − 1 passes every bench run. Only the reference model's tests catch it.
      - low
-     - None is possible at the ports. That restart is what a correct block gives when the write
-       takes effect one cycle later, and the specification leaves that cycle free within the
-       access window. A restart from *w* − 2 looks like a write one cycle earlier. The bench
-       now writes once with ``OCC`` still over the whole access, just after a fall, so that its
-       bounds close on one value.
+     - That restart is what a correct block gives when the write takes effect one cycle later,
+       and the specification leaves that cycle free within the access window. Only a store clear
+       in the same write of ``CONTROL`` fixes *w* at the ports (``ing_ready`` falls in *w* + 3),
+       and no bench test uses one. A restart from *w* − 2 looks like a write one cycle earlier.
+       The bench now writes once with ``OCC`` still over the whole access, just after a fall, so
+       that its bounds close on one value.
      - ``+test=peak`` on release 1.1; the reference model's peak tests for the cycle-exact rule
      - hand mutants: restarts from *w* and *w* − 2 pass the new case, as the window allows. A
        restart from ``OCC`` 32 cycles old fails the case of a write while ``OCC`` falls, and the

@@ -107,8 +107,8 @@ Clocks
        fit in the 28 ps setup and 8 ps hold uncertainty that the block is signed off with.
    * - ``ring_clk``
      - 250 MHz (4 ns)
-     - the ring ports and node, asynchronous to ``core_clk``. It may come from any source and
-       need not be related to ``core_clk``.
+     - the ring ports and node, asynchronous to ``core_clk``. It must not be faster than
+       ``core_clk``.
 
 Both clocks must run while either reset is low, because the resets are synchronized inside and
 each reset's minimum length counts cycles of both clocks. In scan shift both clocks run at

@@ -49,7 +49,7 @@ rising edge of its clock. Every data port is registered inside the block.
      - in
      - 1
      -
-     - configuration ring clock, 4 ns, asynchronous to ``core_clk``
+     - configuration ring clock, 4 ns, asynchronous to ``core_clk`` and not faster than it
    * - ``ring_rst_n``
      - in
      - 1
@@ -159,8 +159,9 @@ rising edge of its clock. Every data port is registered inside the block.
 ``egr_data`` and ``egr_bitmap`` are zero in every cycle in which ``egr_valid`` is low, and
 ``qm_enq_handle`` is zero in every cycle in which ``qm_enq_valid`` is low. ``ring_out_data`` is
 zero in every cycle in which ``ring_out_valid`` is low. The one exception is the first cycle in
-which a domain is in reset: the valid outputs are low then, and the data outputs of that domain may
-still hold their last value, because only the valid outputs are gated by the reset.
+which a domain is in reset: the valid outputs are low then, and the data outputs of that domain show
+the value that their registers took on the edge that started the reset, because only the valid
+outputs are gated by the reset.
 
 Handle
 ------
@@ -253,8 +254,9 @@ copy was on ``qm_deq_*`` (a handle that the block did not give out can also free
 Dequeue). ``RESV`` is the sum of the chunk counts of the vectors accepted in cycles
 *t* − 4 to *t* − 1, which are admitted and not yet placed. ``TEFF`` is the effective threshold
 ``min(THRESHOLD, Bcap)``, where ``Bcap = (E - 5) * 251`` for *E* enabled banks (E ≥ 6) and 0 for
-fewer. The enabled banks are those whose bit in ``BANK_DISABLE`` is clear, taken from the cycle in
-which a write of ``BANK_DISABLE`` takes effect in the core. For the free rows of a bank, the rows
+fewer. The enabled banks are those whose bit in ``BANK_DISABLE`` is clear. A write of ``THRESHOLD``
+or ``BANK_DISABLE`` that takes effect in core cycle *w* (see `Peak occupancy`_) changes ``TEFF``
+and the enabled banks from cycle *w* + 2. For the free rows of a bank, the rows
 of a vector count from the cycle of its handle on ``qm_enq_*`` as for ``OCC``.
 
 At most five vectors are admitted and not yet placed at any time, so with condition B false at
@@ -341,13 +343,15 @@ manager must never return such a handle.
 Store clear
 -----------
 
-A write of 1 to bit 0 of ``CONTROL`` starts a store clear. ``ing_ready`` is held low from the
-second cycle after the write takes effect in the core until the clear is done. Once no vector is
-admitted and not yet placed, every row of every bank is freed on one edge (the clear edge),
-``OCC`` becomes 0 and the generation steps by one, modulo 4. ``ing_ready`` can then rise again, by
-the admission rule. A clear does not change ``THRESHOLD``, ``BANK_DISABLE``, the counters or
-``PEAK_OCCUPANCY``. From version ``0x05`` the write that starts it also sets the statistics hold to
-its bit 2 (see `Statistics window`_).
+A write of 1 to bit 0 of ``CONTROL`` that takes effect in core cycle *w* starts a store clear. The
+clear is in progress (``STATUS`` bit 17) from cycle *w* + 2, and ``ing_ready`` is held low from
+*w* + 3 until the clear is done. Every row of every bank is freed on one edge (the clear edge),
+which ends the first cycle of the clear in which ``ing_ready`` is low and no vector was accepted
+in the four cycles before. On that edge ``OCC`` becomes 0 and the generation steps by one,
+modulo 4. ``ing_ready`` can then rise again, by the admission rule, so in an idle store it is low
+in *w* + 3 and *w* + 4 only. A clear does not change ``THRESHOLD``, ``BANK_DISABLE``, the counters
+or ``PEAK_OCCUPANCY``. From version ``0x05`` the write that starts it also sets the statistics hold
+to its bit 2 (see `Statistics window`_).
 
 Dequeues go on during a clear. A handle whose generation check (cycle *c* + 1) falls before the
 clear edge is served normally and its data is intact, because no row is written again until a
@@ -361,10 +365,9 @@ Bank disable
 ~~~~~~~~~~~~
 
 A bank whose ``BANK_DISABLE`` bit is set takes no new chunk. Its stored chunks are still read and
-freed. A new ``BANK_DISABLE`` value applies to admission (condition B and ``TEFF``) from the cycle
-after it takes effect in the core. Vectors admitted before that may still be placed in banks of
-the old enabled set until all of them are placed, which is at most five cycles. From the sixth
-cycle on, chunks go only to banks of the new set.
+freed. A new ``BANK_DISABLE`` value that takes effect in core cycle *w* applies to admission
+(condition B and ``TEFF``) from cycle *w* + 2. Handles given up to cycle *w* + 7 may name banks
+of the old enabled set, and from *w* + 8 on chunks go only to banks of the new set.
 
 Resets
 ------
@@ -447,7 +450,8 @@ A node takes a valid word as a command only if the valid bit was low in the cycl
 the valid word right after a command as its data word. Any further valid word of the same burst is
 dropped. This rule does not depend on the node's reset: the flip-flop that remembers the previous
 valid bit has no reset, so a node that leaves reset in the middle of a request drops the rest of
-that request and serves the next one correctly.
+that request and serves the next one correctly. A command word with no data word after it starts
+no access, and one for another node is forwarded alone.
 
 A request with a status other than 0 is forwarded unchanged, whatever its hop count. A request with
 status 0 and a nonzero hop count is forwarded with the count decremented by one. A word that
@@ -457,12 +461,13 @@ so the words of a forwarded request stay adjacent.
 A request with status 0 and hop count 0 is for this node. The node carries out the access in the
 core and then sends the command word with status 1 (done) or 2 (failed) and the data word, on two
 consecutive cycles. For a read that is done, the data word is replaced by the register's value.
-Otherwise the data word is forwarded unchanged. An access is answered within 40 ``ring_clk``
-cycles of its data word. An access fails, and changes nothing, if its address is not a register, if
-it writes a read-only register, or if the core is in reset. A node that sees the core in reset
-before it passes an access to the core answers failed at once. A node that sees the core reset
-assert while it waits for the core withdraws the access and answers failed, and the access is not
-carried out later. Words that arrive while the node is carrying out an access are dropped.
+Otherwise the data word is forwarded unchanged. The answer's data word leaves on ``ring_out_*`` at
+most 40 ``ring_clk`` cycles after the request's data word arrives. An access fails, and changes
+nothing, if its address is not a register or if it writes a read-only register. An access whose
+data word arrives while the core is in reset (to within one ``ring_clk`` cycle) fails at once. Any
+other access is carried out, unless the core reset asserts before the core takes it. The node
+then withdraws the access and answers failed, and the access is not carried out later. Words that
+arrive while the node is carrying out an access are dropped.
 
 No register is cleared or changed by a read, and a repeated write leaves the register as one
 write does, so a master may repeat an access that failed or got lost in a reset. The exception is
@@ -558,8 +563,8 @@ Peak occupancy
 An access takes effect in the core in one core cycle: a write's register is updated on the edge
 that ends that cycle, and a read's value is taken on that edge. The cycle lies after the core edge
 that follows the access's data word on ``ring_in_*`` and before the answer's command word on
-``ring_out_*``. Which cycle of that window it is cannot be seen at the ports, so a testbench must
-accept every cycle in the window.
+``ring_out_*``. The specification does not fix which cycle of that window it is, so a testbench
+must accept every cycle in the window.
 
 ``PEAK_OCCUPANCY`` compares a registered copy of the occupancy, so it sees ``OCC`` two cycles
 before a read. Let *w* be the core cycle in which the last write of ``PEAK_OCCUPANCY`` took
@@ -615,9 +620,10 @@ only if the hold is clear in that cycle.
    * - ``STALL_THRESHOLD``, ``STALL_BANKS``
      - *t* + 1, in which ``ing_ready`` is low because the condition held in cycle *t*
    * - ``BAD_HANDLE``
-     - *c* + 1, for a malformed handle on ``qm_deq_*`` in cycle *c*
+     - *c* + 2, for a malformed handle on ``qm_deq_*`` in cycle *c*
    * - ``DOUBLE_FREE``
-     - *c* + 2, whose edge frees the rows of a last copy on ``qm_deq_*`` in cycle *c*
+     - *c* + 3, the cycle after the edge that frees the rows of a last copy on ``qm_deq_*`` in
+       cycle *c*
 
 ``PEAK_OCCUPANCY`` compares ``OCC`` of cycle *t* on the edge that ends cycle *t* + 1, and only if
 the hold is clear in cycle *t* + 1. A hold written in cycle *w* therefore takes in every event up
@@ -692,14 +698,16 @@ Where requests meet
      - ingress stops, the admitted vectors are placed and get handles, then every row is freed at
        once; handles in flight are served, their frees dropped
    * - a bank disable with vectors in flight
-     - admitted vectors may still go to the old set for five cycles
+     - for a write that takes effect in core cycle *w*, handles given up to cycle *w* + 7 may name
+       banks of the old set, and none from *w* + 8 on
    * - a ring access during a core reset
-     - answered failed, never carried out after the reset
+     - fails if its data word arrives while the core is in reset or if the reset asserts before the
+       core takes it, and is never carried out after the reset
    * - a ring access during a ring reset
      - dropped with the rest of the request; the master's time-out repeats it
    * - a ring write of ``THRESHOLD`` or ``BANK_DISABLE`` and ingress in one cycle
-     - the new value applies from the cycle after it takes effect in the core; the order against
-       traffic is otherwise free
+     - the new value applies to admission from cycle *w* + 2, where *w* is the cycle in which it
+       takes effect in the core; the order against traffic is otherwise free
    * - a counter clear and its event in one cycle
      - the counter reads zero, whether the clear is a write of the counter or a statistics clear
        (``CONTROL`` bit 1)

@@ -275,9 +275,11 @@ other banks fill until condition B holds just above Bcap. The effective threshol
 This is the cost of single-port banks under an unrestricted dequeue order. Each stall cause has
 its own counter (``STALL_THRESHOLD``, ``STALL_BANKS``).
 
-A new ``BANK_DISABLE`` value applies to admission in the next cycle. Placement uses the union of
-the old and new enabled sets until every vector admitted under the old set is placed, at most five
-cycles, so a vector admitted before a disable still finds its banks.
+A new ``THRESHOLD`` or ``BANK_DISABLE`` value applies to admission from cycle *w* + 2, where *w* is
+the core cycle in which the write takes effect, because ``TEFF`` and the enabled set are registered.
+Placement uses the union of the old and new enabled sets until every vector admitted under the old
+set is placed, so a vector admitted before a disable still finds its banks. Handles given up to
+cycle *w* + 7 may name banks of the old set, and from *w* + 8 on chunks go only to the new set.
 
 A store clear holds ``ing_ready`` low until no vector is admitted and unplaced. It then frees every
 row on one edge, steps the 2-bit generation and lets admission resume. A returned handle of

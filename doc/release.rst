@@ -342,8 +342,9 @@ Open items of release 1.4
        wires that detailed routing puts beside each net. It stands in signoff/pending.
    * - the cycle of a ``PEAK_OCCUPANCY`` restart
      - checked between bounds at the ports; cycle-exact only in the reference model's tests
-     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
-       which the specification allows (design review, TB-3)
+     - the bench accepts every cycle in which the write can take effect; a store clear in the
+       same write of ``CONTROL`` would fix that cycle by the fall of ``ing_ready`` in *w* + 3, and
+       no test uses it (design review, TB-3)
    * - mutants that survive the sign-off draw
      - 29 of 30, and 18 of 20 in control logic
      - the ``ID`` address match stuck at 0, which changes only bits that are 0 either way, and the
@@ -547,8 +548,9 @@ Open items of release 1.3
        wires that detailed routing puts beside each net. It stands in signoff/pending.
    * - the cycle of a ``PEAK_OCCUPANCY`` restart
      - checked between bounds at the ports; cycle-exact only in the reference model's tests
-     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
-       which the specification allows (design review, TB-3)
+     - the bench accepts every cycle in which the write can take effect; a store clear in the
+       same write of ``CONTROL`` would fix that cycle by the fall of ``ing_ready`` in *w* + 3, and
+       no test uses it (design review, TB-3)
    * - mutants that survive the sign-off draw
      - 30 of 30, and 18 of 20 in control logic
      - two lost resets that only a reset shorter than the specified minimum would show
@@ -744,8 +746,9 @@ Open items of release 1.2
        1.1's function unchanged, so it keeps the hole (design review, TB-2).
    * - the cycle of a ``PEAK_OCCUPANCY`` restart
      - checked between bounds at the ports; cycle-exact only in the reference model's tests
-     - a restart one cycle off looks at the ports like a write that takes effect a cycle later,
-       which the specification allows, so no bench run can fail on it (design review, TB-3)
+     - the bench accepts every cycle in which the write can take effect; a store clear in the
+       same write of ``CONTROL`` would fix that cycle by the fall of ``ing_ready`` in *w* + 3, and
+       no test uses it (design review, TB-3)
    * - mutants that survive the draws
      - sign-off draw: 30 of 30, and 18 of 20 in control logic; seed 3: 30 of 30 and 19 of 20;
        seed 5: 28 of 30 and 20 of 20
