@@ -41,10 +41,14 @@ def main():
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--spares", help="spare list of the spare stage, whose flip-flops may go unread")
+    parser.add_argument("--top", help="module to compare, in place of the design's top")
+    parser.add_argument("--clock", action="append", help="clock input, in place of the design's clocks")
+    parser.add_argument("--hold", action="append", metavar="INPUT=VALUE",
+                        help="input held at a constant (default scan_en=0; 'none' holds nothing)")
     options = parser.parse_args()
 
     design = json.load(open(options.design))
-    top = design["top"]
+    top = options.top or design["top"]
     libraries = tcl_list(os.path.join(options.tech, "libraries.tcl"), "slow_libs")
     macros = tcl_list(os.path.join(options.tech, "libraries.tcl"), "macro_libs")
     inputs = os.path.join(options.folder, "inputs")
@@ -97,7 +101,13 @@ def main():
         print(f"equiv_job: {len(flops)} spare flip-flops of {options.spares} listed for the reader", flush=True)
 
     # Job
-    clocks = [clock["port"] for clock in design["clocks"]]
+    clocks = options.clock or [clock["port"] for clock in design["clocks"]]
+    holds = {}
+    for assignment in options.hold or ["scan_en=0"]:
+        if assignment == "none":
+            continue
+        name, value = assignment.split("=", 1)
+        holds[name] = int(value)
     job = {
         "input_paths": [["inputs/reference.v", "inputs/reference.v.boxes"],
                         ["inputs/netlist.v", "inputs/reference.v.boxes"]],
@@ -109,7 +119,7 @@ def main():
         "coarse_cells": "true",
         "clock": clocks,
         "control_rule": "off",
-        "constants": {"scan_en": 0},
+        "constants": holds,
         "hints": ["inputs/stages"],
         "budget_wall_s": options.wall,
         "threads": options.threads,
@@ -117,6 +127,8 @@ def main():
     }
     if not options.stages:
         del job["hints"]
+    if not holds:
+        del job["constants"]
     with open(os.path.join(options.folder, "job.yaml"), "w") as out:
         for key, value in job.items():
             if key == "input_paths":

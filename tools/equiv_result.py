@@ -203,6 +203,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, help="the checker's working folder")
     parser.add_argument("--spare-flops", help="spare flip-flops in place of the job's own list")
+    parser.add_argument("--verdict-only", action="store_true",
+                        help="judge the verdict alone, for a module whose continuous assignments the "
+                             "register reader does not follow")
     options = parser.parse_args()
 
     try:
@@ -220,6 +223,10 @@ def main():
         if verdict != "EQUIVALENT" or report.get("exit_code") != 0:
             raise InputError(f"no verdict of equivalence ({verdict}, exit {report.get('exit_code')}): "
                              f"{report.get('why')}")
+
+        if options.verdict_only:
+            print("equivalence: EQUIVALENT, the verdict alone judged", flush=True)
+            return 0
 
         # Spare flip-flops that the job was given
         source = None
