@@ -19,6 +19,10 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 NETLIST := $(BUILD)/synth/$(TOP_NAME).v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# Synthesis reads the reset synchronizer as kit cells, in place of the RTL's own description, which
+# simulation and equivalence read: $(call synth_files,FILES)
+SYNTH_SYNCHRONIZER := rtl/cells/mdc_reset_sync.v
+synth_files = $(foreach file,$(1),$(if $(filter mdc_reset_sync.sv,$(notdir $(file))),$(SYNTH_SYNCHRONIZER),$(file)))
 
 export BUILD_DIR := $(BUILD)
 export TECH_DIR := $(TECH)
@@ -55,11 +59,11 @@ $(TECH_FILES) &: $(STAMPS)/tech
 tech: $(TECH_FILES)
 
 # Synthesis
-$(STAMPS)/synth: STAMP_SETTINGS = BANKS=$(BANKS) $(SYNTH_EFFORT) $(RTL_FILES)
-$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(FLOW_SDC) $(TECH_FILES) FORCE
+$(STAMPS)/synth: STAMP_SETTINGS = BANKS=$(BANKS) $(SYNTH_EFFORT) $(call synth_files,$(RTL_FILES))
+$(STAMPS)/synth: $(call synth_files,$(RTL_FILES)) tools/synth.tcl $(FUNC_SDC) $(FLOW_SDC) $(TECH_FILES) FORCE
 	$(stamp)
 $(NETLIST): $(STAMPS)/synth
-	$(call logged,synth,SYNTH_DIR=$(BUILD)/synth SYNTH_PARAMETERS="BANKS=$(BANKS)" RTL_FILES="$(RTL_FILES)" \
+	$(call logged,synth,SYNTH_DIR=$(BUILD)/synth SYNTH_PARAMETERS="BANKS=$(BANKS)" RTL_FILES="$(call synth_files,$(RTL_FILES))" \
 		SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS))
 	@grep -E 'FLOW-040' $(LOGS)/synth.log || true
 synth: $(NETLIST)
@@ -134,7 +138,7 @@ $(2)/passed: $(1) $(NETLIST) tools/equiv_job.py tools/equiv_result.py $(SPARE_LI
 	@rm -rf $(2) && mkdir -p $(2)
 	$$(call logged,$(notdir $(2))_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) \
 		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages --folder $(2) \
-		--threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(RTL_FILES))
+		--threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(call synth_files,$(RTL_FILES)))
 	$$(call logged,$(notdir $(2)),cd $$$$(realpath $(2)) && $(EQUIVALENCE) job.yaml)
 	@tail -3 $(LOGS)/$(notdir $(2)).log
 	@$(EQUIVALENCE_RESULT) --folder $(2) | tee $(2)/result.txt
@@ -147,6 +151,29 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 .PHONY: equivalence-final
 
+# The netlists are proved equal to the RTL with the synchronizer's cells, which synthesis reads,
+# and the cells equal to the synchronizer's RTL here, register for register. A copy of the cells
+# with the bypass arms swapped must fail.
+SYNCHRONIZER_PROOF := build/reset_sync_equivalence
+# $(call synchronizer_proof,CELLS,FOLDER)
+synchronizer_proof = $(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) --design $(DESIGN_JSON) --top mdc_reset_sync \
+	--clock clk --hold none --folder $(2) --threads 2 --files rtl/mdc_reset_sync.sv > $(2).log 2>&1 \
+	&& cd $$(realpath $(2)) && $(EQUIVALENCE) job.yaml >> $(CURDIR)/$(2).log 2>&1
+.PHONY: reset-sync-equivalence reset-sync-equivalence-case
+reset-sync-equivalence: $(SYNTH_SYNCHRONIZER) rtl/mdc_reset_sync.sv $(TECH_FILES)
+	@rm -rf $(SYNCHRONIZER_PROOF) && mkdir -p $(dir $(SYNCHRONIZER_PROOF))
+	@$(call synchronizer_proof,$(SYNTH_SYNCHRONIZER),$(SYNCHRONIZER_PROOF)) \
+		|| { tail -5 $(SYNCHRONIZER_PROOF).log; echo "reset-sync-equivalence: FAIL"; exit 1; }
+	@$(EQUIVALENCE_RESULT) --verdict-only --folder $(SYNCHRONIZER_PROOF)
+reset-sync-equivalence-case: tests/cases/reset_sync_cells_swapped.v rtl/mdc_reset_sync.sv $(TECH_FILES)
+	@rm -rf $(SYNCHRONIZER_PROOF)_case && mkdir -p $(dir $(SYNCHRONIZER_PROOF))
+	@if $(call synchronizer_proof,$<,$(SYNCHRONIZER_PROOF)_case); then \
+		echo "reset-sync-equivalence-case: FAIL, the swapped bypass passed"; exit 1; fi
+	@{ $(EQUIVALENCE_RESULT) --verdict-only --folder $(SYNCHRONIZER_PROOF)_case || true; } \
+		| grep -q '^equivalence: FAIL, the netlist differs' \
+		|| { echo "reset-sync-equivalence-case: FAIL, no counterexample"; exit 1; }
+	@echo "reset-sync-equivalence-case: PASS, the swapped bypass differs from the RTL"
+
 # A placed netlist in which one functional register has lost its loads but its scan input, like a
 # spare, and a spare list short of one flip-flop; both must fail
 EQUIVALENCE_CASE := $(BUILD)/equivalence_spares_case
@@ -158,7 +185,7 @@ equivalence-spares-case: $(EQUIVALENCE_DIR)/passed $(EQUIVALENCE_CASE_REGISTER) 
 		--out $(EQUIVALENCE_CASE)/netlist.v
 	$(call logged,equivalence_spares_case_job,$(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(EQUIVALENCE_CASE)/netlist.v \
 		--design $(DESIGN_JSON) --parameter BANKS=$(BANKS) --stages $(BUILD)/synth/stages \
-		--folder $(EQUIVALENCE_CASE)/job --threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(RTL_FILES))
+		--folder $(EQUIVALENCE_CASE)/job --threads $(THREADS) $(addprefix --spares ,$(SPARE_LIST)) --files $(call synth_files,$(RTL_FILES)))
 	@cd $$(realpath $(EQUIVALENCE_CASE)/job) && $(EQUIVALENCE) job.yaml > $(CURDIR)/$(LOGS)/equivalence_spares_case.log 2>&1 || true
 	@$(EQUIVALENCE_RESULT) --folder $(EQUIVALENCE_CASE)/job | tee $(EQUIVALENCE_CASE)/result.txt || true
 	@grep -q '^equivalence: FAIL, the netlist differs from the RTL' $(EQUIVALENCE_CASE)/result.txt \
@@ -202,14 +229,16 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(DERIVATIVE) $(SPARES) $(DESIGN) $(ECO_DESIGN) $(ECO2_DESIGN) $(ECO3)
-SIGNOFF_PARTS := release-layout-check own-checks rc-correlation stage-margins eco-equivalence eco-check-floorplan \
+SIGNOFF_PARTS := release-layout-check own-checks equivalence-final reset-sync-equivalence reset-sync-equivalence-case \
+	rc-correlation stage-margins eco-equivalence eco-check-floorplan \
 	eco-own-checks eco-rc-correlation mdc10-check-floorplan mdc10-equivalence mdc10-equivalence-final mdc10-own-checks \
 	mdc10-rc-correlation mdc10-stage-margins eco2-rewire-case eco2-collision-case eco2-equivalence eco2-check-floorplan eco2-own-checks \
 	eco2-rc-correlation rows-bound mdc_spares-check-floorplan mdc_spares-equivalence mdc_spares-equivalence-final \
 	mdc_spares-own-checks mdc_spares-rc-correlation mdc_spares-stage-margins mdc_spares-equivalence-spares-case \
 	spare-fabric spare-fabric-case rows-bound-spares free-enable-proof mdc_eco3-equivalence mdc_eco3-edit-case \
 	mdc_eco3-compare-case mdc_eco3-own-checks mdc_eco3-rc-correlation mdc_eco3-spare-fabric mdc_eco3-spare-fabric-case \
-	mdc_eco3-spare-list mdc_eco3-spare-list-case id-match-proof
+	mdc_eco3-spare-list mdc_eco3-spare-list-case id-match-proof bench-verilator bench-verilator-case \
+	mdc10-bench-verilator eco-bench-verilator eco2-bench-verilator mdc_spares-bench-verilator mdc_eco3-bench-verilator
 .PHONY: derivative-layout spares-layout eco3-layout
 derivative-layout:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) gds
@@ -298,14 +327,16 @@ rows-bound-mdc10:
 # another's files. The longest group starts first. Each group's log is printed whole, in order,
 # once all have ended.
 CI_GROUPS := mdc mdc_spares mdc10 mdc_eco mdc_eco2 mdc_eco3
-CI_STEPS_mdc := model-test signoff-bench random-start place equivalence early check-floorplan check-floorplan-case \
-	check-floorplan-corridor-case
-CI_STEPS_mdc_eco := eco-model-test eco-signoff-bench eco-random-start
-CI_STEPS_mdc_eco2 := eco2-model-test eco2-signoff-bench eco2-random-start
-CI_STEPS_mdc_eco3 := mdc_eco3-model-test mdc_eco3-signoff-bench mdc_eco3-random-start
-CI_STEPS_mdc10 := mdc10-model-test mdc10-signoff-bench mdc10-place mdc10-equivalence mdc10-early mdc10-check-floorplan
-CI_STEPS_mdc_spares := mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start mdc_spares-place \
-	mdc_spares-equivalence mdc_spares-early mdc_spares-check-floorplan
+CI_STEPS_mdc := model-test signoff-bench random-start bench-verilator bench-verilator-case reset-sync-equivalence \
+	reset-sync-equivalence-case place equivalence early \
+	check-floorplan check-floorplan-case check-floorplan-corridor-case
+CI_STEPS_mdc_eco := eco-model-test eco-signoff-bench eco-random-start eco-bench-verilator
+CI_STEPS_mdc_eco2 := eco2-model-test eco2-signoff-bench eco2-random-start eco2-bench-verilator
+CI_STEPS_mdc_eco3 := mdc_eco3-model-test mdc_eco3-signoff-bench mdc_eco3-random-start mdc_eco3-bench-verilator
+CI_STEPS_mdc10 := mdc10-model-test mdc10-signoff-bench mdc10-bench-verilator mdc10-place mdc10-equivalence mdc10-early \
+	mdc10-check-floorplan
+CI_STEPS_mdc_spares := mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start \
+	mdc_spares-bench-verilator mdc_spares-place mdc_spares-equivalence mdc_spares-early mdc_spares-check-floorplan
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 CI_LANES ?= 2
 .PHONY: $(addprefix ci-group-,$(CI_GROUPS))

@@ -120,7 +120,8 @@ Units
      - ring node and the request and acknowledge bridge to ``mdc_regs``
    * - ``mdc_sync``, ``mdc_reset_sync``, ``mdc_clock_gate``
      - both
-     - wrappers around the synchronizer flip-flops and ``ICGx1_ASAP7_75t_R``
+     - two-flop synchronizers of the bridge and of each reset, and the wrapper around
+       ``ICGx1_ASAP7_75t_R``
 
 The parameter ``BANKS`` sets the number of banks. It is 8, the legal value (8 to 10) whose first
 synthesis came nearest 50,000 cells in run 001, and it is fixed with the RTL (see `RTL freeze`_).
@@ -440,6 +441,18 @@ a pending ring access to be withdrawn before the core leaves reset.
 
 In test, ``scan_mode`` selects the reset pin around the synchronizer, so the tester controls the
 reset directly.
+
+The synchronizer has two descriptions. The RTL (rtl/mdc_reset_sync.sv) has its two stages as
+registers, which every simulator updates together with the registers that read the synchronized
+reset. Synthesis reads rtl/cells/mdc_reset_sync.v in their place, which builds the stages from
+``DFFASRHQNx1_ASAP7_75t_R`` with set and reset tied off. That flip-flop has no scan twin, so scan
+leaves it outside the chains. Its kit model is a zero-delay primitive whose output changes in the
+same simulation step as the clock edge, so in RTL simulation the registers behind it would race it
+for the reset's value. Each stage of the RTL stores what its cell stores (the second the
+complement), and equivalence proves every netlist equal to the RTL. The other kit cells in the RTL
+can't race in this way. The tie cells are constant, and the clock gate's output is a clock: the
+registers behind it take their edge in the same step as the other registers, before any of them
+changes.
 
 Scan
 ----

@@ -8,7 +8,7 @@ DERIVATIVE_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py mod
 DERIVATIVE_RELEASE_DEF_SHA256 := 398f1cf816d09c81129febcd206f51a03a7a1a383b5525300757a97c6d2f35a8
 DERIVATIVE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("mdc10/design.json"))["files"]))')
 
-.PHONY: mdc10-source mdc10-model-test mdc10-signoff-bench mdc10-random-start
+.PHONY: mdc10-source mdc10-model-test mdc10-signoff-bench mdc10-random-start mdc10-bench-verilator
 
 # Patched copy of the RTL, testbench and model
 # Release 1.1's patches apply first, then the derivative's own: the top's name and ten banks.
@@ -36,6 +36,10 @@ mdc10-signoff-bench: $(DERIVATIVE_SRC)/applied
 # Four-state runs of the derivative's bench from random start states
 mdc10-random-start: $(DERIVATIVE_SRC)/applied
 	python3 tb/random_start.py --design mdc10/design.json --seeds 2 --out build/tb/random_start_$(DERIVATIVE)
+
+# The derivative's bench in Verilator with the kit's cell models
+mdc10-bench-verilator: $(DERIVATIVE_SRC)/applied
+	python3 tb/verilator_bench.py --design mdc10/design.json --threads $(THREADS) --out build/tb/verilator_$(DERIVATIVE)
 
 # Hand-off views of release 1.2 with their read-backs, beside release 1.0's and 1.1's
 .PHONY: derivative-handoff

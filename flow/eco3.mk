@@ -6,7 +6,7 @@ ECO3_SRC := $(ECO3_BUILD)/src
 ECO3_PATCHES := $(SPARES_PATCHES) $(sort $(wildcard eco3/*.patch))
 ECO3_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco3/design.json"))["files"]))')
 
-.PHONY: mdc_eco3-source mdc_eco3-model-test mdc_eco3-signoff-bench mdc_eco3-random-start
+.PHONY: mdc_eco3-source mdc_eco3-model-test mdc_eco3-signoff-bench mdc_eco3-random-start mdc_eco3-bench-verilator
 
 # Patched copy of the RTL, testbench and model
 # Release 1.4's patches apply first, then the level's own.
@@ -35,17 +35,21 @@ mdc_eco3-signoff-bench: $(ECO3_SRC)/applied
 mdc_eco3-random-start: $(ECO3_SRC)/applied
 	python3 tb/random_start.py --design eco3/design.json --seeds 2 --out build/tb/random_start_$(ECO3)
 
+# The bench in Verilator with the kit's cell models
+mdc_eco3-bench-verilator: $(ECO3_SRC)/applied
+	python3 tb/verilator_bench.py --design eco3/design.json --threads $(THREADS) --out build/tb/verilator_$(ECO3)
+
 # Synthesis of the patched RTL, with the release's script and settings
 # The layout is not built from it: it is the reference that equivalence and the sign-off command
 # compare the changed layout's netlist with.
 ECO3_NETLIST := $(ECO3_BUILD)/synth/$(TOP_NAME).v
 $(ECO3_BUILD)/%: LOGS = $(ECO3_BUILD)/logs
 $(ECO3_BUILD)/%: REPORTS = $(ECO3_BUILD)/reports
-$(ECO3_BUILD)/stamps/synth: STAMP_SETTINGS = BANKS=8 $(SYNTH_EFFORT) $(ECO3_RTL_FILES)
-$(ECO3_BUILD)/stamps/synth: $(ECO3_SRC)/applied $(ECO3_RTL_FILES) tools/synth.tcl $(FLOW_SDC) FORCE
+$(ECO3_BUILD)/stamps/synth: STAMP_SETTINGS = BANKS=8 $(SYNTH_EFFORT) $(call synth_files,$(ECO3_RTL_FILES))
+$(ECO3_BUILD)/stamps/synth: $(ECO3_SRC)/applied $(call synth_files,$(ECO3_RTL_FILES)) tools/synth.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(ECO3_NETLIST): $(ECO3_BUILD)/stamps/synth
-	$(call logged,synth,SYNTH_DIR=$(ECO3_BUILD)/synth SYNTH_PARAMETERS="BANKS=8" RTL_FILES="$(ECO3_RTL_FILES)" \
+	$(call logged,synth,SYNTH_DIR=$(ECO3_BUILD)/synth SYNTH_PARAMETERS="BANKS=8" RTL_FILES="$(call synth_files,$(ECO3_RTL_FILES))" \
 		SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) TECH_DIR=$(SPARES_BUILD)/tech $(SYNTHESIS))
 mdc_eco3-synth: $(ECO3_NETLIST)
 
@@ -95,7 +99,7 @@ $(2)/passed: $(1) $(ECO3_MAP) tools/equiv_job.py tools/equiv_result.py $(ECO3_RT
 	@rm -rf $(2) && mkdir -p $(2)
 	$$(call logged,$(notdir $(2))_job,$(EQUIVALENCE_JOB) --tech $(ECO3_START)/tech --netlist $(1) \
 		--design eco3/design.json --parameter BANKS=8 --folder $(2) --threads $(THREADS) \
-		--spares $(ECO3_ECO)/spares_free.txt --files $(ECO3_RTL_FILES))
+		--spares $(ECO3_ECO)/spares_free.txt --files $(call synth_files,$(ECO3_RTL_FILES)))
 	$$(call logged,$(notdir $(2)),cd $$$$(realpath $(2)) && $(EQUIVALENCE) job.yaml)
 	@tail -1 $(ECO3_BUILD)/logs/$(notdir $(2)).log | cut -c1-300
 	@$(EQUIVALENCE_RESULT) --folder $(2) | tee $(2)/result.txt
@@ -157,7 +161,7 @@ mdc_eco3-edit-case: $(ECO3_MAP) $(ECO3_START)/final.odb
 		> $(ECO3_CASE)/logs/edit.log 2>&1 || { tail -20 $(ECO3_CASE)/logs/edit.log; exit 1; }
 	@$(EQUIVALENCE_JOB) --tech $(ECO3_START)/tech --netlist $(ECO3_CASE)/metal_eco/edit.v --design eco3/design.json \
 		--parameter BANKS=8 --folder $(ECO3_CASE)/equivalence --threads $(THREADS) \
-		--spares $(ECO3_CASE)/metal_eco/spares_free.txt --files $(ECO3_RTL_FILES) > $(ECO3_CASE)/logs/job.log 2>&1
+		--spares $(ECO3_CASE)/metal_eco/spares_free.txt --files $(call synth_files,$(ECO3_RTL_FILES)) > $(ECO3_CASE)/logs/job.log 2>&1
 	@cd $$(realpath $(ECO3_CASE)/equivalence) && $(EQUIVALENCE) job.yaml > $(CURDIR)/$(ECO3_CASE)/logs/equivalence.log 2>&1 || true
 	@$(EQUIVALENCE_RESULT) --folder $(ECO3_CASE)/equivalence > $(ECO3_CASE)/result.txt 2>&1 || true
 	@cat $(ECO3_CASE)/result.txt

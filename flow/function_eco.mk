@@ -30,7 +30,7 @@ $(1)_GDS := $$($(1)_BUILD)/$(DESIGN).gds
 $(1)_EQUIVALENCE_DIR := $$($(1)_BUILD)/equivalence
 
 .PHONY: $(2)-collision-case $(2)-source $(2)-model-test $(2)-synth $(2)-layout $(2)-gds $(2)-equivalence $(2)-own-checks \
-	$(2)-rc-correlation $(2)-handoff $(2)-views-check-cases $(2)-check-floorplan $(2)-signoff-bench $(2)-random-start
+	$(2)-rc-correlation $(2)-handoff $(2)-views-check-cases $(2)-check-floorplan $(2)-signoff-bench $(2)-random-start $(2)-bench-verilator
 
 # Patched copy of the RTL, testbench and model
 # rtl/ and tb/ stay as released; the patches apply to a copy under the build folder.
@@ -54,11 +54,11 @@ $(2)-model-test: $$($(1)_SRC)/applied
 # Synthesis of the patched RTL, with the release's script and settings
 $$($(1)_BUILD)/%: LOGS = $$($(1)_BUILD)/logs
 $$($(1)_BUILD)/%: REPORTS = $$($(1)_BUILD)/reports
-$$($(1)_STAMPS)/synth: STAMP_SETTINGS = BANKS=$(BANKS) $(SYNTH_EFFORT) $$($(1)_RTL_FILES)
-$$($(1)_STAMPS)/synth: $$($(1)_SRC)/applied $$($(1)_RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(TECH_FILES) FORCE
+$$($(1)_STAMPS)/synth: STAMP_SETTINGS = BANKS=$(BANKS) $(SYNTH_EFFORT) $$(call synth_files,$$($(1)_RTL_FILES))
+$$($(1)_STAMPS)/synth: $$($(1)_SRC)/applied $$(call synth_files,$$($(1)_RTL_FILES)) tools/synth.tcl $(FLOW_SDC) $(TECH_FILES) FORCE
 	$$(stamp)
 $$($(1)_NETLIST): $$($(1)_STAMPS)/synth
-	$$(call logged,synth,SYNTH_DIR=$$($(1)_BUILD)/synth SYNTH_PARAMETERS="BANKS=$(BANKS)" RTL_FILES="$$($(1)_RTL_FILES)" \
+	$$(call logged,synth,SYNTH_DIR=$$($(1)_BUILD)/synth SYNTH_PARAMETERS="BANKS=$(BANKS)" RTL_FILES="$$(call synth_files,$$($(1)_RTL_FILES))" \
 		SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS))
 	@grep -E 'FLOW-040' $$($(1)_BUILD)/logs/synth.log || true
 $(2)-synth: $$($(1)_NETLIST)
@@ -107,7 +107,7 @@ $$($(1)_EQUIVALENCE_DIR)/passed: $$($(1)_BUILD)/final.v $$($(1)_NETLIST) tools/e
 	@rm -rf $$($(1)_EQUIVALENCE_DIR) && mkdir -p $$($(1)_EQUIVALENCE_DIR)
 	$$(call logged,equivalence_job,$(EQUIVALENCE_JOB) --design $$($(1)_DESCRIPTION) --tech $(TECH) --netlist $$< \
 		--parameter BANKS=$(BANKS) --stages $$($(1)_BUILD)/synth/stages --folder $$($(1)_EQUIVALENCE_DIR) \
-		--threads $(THREADS) --files $$($(1)_RTL_FILES))
+		--threads $(THREADS) --files $$(call synth_files,$$($(1)_RTL_FILES)))
 	$$(call logged,equivalence,cd $$$$(realpath $$($(1)_EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml)
 	@tail -3 $$($(1)_BUILD)/logs/equivalence.log
 	@touch $$@
@@ -149,6 +149,10 @@ $(2)-signoff-bench: $$($(1)_SRC)/applied
 # Four-state runs of the patched bench from random start states of the patched design
 $(2)-random-start: $$($(1)_SRC)/applied
 	python3 tb/random_start.py --design $$($(1)_DESCRIPTION) --seeds 2 --out build/tb/random_start_$(2)
+
+# The patched bench in Verilator with the kit's cell models
+$(2)-bench-verilator: $$($(1)_SRC)/applied
+	python3 tb/verilator_bench.py --design $$($(1)_DESCRIPTION) --threads $(THREADS) --out build/tb/verilator_$(2)
 endef
 
 # Release 1.1's edit: the changed registers' fan-in cones, copied from the patch's synthesis
@@ -168,9 +172,9 @@ $(ECO_PATCH_DATA): $(ECO_POINTS_FILE) build/$(ECO_DESIGN)/synth/$(DESIGN).v $(NE
 # over copied from the patch's synthesis
 ECO2_REFERENCE := build/$(ECO2_DESIGN)/patch/reference.json
 ECO2_PATCH_DATA := build/$(ECO2_DESIGN)/patch/rewire.tcl
-$(ECO2_REFERENCE): build/$(ECO2_DESIGN)/src/applied flow/reference_gates.tcl
+$(ECO2_REFERENCE): build/$(ECO2_DESIGN)/src/applied flow/reference_gates.tcl $(SYNTH_SYNCHRONIZER)
 	@mkdir -p $(@D)
-	$(call logged,reference,REFERENCE_FILES="$(ECO2_RTL_FILES)" REFERENCE_PARAMETERS="BANKS=$(BANKS)" \
+	$(call logged,reference,REFERENCE_FILES="$(call synth_files,$(ECO2_RTL_FILES))" REFERENCE_PARAMETERS="BANKS=$(BANKS)" \
 		REFERENCE_OUT=$@ $(REFERENCE_GATES) flow/reference_gates.tcl)
 $(ECO2_PATCH_DATA): $(ECO2_REFERENCE) eco2/rewire.json build/$(ECO_DESIGN)/final.v build/$(ECO2_DESIGN)/synth/$(DESIGN).v \
 		flow/function_eco_rewire.py flow/function_eco.py

@@ -9,7 +9,7 @@ SPARES_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py model/*
 SPARES_RELEASE_DEF_SHA256 := 2bec8ac1902c744f606bdaa2eb54106888ee77828c6c3ce1798cfd264a6fe88b
 SPARES_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("spares/design.json"))["files"]))')
 
-.PHONY: mdc_spares-source mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start
+.PHONY: mdc_spares-source mdc_spares-model-test mdc_spares-signoff-bench mdc_spares-random-start mdc_spares-bench-verilator
 
 # Patched copy of the RTL, testbench and model
 # Release 1.1's and release 1.3's patches apply first, then the level's own: the identifier and its
@@ -38,6 +38,10 @@ mdc_spares-signoff-bench: $(SPARES_SRC)/applied
 # Four-state runs of the bench from random start states
 mdc_spares-random-start: $(SPARES_SRC)/applied
 	python3 tb/random_start.py --design spares/design.json --seeds 2 --out build/tb/random_start_$(SPARES)
+
+# The bench in Verilator with the kit's cell models
+mdc_spares-bench-verilator: $(SPARES_SRC)/applied
+	python3 tb/verilator_bench.py --design spares/design.json --threads $(THREADS) --out build/tb/verilator_$(SPARES)
 
 # Any other target on the level, such as mdc_spares-place
 mdc_spares-%:

@@ -1,6 +1,6 @@
 # Testbench and reference model targets
 
-.PHONY: random-start model-test
+.PHONY: random-start model-test bench-verilator bench-verilator-case
 
 # The kit's cell models are found under the flow's platforms
 export FLOW_HOME
@@ -8,6 +8,18 @@ export FLOW_HOME
 # Four-state runs of every bench entry from random start states of the design
 random-start:
 	python3 tb/random_start.py --seeds 2
+
+# Every bench entry in Verilator, with the kit's models of the cells that the RTL instantiates
+bench-verilator:
+	python3 tb/verilator_bench.py --threads $(THREADS) --out build/tb/verilator_$(DESIGN)
+
+# The reset synchronizer's kit flip-flops simulated in place of its RTL, as before its stages
+# became registers: their models race the registers, and each reset entry must fail
+VERILATOR_RESET_ENTRIES := "+test=core_reset +seed=8" "+test=ring_reset +seed=9" "+test=both_resets +seed=10"
+bench-verilator-case:
+	python3 tb/verilator_bench.py --threads $(THREADS) --out build/tb/verilator_$(DESIGN)_case --only reset \
+		--start zeros --replace mdc_reset_sync.sv=$(SYNTH_SYNCHRONIZER) \
+		$(addprefix --expect-fail ,$(VERILATOR_RESET_ENTRIES))
 
 # Reference model tests
 model-test:

@@ -1,18 +1,17 @@
-// Reset synchronizer
+// Reset synchronizer cells
 
-module mdc_reset_sync (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic scan_mode,
-  output logic rst_out_n
-);
+module mdc_reset_sync (clk, rst_in_n, scan_mode, rst_out_n);
+  input  clk;
+  input  rst_in_n;
+  input  scan_mode;
+  output rst_out_n;
 
-  logic stage1_qn;
-  logic stage2_qn;
+  wire stage1_qn;
+  wire stage2_qn;
 
-  // Assertion and release both pass two edges, so every output that the
-  // synchronized reset gates switches only after a clock edge. The set and
-  // reset pins stay inactive; the cells are kept outside the scan chains.
+  // Build the stages from kit flip-flops that have no scan twin, so that scan
+  // leaves them outside the chains. Synthesis reads this module in place of
+  // rtl/mdc_reset_sync.sv, whose registers store what these cells store.
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK    (clk),
     .D      (rst_in_n),
