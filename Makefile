@@ -152,8 +152,8 @@ equivalence-final: $(BUILD)/equivalence_final/passed
 .PHONY: equivalence-final
 
 # The netlists are proved equal to the RTL with the synchronizer's cells, which synthesis reads,
-# and the cells equal to the synchronizer's RTL here, register for register. A copy of the cells
-# with the bypass arms swapped must fail.
+# and the cells equal to the synchronizer's RTL here. A copy of the cells with the bypass arms
+# swapped must fail.
 SYNCHRONIZER_PROOF := build/reset_sync_equivalence
 # $(call synchronizer_proof,CELLS,FOLDER)
 synchronizer_proof = $(EQUIVALENCE_JOB) --tech $(TECH) --netlist $(1) --design $(DESIGN_JSON) --top mdc_reset_sync \
@@ -165,9 +165,11 @@ reset-sync-equivalence: $(SYNTH_SYNCHRONIZER) rtl/mdc_reset_sync.sv $(TECH_FILES
 	@$(call synchronizer_proof,$(SYNTH_SYNCHRONIZER),$(SYNCHRONIZER_PROOF)) \
 		|| { tail -5 $(SYNCHRONIZER_PROOF).log; echo "reset-sync-equivalence: FAIL"; exit 1; }
 	@$(EQUIVALENCE_RESULT) --verdict-only --folder $(SYNCHRONIZER_PROOF)
-reset-sync-equivalence-case: tests/cases/reset_sync_cells_swapped.v rtl/mdc_reset_sync.sv $(TECH_FILES)
+reset-sync-equivalence-case: $(SYNTH_SYNCHRONIZER) rtl/mdc_reset_sync.sv $(TECH_FILES)
 	@rm -rf $(SYNCHRONIZER_PROOF)_case && mkdir -p $(dir $(SYNCHRONIZER_PROOF))
-	@if $(call synchronizer_proof,$<,$(SYNCHRONIZER_PROOF)_case); then \
+	@sed 's/? rst_in_n : stage2_qn;/? stage2_qn : rst_in_n;/' $< > $(SYNCHRONIZER_PROOF)_swapped.v
+	@! cmp -s $< $(SYNCHRONIZER_PROOF)_swapped.v || { echo "reset-sync-equivalence-case: FAIL, no bypass found"; exit 1; }
+	@if $(call synchronizer_proof,$(SYNCHRONIZER_PROOF)_swapped.v,$(SYNCHRONIZER_PROOF)_case); then \
 		echo "reset-sync-equivalence-case: FAIL, the swapped bypass passed"; exit 1; fi
 	@{ $(EQUIVALENCE_RESULT) --verdict-only --folder $(SYNCHRONIZER_PROOF)_case || true; } \
 		| grep -q '^equivalence: FAIL, the netlist differs' \

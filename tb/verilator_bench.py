@@ -3,50 +3,29 @@
 
 import argparse
 import json
-import os
 import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
+from random_start import file_list
+
 ROOT = Path(__file__).resolve().parent.parent
 
-# Kit cells that the RTL instantiates, modelled by the kit itself
-CELL_MODELS = (
-    "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-)
-SRAM_MODEL = "tb/mdc_tb_sram.sv"
-
-FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|^\[\d+\] %Error", re.M)
+FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error", re.M)
 
 
-def file_list(design, out, replace):
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        sys.exit("verilator_bench: FLOW_HOME is not set, so the kit's cell models can't be found")
-    cells = [Path(flow_home) / name for name in CELL_MODELS]
-    for model in cells:
-        if not model.exists():
-            sys.exit(f"verilator_bench: missing {model}")
-    sources = list(design["files"])
+def replaced(design, replace):
+    """The design description with files swapped for a case."""
+    design = dict(design, files=list(design["files"]))
     for pair in replace:
         old, new = pair.split("=", 1)
-        hits = [i for i, name in enumerate(sources) if Path(name).name == old]
+        hits = [i for i, name in enumerate(design["files"]) if Path(name).name == old]
         if len(hits) != 1:
             sys.exit(f"verilator_bench: --replace {pair} matches {len(hits)} design files, not one")
-        sources[hits[0]] = new
-    bench = design["bench"]
-    files = [str(model) for model in cells] + [str(ROOT / SRAM_MODEL)]
-    files += [str(ROOT / name) for name in sources + bench["files"]]
-    for name in files:
-        if not Path(name).exists():
-            sys.exit(f"verilator_bench: missing {name}")
-    path = out / "files.f"
-    lines = files + [f"-I{ROOT / folder}" for folder in bench.get("inc", [])]
-    path.write_text("\n".join(lines) + "\n")
-    return path
+        design["files"][hits[0]] = new
+    return design
 
 
 def main():
@@ -71,7 +50,7 @@ def main():
     out = ROOT / args.out
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
-    files = file_list(design, out, args.replace)
+    files = file_list(replaced(design, args.replace), out)
     bench = design["bench"]
     timescale = bench.get("timescale", "1ns/1ps")
 
