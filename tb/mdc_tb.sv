@@ -469,6 +469,15 @@ module mdc_tb;
       end
   endtask
 
+  // Hold the design's assertions off until its first core reset
+  // A random start state breaks the free-row invariants, which hold only from a reset on. Two
+  // core edges with the reset pin low have cleared the synchronizer, and with it the counts.
+  initial begin
+    $assertoff(0, dut);
+    repeat (2) @(posedge core_clk iff core_rst_n === 1'b0);
+    $asserton(0, dut);
+  end
+
   // Run
   initial begin
     real value;

@@ -3,6 +3,7 @@
 `include "mdc_tb_rows.svh"
 `include "mdc_tb_forged.svh"
 `include "mdc_tb_frees.svh"
+`include "mdc_tb_resets.svh"
 
   // Random traffic, returns and register reads
   task automatic test_random();
@@ -682,6 +683,12 @@
   task automatic test_core_reset();
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 30;
+
+    // reset values, and returns in every cycle of a reset
+    check_reset_values("after power-up");
+    values_across_core_reset(1'b0);
+    returns_through_core_reset();
+
     for (int round = 0; round < 3; round++) begin
       injection_t first;
       traffic(random.range(60, 90), DEQUEUE_RANDOM, random.range(40, 80));
@@ -759,8 +766,10 @@
     logic [31:0] words[$];
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 30;
+    check_reset_values("after power-up");
     traffic(80, DEQUEUE_RANDOM, 60);
     core_cycles(100);
+    forwarding_across_ring_reset();
     repeat (2) begin
       ring_reset();
       wait_ring_running();
@@ -836,6 +845,8 @@
   task automatic test_both_resets();
     ingress.shape = SHAPE_MIXED;
     qm.multicast_percent = 30;
+    check_reset_values("after power-up");
+    values_across_core_reset(1'b1);
     for (int round = 0; round < 6; round++) begin
       traffic(random.range(50, 100), DEQUEUE_RANDOM, random.range(30, 80));
       core_cycles(random.range(60, 200));
