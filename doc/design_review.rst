@@ -662,10 +662,12 @@ interface specification (section Resets) now states them. ``+test=reset_bypass``
 ``core_rst_n`` with ``scan_mode`` high at four points of a cycle and checks both, then leaves test
 mode through a functional reset of minimum length and runs traffic. It passes on release 1.3. On a
 copy with the bypass's ``scan_mode`` tied to 0, the mutant of seed 3, it fails at its first check
-(``ing_ready`` still high 0.05 of a cycle after the pin fell). The test is in release 1.3's bench
-only, so releases 1.1 and 1.2 keep the survivor. The sign-off command's own draw at seed 3 on
-``mdc_eco2`` catches 30 of 30 and 20 of 20, the ``scan_mode`` mutant by the run that holds
-``+test=reset_bypass`` (run 018).
+(``ing_ready`` still high 0.05 of a cycle after the pin fell). The sign-off command's own draw at
+seed 3 on ``mdc_eco2`` catches 30 of 30 and 20 of 20, the ``scan_mode`` mutant by the run that holds
+``+test=reset_bypass`` (run 018). The test is in the base bench since run 023, so every release
+runs it, beside ``+test=ring_bypass``, which does the same for ``ring_rst_n`` and kills the ring
+bypass's inverted input, a survivor of release 1.0's default draw once the synchronizer's stages
+became registers.
 
 **Rows in one bank (seed 5).** No bank ever holds more than 253 rows set or pending, and a bank
 takes a chunk only if it held 251 rows or fewer in the cycle before. ``+test=climb_odd`` reaches

@@ -1,7 +1,7 @@
 diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
 --- a/tb/mdc_tb.sv
 +++ b/tb/mdc_tb.sv
-@@ -366,7 +366,7 @@
+@@ -370,7 +370,7 @@
    endtask
  
    task automatic check_all_registers();
@@ -10,7 +10,7 @@ diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
        reg_check(8'(address));
    endtask
  
-@@ -454,6 +454,7 @@
+@@ -458,6 +458,7 @@
    endtask
  
    `include "mdc_tb_tests.svh"
@@ -743,7 +743,7 @@ diff -ruN a/tb/mdc_tb_pkg.sv b/tb/mdc_tb_pkg.sv
 diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
 --- a/tb/mdc_tb_tests.svh
 +++ b/tb/mdc_tb_tests.svh
-@@ -584,7 +584,7 @@
+@@ -586,7 +586,7 @@
      reg_write(REG_STATUS, '1);
      reg_write(REG_OCCUPANCY, 32'h5);
      for (int i = 0; i < 5; i++) begin
@@ -752,9 +752,9 @@ diff -ruN a/tb/mdc_tb_tests.svh b/tb/mdc_tb_tests.svh
        reg_check(address);
        reg_write(address, 32'(random.next32()));
      end
-@@ -936,6 +936,8 @@
-       "ring_reset":  test_ring_reset();
-       "both_resets": test_both_resets();
+@@ -950,6 +950,8 @@
+       "reset_bypass": test_reset_bypass();
+       "ring_bypass": test_ring_bypass();
        "alignment":   test_alignment();
 +      "peak":        test_peak();
 +      "peak_resets": test_peak_resets();

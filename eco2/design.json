@@ -66,7 +66,7 @@
       "+test=errors,forged,frees,guard,guard_pairs,guard_resets +seed=6",
       "+test=regs,peak +seed=7 +ring_ns=3.97",
       "+test=core_reset,reset_bypass +seed=8",
-      "+test=ring_reset +seed=9",
+      "+test=ring_reset,ring_bypass +seed=9",
       "+test=both_resets,peak_resets +seed=10",
       "+test=alignment,upper_rows,climb_even +seed=11"
     ]

@@ -103,10 +103,12 @@ module mdc_tb;
   bit            core_was_held = 1'b1;
 
   // Reset synchronizer mirrors
+  // In test mode the ring mirror follows the pin, as the block does, so the ring scoreboard
+  // keeps checking through a test-mode ring reset. Test-mode core resets mute the core model.
   logic [1:0] core_sync = 2'b00;
   logic [1:0] ring_sync = 2'b00;
   wire        core_held = !core_sync[1];
-  wire        ring_held = !ring_sync[1];
+  wire        ring_held = scan_mode ? !ring_rst_n : !ring_sync[1];
 
   always @(posedge core_clk)
     core_sync <= {core_sync[0], core_rst_n};
@@ -246,8 +248,10 @@ module mdc_tb;
     if (model != null && model.checking && $realtime != core_edge)
       fail($sformatf("core handshake output changed at %0t, away from a core_clk edge", $realtime));
 
+  // In test mode ring_rst_n reaches the output gate directly, so ring_out_valid may fall with it
   always @(ring_out_valid)
-    if (ring != null && ring.checking && $realtime != ring_edge)
+    if (ring != null && ring.checking && $realtime != ring_edge &&
+        !(scan_mode === 1'b1 && ring_rst_n === 1'b0 && ring_out_valid === 1'b0))
       fail($sformatf("ring_out_valid changed at %0t, away from a ring_clk edge", $realtime));
 
   // Waits

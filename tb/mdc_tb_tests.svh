@@ -4,6 +4,7 @@
 `include "mdc_tb_forged.svh"
 `include "mdc_tb_frees.svh"
 `include "mdc_tb_resets.svh"
+`include "mdc_tb_test_mode.svh"
 
   // Random traffic, returns and register reads
   task automatic test_random();
@@ -946,6 +947,8 @@
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       "both_resets": test_both_resets();
+      "reset_bypass": test_reset_bypass();
+      "ring_bypass": test_ring_bypass();
       "alignment":   test_alignment();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
