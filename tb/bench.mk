@@ -15,12 +15,11 @@ bench-verilator:
 
 # The reset synchronizer's kit flip-flops simulated in place of its RTL, as before its stages
 # became registers: their models race the registers, and each reset entry must fail
-VERILATOR_RESET_ENTRIES := "+test=core_reset,reset_bypass +seed=8" "+test=ring_reset,ring_bypass +seed=9" \
-	"+test=both_resets +seed=10"
 bench-verilator-case:
 	python3 tb/verilator_bench.py --threads $(THREADS) --out build/tb/verilator_$(DESIGN)_case --only reset \
 		--start zeros --replace mdc_reset_sync.sv=$(SYNTH_SYNCHRONIZER) \
-		$(addprefix --expect-fail ,$(VERILATOR_RESET_ENTRIES))
+		--expect-fail "+test=core_reset,reset_bypass +seed=8" --expect-fail "+test=ring_reset,ring_bypass +seed=9" \
+		--expect-fail "+test=both_resets +seed=10"
 
 # Reference model tests
 model-test:
