@@ -1,3 +1,20 @@
+Reset synchronizer in RTL simulation
+====================================
+
+From commit c86bc44 the RTL of every release describes the two stages of each reset synchronizer
+as registers (rtl/mdc_reset_sync.sv). Before, it instantiated the kit's flip-flops there, and the
+kit's zero-delay model of that cell raced the other registers in RTL simulation: with the kit's
+cell models, Verilator and Icarus Verilog gave ``THRESHOLD``, ``BANK_DISABLE`` and the counters
+wrong values after a core reset, and both reset windows ended one edge early. Simulate the RTL
+of that commit or later.
+
+Synthesis still builds the stages from the same flip-flops (rtl/cells/mdc_reset_sync.v), outside
+the scan chains, so the netlists, layouts and hand-off views of releases 1.0 to 1.5 are unchanged.
+Run 023 rebuilt all six with their released DEF and GDS hashes (see `Released layouts`_), and
+equivalence proves each netlist equal to the RTL with those cells and the cells equal to the
+synchronizer's RTL. The testbench checks the reset values and both reset windows to the cycle, and
+runs in Verilator with the kit's cell models beside the four-state simulator.
+
 Release 1.5
 ===========
 
@@ -84,7 +101,8 @@ Open items of release 1.5
        signoff/pending.
    * - the cycle of a ``PEAK_OCCUPANCY`` restart and of the clear and hold at the ports
      - checked between bounds at the ports; cycle-exact in the reference model's tests
-     - the ports cannot show the core cycle of a ring access (design review, TB-3)
+     - the bench accepts every core cycle in which a ring access can take effect (design review,
+       TB-3)
    * - mutants that survive the sign-off draw
      - 30 of 30, and 18 of 20 in control logic
      - the two lost resets of release 1.3, which only a reset shorter than the specified minimum

@@ -256,3 +256,14 @@ Slack is in ps at the slow corner with OCV and uncertainty, unless the record sa
      - 0
      - as runs 016, 019 and 021
      - 022-release-1.5.rst
+   * - 023
+     - 9cefaec, 2084761, 2358792
+     - the reset synchronizer's stages as registers in the RTL, netlists unchanged; make signoff
+       with the release bars, six layouts rebuilt with their released hashes; SIGNOFF PASS on all six; every script but the long-net shares passes
+     - as run 022
+     - 0
+     - as run 022
+     - 0
+     - 0
+     - as run 022
+     - 023-reset-synchronizer.rst
